@@ -630,8 +630,9 @@ Resets
 ------
 
 ``core_rst_n`` and ``ring_rst_n`` are caught at once, however short the pulse, and act
-inside the slice from the next edge of their own clock. They are released inside the
-slice three cycles of their own clock after they rise. Below, cycle 1 after a reset pin
+inside the slice from the second rising edge of their own clock after the pin falls, for
+at least one cycle. They are released inside the slice three cycles of their own clock
+after they rise. Below, cycle 1 after a reset pin
 rises is the cycle that ends with the first rising edge of that clock after it, with the
 pin meeting the synchronizer's recovery time at that edge.
 

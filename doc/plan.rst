@@ -230,16 +230,19 @@ Every gated net gets its own leaf tree, and ungated clusters have the same depth
 Resets and modes
 ----------------
 
-``core_rst_n`` and ``ring_rst_n`` are active low, asserted asynchronously and released
-through ``odtu_reset_sync``. Every other flop has a synchronous reset, because the kit's
+``core_rst_n`` and ``ring_rst_n`` are active low and pass through ``odtu_reset_sync``.
+Its first flop is cleared by the pin, so a pulse of any width is caught, and two plain
+flops after it carry both the assertion and the release to the reset tree. Synchronous
+resets and clock-gate enables therefore see a reset change only on a clock edge, never
+inside the cycle in which the pin falls. Every other flop has a synchronous reset, because the kit's
 scan flops have no asynchronous reset. The modes are ``func`` and ``shift``. Full scan
 has 16 chains stitched by location, 15 in ``core_clk`` and one in ``ring_clk``, and no
 chain mixes domains. The reset synchronizers are left out of the chains.
 
 Ring to core register traffic crosses in ``odtu_cdc_handshake``, a held request with
 its toggle synchronized in two stages. Each side receives the other side's reset
-through a reset synchronizer with asynchronous assertion, so a reset pulse of any width
-is seen for at least two local cycles.
+through such a reset synchronizer, so a reset pulse of any width is seen for at least
+one local cycle.
 
 Timing budgets
 --------------

@@ -29,8 +29,8 @@ module odtu_cdc_handshake
 
   // RESETS ACROSS
   // Each side sees the other's synchronized reset through its own synchronizer. The copy
-  // asserts at once and releases two local cycles after the source, so the far side has
-  // settled before the near side takes up the handshake again.
+  // releases three local cycles after the source, so the far side has settled before the
+  // near side takes up the handshake again.
   logic core_rst_ring;
   logic ring_rst_core;
 

@@ -1,4 +1,4 @@
-// Reset synchronizer: catches a reset pulse of any width and releases it three local cycles after its input.
+// Reset synchronizer: catches a reset pulse of any width and asserts and releases it on local clock edges.
 module odtu_reset_sync (
   input  logic clk,
   input  logic rst_async_n,
@@ -6,24 +6,26 @@ module odtu_reset_sync (
   output logic rst                      // active high, synchronous to clk
 );
 
-  logic stage1_n;
-  logic stage2_n;
+  logic seen_n;
+  logic reset_meta;
   logic rst_local;
 
+  // Only this flop is cleared by the pin. Its output falls at any point in the cycle and can
+  // go metastable on release, so both edges pass two plain flops before they reach
+  // synchronous resets and clock-gate enables.
   always_ff @(posedge clk or negedge rst_async_n) begin
     if (!rst_async_n) begin
-      stage1_n <= 1'b0;
-      stage2_n <= 1'b0;
+      seen_n <= 1'b0;
     end else begin
-      stage1_n <= 1'b1;
-      stage2_n <= stage1_n;
+      seen_n <= 1'b1;
     end
   end
 
   // The reset tree starts at a flop without an asynchronous clear, so it is timed from a
   // clock edge and not from the pin, which could not reach every register in one period.
   always_ff @(posedge clk) begin
-    rst_local <= !stage2_n;
+    reset_meta <= !seen_n;
+    rst_local  <= reset_meta;
   end
 
   // The tester drives the reset pin directly in scan mode.

@@ -39,15 +39,15 @@ reason = "scan flops and chains are inserted after the floorplan, and the RTL ti
 scheme = "reset"
 modes = ["func"]
 from = ["core_rst_n"]
-to = ["u_core_rst_sync.stage1_n", "u_core_rst_sync.stage2_n", "u_cdc.u_core_rst_ring_sync.stage1_n", "u_cdc.u_core_rst_ring_sync.stage2_n"]
-reason = "the core reset pin clears only reset synchronizers, which release it in their own clock"
+to = ["u_core_rst_sync.seen_n", "u_cdc.u_core_rst_ring_sync.seen_n"]
+reason = "the core reset pin clears only the first flop of each reset synchronizer, which passes both edges through two plain flops in its own clock"
 
 [[crossing]]
 scheme = "reset"
 modes = ["func"]
 from = ["ring_rst_n"]
-to = ["u_ring_rst_sync.stage1_n", "u_ring_rst_sync.stage2_n", "u_cdc.u_ring_rst_core_sync.stage1_n", "u_cdc.u_ring_rst_core_sync.stage2_n"]
-reason = "the ring reset pin clears only reset synchronizers, which release it in their own clock"
+to = ["u_ring_rst_sync.seen_n", "u_cdc.u_ring_rst_core_sync.seen_n"]
+reason = "the ring reset pin clears only the first flop of each reset synchronizer, which passes both edges through two plain flops in its own clock"
 
 [[crossing]]
 scheme = "reset"
