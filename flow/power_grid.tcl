@@ -32,9 +32,158 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M9} -max_columns 1
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
-# MACROS
-# Their M4 rails reach the M9 straps by one-cut stacks too.
-define_pdn_grid -name macros -macro -cells {fakeregfile_.*} -voltage_domains CORE -halo {1.08 1.08 1.08 1.08}
-add_pdn_connect -grid macros -layers {M4 M9} -max_columns 1
+# Supply stripes of a macro on its net, as {x1 y1 x2 y2} in the block.
+proc macro_stripes {inst net_name} {
+  set master [$inst getMaster]
+  set width [$master getWidth]
+  set height [$master getHeight]
+  lassign [$inst getLocation] x y
+  set orient [$inst getOrient]
+  set stripes {}
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getNet] getName] ne $net_name} continue
+    foreach mpin [[$iterm getMTerm] getMPins] {
+      foreach box [$mpin getGeometry] {
+        lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x1 y1 x2 y2
+        switch $orient {
+          R0 { lappend stripes [list [expr {$x + $x1}] [expr {$y + $y1}] [expr {$x + $x2}] [expr {$y + $y2}]] }
+          MY { lappend stripes [list [expr {$x + $width - $x2}] [expr {$y + $y1}] [expr {$x + $width - $x1}] [expr {$y + $y2}]] }
+          default { error "macro stripes: [$inst getName] is $orient" }
+        }
+      }
+    }
+  }
+  return [lsort -integer -index 1 $stripes]
+}
 
+# Wires of a supply net on one layer, as {x1 y1 x2 y2}.
+proc supply_boxes {net_name layer_name} {
+  set boxes {}
+  foreach swire [[[ord::get_db_block] findNet $net_name] getSWires] {
+    foreach sbox [$swire getWires] {
+      if {![$sbox isVia] && [[$sbox getTechLayer] getName] eq $layer_name} {
+        lappend boxes [list [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]]
+      }
+    }
+  }
+  return $boxes
+}
+
+# MACROS
+# The core grid's M8 straps and their V8 arrays stop a halo short of every macro. Each macro
+# supply stripe gets an M8 strap of its own, fed from the M9 straps that cross the macro, and the
+# stacks from the stripes up to these straps go in once the tracks are reserved. Until then the
+# grid tool reports the macros as cut off (PSM-9098), and check_power_grid at the end of the
+# floorplan must find both nets whole.
 pdngen
+
+set m8 [[ord::get_db_tech] findLayer M8]
+set macro_halo [expr {round(1.08 * $dbu)}]   ;# the rows' keep-out around macros
+set halo_boxes {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  lappend halo_boxes [list [expr {[$box xMin] - $macro_halo}] [expr {[$box yMin] - $macro_halo}] \
+    [expr {[$box xMax] + $macro_halo}] [expr {[$box yMax] + $macro_halo}]]
+}
+
+# Core M8 straps and V8 arrays out of the halos
+set trimmed 0
+foreach net_name {VDD VSS} {
+  set m9_straps [supply_boxes $net_name M9]
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach sbox [$swire getWires] {
+      lassign [list [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]] x1 y1 x2 y2
+      if {[$sbox isVia]} {
+        set via [expr {[$sbox getBlockVia] ne "NULL" ? [$sbox getBlockVia] : [$sbox getTechVia]}]
+        if {[[$via getBottomLayer] getName] ne "M8"} continue
+        set x [expr {($x1 + $x2) / 2}]
+        set y [expr {($y1 + $y2) / 2}]
+        foreach halo $halo_boxes {
+          lassign $halo hx1 hy1 hx2 hy2
+          if {$x > $hx1 && $x < $hx2 && $y > $hy1 && $y < $hy2} {
+            odb::dbSBox_destroy $sbox
+            incr trimmed
+            break
+          }
+        }
+      } elseif {[$sbox getTechLayer] eq $m8} {
+        set pieces [list [list $x1 $x2]]
+        foreach halo $halo_boxes {
+          lassign $halo hx1 hy1 hx2 hy2
+          if {$y1 >= $hy2 || $y2 <= $hy1} continue
+          set kept {}
+          foreach piece $pieces {
+            lassign $piece from to
+            if {$from < $hx1} { lappend kept [list $from [expr {min($to, $hx1)}]] }
+            if {$to > $hx2} { lappend kept [list [expr {max($from, $hx2)}] $to] }
+          }
+          set pieces $kept
+        }
+        if {$pieces eq [list [list $x1 $x2]]} continue
+        # A piece between two halos that spans no M9 strap of its net would float, so it goes.
+        foreach piece $pieces {
+          lassign $piece from to
+          foreach m9 $m9_straps {
+            if {[lindex $m9 0] >= $from && [lindex $m9 2] <= $to} {
+              odb::dbSBox_create $swire $m8 $from $y1 $to $y2 STRIPE
+              break
+            }
+          }
+        }
+        odb::dbSBox_destroy $sbox
+        incr trimmed
+      }
+    }
+  }
+}
+
+# MACRO M8 STRAPS
+# A strap runs the length of its stripe, 96 nm clear of the other net and under 0.5 um wide, where
+# M8 would need 0.5 um of spacing. V8 arrays join it to each M9 strap of its net on the core grid's
+# 114 nm cut pitch, 24 nm inside both metals.
+set via89 [[ord::get_db_tech] findVia VIA89]
+set v8_pitch [expr {round(0.114 * $dbu)}]
+set v8_cut [expr {round(0.040 * $dbu)}]
+set v8_margin [expr {round(0.024 * $dbu)}]
+set macro_straps 0
+set macro_v8 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach net_name {VDD VSS} other_name {VSS VDD} {
+    set swire [odb::dbSWire_create [$block findNet $net_name] ROUTED]
+    set others [macro_stripes $inst $other_name]
+    set m9_straps [supply_boxes $net_name M9]
+    foreach stripe [macro_stripes $inst $net_name] {
+      lassign $stripe x1 y1 x2 y2
+      set centre [expr {($y1 + $y2) / 2}]
+      set gap [expr {2 * [[$inst getMaster] getHeight]}]
+      foreach other $others {
+        set gap [expr {min($gap, abs(([lindex $other 1] + [lindex $other 3]) / 2 - $centre))}]
+      }
+      set half [expr {min(round(0.24 * $dbu), ($gap - round(0.096 * $dbu)) / 2)}]
+      odb::dbSBox_create $swire $m8 $x1 [expr {$centre - $half}] $x2 [expr {$centre + $half}] STRIPE
+      incr macro_straps
+
+      set rows [expr {(2 * ($half - $v8_margin) - $v8_cut) / $v8_pitch + 1}]
+      foreach m9 $m9_straps {
+        lassign $m9 m9_x1 m9_y1 m9_x2 m9_y2
+        set from [expr {max($x1, $m9_x1) + $v8_margin}]
+        set to [expr {min($x2, $m9_x2) - $v8_margin}]
+        if {$to - $from < $v8_cut || $m9_y1 > $centre || $m9_y2 < $centre} continue
+        set columns [expr {($to - $from - $v8_cut) / $v8_pitch + 1}]
+        set first_x [expr {($from + $to - ($columns - 1) * $v8_pitch) / 2}]
+        set first_y [expr {$centre - ($rows - 1) * $v8_pitch / 2}]
+        for {set row 0} {$row < $rows} {incr row} {
+          set y [expr {$first_y + $row * $v8_pitch}]
+          if {$y - $v8_cut / 2 < $m9_y1 + $v8_margin || $y + $v8_cut / 2 > $m9_y2 - $v8_margin} continue
+          for {set column 0} {$column < $columns} {incr column} {
+            odb::dbSBox_create $swire $via89 [expr {$first_x + $column * $v8_pitch}] $y STRIPE
+            incr macro_v8
+          }
+        }
+      }
+    }
+  }
+}
+puts "power grid: $trimmed core M8 shapes trimmed at macros, $macro_straps M8 straps over macro stripes, $macro_v8 V8 cuts"
