@@ -1,14 +1,12 @@
 # PORT BUFFERS
 # Every port that switches meets a buffer of its own, so the chip sees one known load or driver.
-# The scan outputs, taken from the last flop of each chain, and any port that repair left
-# bare get one here, placed beside the port and legalized with the rest.
-proc master_of {iterm} {
-  return [[[$iterm getInst] getMaster] getName]
-}
-
+# A port whose net already runs to a single buffer keeps it. Any other gets one beside the pin,
+# the scan outputs among them, and is legalized with the rest.
 set port_buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 set port_buffers 0
+set port_nets {}
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
   if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
@@ -16,33 +14,34 @@ foreach bterm [$block getBTerms] {
   if {$name in {core_clk ring_clk}} continue
   set iterms [$net getITerms]
   if {![llength $iterms]} continue
-  set bare 0
-  foreach iterm $iterms {
-    if {![regexp {^BUF} [master_of $iterm]]} {
-      set bare 1
-    }
-  }
-  if {!$bare} continue
+  lappend port_nets [$net getName]
+  if {[llength $iterms] == 1 && [regexp {^BUF} [[[[lindex $iterms 0] getInst] getMaster] getName]]} continue
 
-  # The port keeps its net and name, and the cells move to a new net behind the buffer.
-  set buffer [odb::dbInst_create $block $port_buffer_master "port_buffer_$port_buffers"]
-  set inner_net [odb::dbNet_create $block "port_net_$port_buffers"]
-  foreach iterm $iterms {
-    $iterm connect $inner_net
-  }
-  if {[$bterm getIoType] eq "INPUT"} {
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm Y] connect $inner_net
-  } else {
-    [$buffer findITerm A] connect $inner_net
-    [$buffer findITerm Y] connect $net
-  }
   set pin_box [[lindex [$bterm getBPins] 0] getBBox]
   set x [expr {max([$core xMin], min([$pin_box xMin], [$core xMax] - [$port_buffer_master getWidth]))}]
   set y [expr {max([$core yMin], min([$pin_box yMin], [$core yMax] - [$port_buffer_master getHeight]))}]
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
+  set buffer [insert_buffer -buffer_cell [$port_buffer_master getName] -net [get_nets [$net getName]] \
+    -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+    -buffer_name port_buffer -net_name port_net]
+
+  # An output that the logic also reads would leave those readers behind the buffer on the
+  # port net. They go back to the buffer's input.
+  if {[$bterm getIoType] eq "OUTPUT"} {
+    set buffer_inst [$block findInst [get_full_name $buffer]]
+    set inner_net [[$buffer_inst findITerm A] getNet]
+    foreach iterm [$net getITerms] {
+      if {[$iterm getInst] ne $buffer_inst} {
+        $iterm disconnect
+        $iterm connect $inner_net
+      }
+    }
+  }
   incr port_buffers
   puts "port buffer: $name"
 }
-puts "port buffers: $port_buffers added"
+
+# Later repairs may hang logic on a port net or take its buffer out, as the timing-driven
+# placement did with ring_rst_n behind a repair buffer. The nets between port and buffer are
+# therefore dont_touch from here on.
+set_dont_touch [get_nets $port_nets]
+puts "port buffers: $port_buffers added, [llength $port_nets] port nets held"

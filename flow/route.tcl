@@ -39,6 +39,8 @@ puts "detailed route: $markers markers"
 # Where a trunk net runs along a rail on M6, the M6 pad of each supply stack on that rail blocks
 # its track, and the router now and then passes under the pad on M2 to M5 instead of jogging on
 # M7. Such a net is routed again with the layers of its detour blocked there for that route.
+# Each piece of a detour is blocked on its own. One box over all the pieces of a net can cover
+# a wide stretch of other wires, and a round with such boxes did not converge.
 proc trunk_detours {} {
   set block [ord::get_db_block]
   set reach [$block getDbUnitsPerMicron]
@@ -88,14 +90,12 @@ while {[dict size $detours] && $rounds < 3} {
   set held {}
   global_route -start_incremental
   dict for {net_name boxes} $detours {
-    set xmin [tcl::mathfunc::min {*}[lmap box $boxes {lindex $box 0}]]
-    set ymin [tcl::mathfunc::min {*}[lmap box $boxes {lindex $box 1}]]
-    set xmax [tcl::mathfunc::max {*}[lmap box $boxes {lindex $box 2}]]
-    set ymax [tcl::mathfunc::max {*}[lmap box $boxes {lindex $box 3}]]
-    set lowest [tcl::mathfunc::min {*}[lmap box $boxes {lindex $box 4}]]
-    for {set level $lowest} {$level <= 5} {incr level} {
-      lappend held [odb::dbObstruction_create $block [[ord::get_db_tech] findRoutingLayer $level] \
-        [expr {$xmin - 100}] [expr {$ymin - 100}] [expr {$xmax + 100}] [expr {$ymax + 100}]]
+    foreach box $boxes {
+      lassign $box xmin ymin xmax ymax lowest
+      for {set level $lowest} {$level <= 5} {incr level} {
+        lappend held [odb::dbObstruction_create $block [[ord::get_db_tech] findRoutingLayer $level] \
+          [expr {$xmin - 100}] [expr {$ymin - 100}] [expr {$xmax + 100}] [expr {$ymax + 100}]]
+      }
     }
     odb::dbWire_destroy [[$block findNet $net_name] getWire]
   }
