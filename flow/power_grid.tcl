@@ -88,9 +88,17 @@ foreach inst [$block getInsts] {
 }
 
 # Core M8 straps and V8 arrays out of the halos
+# Only the straps are cut. The rail stacks keep their M8 pads and V8 cuts whole: a pad cut at the
+# halo edge left a V7 with a bare M8 enclosure, against the minimum area, width and step.
 set trimmed 0
 foreach net_name {VDD VSS} {
   set m9_straps [supply_boxes $net_name M9]
+  set m8_straps {}
+  foreach box [supply_boxes $net_name M8] {
+    if {[lindex $box 2] - [lindex $box 0] > $dbu} {
+      lappend m8_straps $box
+    }
+  }
   foreach swire [[$block findNet $net_name] getSWires] {
     foreach sbox [$swire getWires] {
       lassign [list [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]] x1 y1 x2 y2
@@ -99,6 +107,14 @@ foreach net_name {VDD VSS} {
         if {[[$via getBottomLayer] getName] ne "M8"} continue
         set x [expr {($x1 + $x2) / 2}]
         set y [expr {($y1 + $y2) / 2}]
+        set on_strap 0
+        foreach strap $m8_straps {
+          if {$y > [lindex $strap 1] && $y < [lindex $strap 3] && $x > [lindex $strap 0] && $x < [lindex $strap 2]} {
+            set on_strap 1
+            break
+          }
+        }
+        if {!$on_strap} continue
         foreach halo $halo_boxes {
           lassign $halo hx1 hy1 hx2 hy2
           if {$x > $hx1 && $x < $hx2 && $y > $hy1 && $y < $hy2} {
@@ -108,6 +124,7 @@ foreach net_name {VDD VSS} {
           }
         }
       } elseif {[$sbox getTechLayer] eq $m8} {
+        if {$x2 - $x1 <= $dbu} continue
         set pieces [list [list $x1 $x2]]
         foreach halo $halo_boxes {
           lassign $halo hx1 hy1 hx2 hy2
