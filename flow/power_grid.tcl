@@ -29,7 +29,7 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M8 -width 0.08 -pitch $m8_pitch -offset [expr {$row_height * 2.5 + $m8_pitch / 2}]
 add_pdn_stripe -grid core -layer M9 -width 1.0 -pitch $m9_pitch -offset $m9_offset
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M9} -max_columns 1
+add_pdn_connect -grid core -layers {M2 M9} -max_columns 1 -fixed_vias {VIA56}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # Supply stripes of a macro on its net, as {x1 y1 x2 y2} in the block.

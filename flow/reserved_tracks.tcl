@@ -33,7 +33,6 @@ proc crossed_tracks {layer_name} {
   set grid [[ord::get_db_block] findTrackGrid $layer]
   set horizontal [expr {[$layer getDirection] eq "HORIZONTAL"}]
   set tracks [expr {$horizontal ? [$grid getGridY] : [$grid getGridX]}]
-  set keep [expr {[$layer getWidth] / 2 + [$layer getSpacing]}]
   set first [lindex $tracks 0]
   set pitch [expr {[lindex $tracks 1] - $first}]
   set crossing [dict create]
@@ -44,6 +43,9 @@ proc crossed_tracks {layer_name} {
     } else {
       lassign [list $x1 $x2 $y1 $y2] across_lo across_hi along_lo along_hi
     }
+    # A shape wider than a wire needs the spacing table's wider spacing beside it.
+    set shape_width [expr {max(min($across_hi - $across_lo, $along_hi - $along_lo), [$layer getWidth])}]
+    set keep [expr {[$layer getWidth] / 2 + [$layer findV55Spacing $shape_width [expr {$along_hi - $along_lo}]]}]
     set lo [expr {int(ceil(($across_lo - $keep + 1 - $first) / double($pitch)))}]
     set hi [expr {int(floor(($across_hi + $keep - 1 - $first) / double($pitch)))}]
     for {set index $lo} {$index <= $hi} {incr index} {
@@ -52,6 +54,33 @@ proc crossed_tracks {layer_name} {
   }
   return $crossing
 }
+
+# CORE STACK PADS
+# The grid tool leaves a square M6 patch 54 nm wide on every rail stack, and the spacing table
+# asks 72 nm beside it. We redraw it one wire wide along the track, long enough for the minimum
+# area, so that a reserved track keeps the plain spacing from it.
+set m6 [[ord::get_db_tech] findLayer M6]
+set pad_width [$m6 getWidth]
+set pad_half_length [expr {int(ceil([$m6 getArea] / double($pad_width) / 2.0))}]
+set patches {}
+foreach net_name {VDD VSS} {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach sbox [$swire getWires] {
+      if {![$sbox isVia] && [$sbox getTechLayer] eq $m6 && [$sbox getDX] == [$sbox getDY] && [$sbox getDY] > $pad_width} {
+        lappend patches [list $swire $sbox]
+      }
+    }
+  }
+}
+foreach patch $patches {
+  lassign $patch swire sbox
+  set x [expr {([$sbox xMin] + [$sbox xMax]) / 2}]
+  set y [expr {([$sbox yMin] + [$sbox yMax]) / 2}]
+  odb::dbSBox_create $swire $m6 [expr {$x - $pad_half_length}] [expr {$y - $pad_width / 2}] \
+    [expr {$x + $pad_half_length}] [expr {$y + $pad_width / 2}] STRIPE
+  odb::dbSBox_destroy $sbox
+}
+puts "reserved tracks: [llength $patches] M6 stack patches redrawn one wire wide"
 
 set reserved_index [dict create]
 foreach layer_name {M6 M7} {
