@@ -328,10 +328,13 @@ module odtu_slice
   // CREDIT LATENCY
   // A credit made while its channel had nothing pending, and met by no other request at the
   // choice, reaches tx_data seven cycles after the accumulator made it: the credit register
-  // holds it one cycle, the choice takes the next, and four stages follow.
+  // holds it one cycle, the choice takes the next, and four stages follow. A core reset in
+  // between flushes the credit, so the check covers only windows without one.
   for (genvar c = 0; c < N_CHAN; c++) begin : g_credit_latency
     assert property (@(posedge core_clk) disable iff (core_rst)
-      ($past((credit[c] != 2'd0) && (sched_request[c] == 1'b0), 6) && $past(sched_request == (N_CHAN'(1) << c), 5))
+      ($past((credit[c] != 2'd0) && (sched_request[c] == 1'b0), 6) && $past(sched_request == (N_CHAN'(1) << c), 5)
+        && !$past(core_rst, 1) && !$past(core_rst, 2) && !$past(core_rst, 3) && !$past(core_rst, 4)
+        && !$past(core_rst, 5) && !$past(core_rst, 6))
       |-> (tx_valid[0] && (tx_chan[5:0] == 6'(c))));
   end
 
