@@ -56,21 +56,23 @@
     ],
     "inc": [],
     "data": [
-      "tests/cases/jc_vectors.memh"
+      "tests/cases/jc_vectors.memh",
+      "tests/cases/jc_layout.memh"
     ],
-    "seconds": 40,
+    "seconds": 55,
     "plusargs": [
       "+test=workload",
       "+test=burst",
       "+test=wide77",
       "+test=wide100",
-      "+test=single",
+      "+test=single,jc_layout",
       "+test=config",
       "+test=squelch",
       "+test=align",
       "+test=core_reset",
-      "+test=ring_reset",
-      "+test=reset_race"
+      "+test=ring_reset,ring_reset_short",
+      "+test=reset_race,reset_phase",
+      "+test=full_rate,density_step"
     ]
   },
   "spec": "doc/interface.rst",

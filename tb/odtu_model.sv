@@ -31,6 +31,14 @@ package odtu_model;
   localparam logic [31:0] ID_BASE           = 32'h0D7C_0100;
   localparam logic [31:0] LOOP_CFG_RESET    = 32'h0000_0408;
 
+  // PROBES
+  // Checkers that a separate file binds into the design count here, so that the bench, which
+  // never looks inside the design, can report them. Without that file all stay at zero.
+  int     probe_count;
+  int     probe_failures;
+  longint probe_requests;              // ring requests handed to the core
+  longint probe_accesses;              // register accesses that the core performed
+
   // RING STATUS
   localparam int RING_DONE      = 0;
   localparam int RING_NOT_READY = 1;

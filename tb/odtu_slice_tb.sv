@@ -51,6 +51,9 @@ module odtu_slice_tb;
   localparam longint LATE         = 64'd1 << 60;
   localparam int     VALID_FULL   = 0;
   localparam int     VALID_BURST  = 1;
+  localparam int     VALID_SPREAD = 2;         // mf_gaps idle cycles spread over each multiframe
+  localparam real    RING_PERIOD  = 4.0;
+  localparam int     RESET_EDGES  = 3;         // registers take a reset at this rising edge after the pin falls
   localparam int     BURSTS [6]   = '{30, 44, 37, 26, 48, 37};
   localparam int     GAPS [6]     = '{9, 13, 11, 8, 14, 11};
 
@@ -122,11 +125,16 @@ module odtu_slice_tb;
   int          pattern_left;
   bit          pattern_in_gap;
   longint      valid_cycles;
+  int          mf_gaps [MAX_MF];
+  longint      spread_sum;
+  int          spread_owed;
 
   int          src_chan [N_SLOT];
   int          src_pos [N_SLOT];
   int          msi_override [N_SLOT];
   odtu_chan    chans [MAX_CHAN];
+  bit          jc_forced [N_SLOT][MAX_MF];
+  jc_t         jc_force [N_SLOT][MAX_MF];
   longint      gen_words [MAX_CHAN];
   longint      gen_base [MAX_CHAN][MAX_MF];
 
@@ -181,6 +189,17 @@ module odtu_slice_tb;
   int          core_reset_settle;
   longint      reset_cycle;
 
+  // Reset pulses
+  realtime     ring_break_until;       // a frame on ring_out may break off until then
+  longint      ring_taken;             // requests answered by the core since ring_rst_n last fell
+  longint      core_quiet_from;        // tx_valid stays low in these cycles
+  longint      core_quiet_to;
+
+  // FIFO fill seen over the ring
+  bit          fill_sampling;
+  int          fill_min [MAX_CHAN];
+  int          fill_max [MAX_CHAN];
+
   // Workload window
   bit          window_on;
   bit          window_clean;
@@ -191,10 +210,23 @@ module odtu_slice_tb;
     return 8'h40 | 8'(chan);
   endfunction
 
+  // JC CODEWORDS OF THE SECOND GENERATOR
+  // Each case is a reference codeword, a test codeword and the register values that follow
+  localparam int LAYOUT_CASES = 30;
+
+  task automatic read_layout(output logic [47:0] layout [3 * LAYOUT_CASES]);
+    for (int i = 0; i < 3 * LAYOUT_CASES; i++)
+      layout[i] = 'x;
+    $readmemh("tests/cases/jc_layout.memh", layout);
+    foreach (layout[i])
+      check(!$isunknown(layout[i]), "model_selftest", $sformatf("layout word %0d not loaded", i));
+  endtask
+
   // MODEL SELF-TEST
   task automatic model_selftest();
     int          selftest_cms [10] = '{0, 1, 100, 454, 475, 476, 477, 500, 951, 952};
     logic [79:0] vectors [16];
+    logic [47:0] layout [3 * LAYOUT_CASES];
     gmp_sink     sink;
     jc_t         jc;
     string       group;
@@ -207,6 +239,12 @@ module odtu_slice_tb;
       jc = jc_pack(vectors[i][77:68], vectors[i][67:66], vectors[i][65:48]);
       check(jc == vectors[i][47:0], group, $sformatf("vector %0d: %h against %h", i, jc, vectors[i][47:0]));
     end
+
+    // The second generator starts with the same 16 codewords
+    read_layout(layout);
+    foreach (vectors[i])
+      check(layout[3 * i + 1] === vectors[i][47:0], group,
+            $sformatf("codeword %0d: %h from the layout generator, %h in the vectors", i, layout[3 * i + 1], vectors[i][47:0]));
 
     // x^6 and x^9 reduced by hand
     check(crc6(12'h001) == 6'b00_1101, group, "crc6 of a single x^0");
@@ -271,6 +309,18 @@ module odtu_slice_tb;
     end
     if (valid_mode == VALID_FULL)
       return 1'b1;
+    if (valid_mode == VALID_SPREAD) begin
+      if (spread_owed > 0) begin
+        spread_owed--;
+        return 1'b0;
+      end
+      spread_sum += mf_gaps[gen_mf % MAX_MF];
+      if (spread_sum >= MF_VALID) begin
+        spread_sum -= MF_VALID;
+        spread_owed++;
+      end
+      return 1'b1;
+    end
     if (pattern_left == 0) begin
       if (pattern_in_gap) begin
         pattern_in_gap = 1'b0;
@@ -299,6 +349,8 @@ module odtu_slice_tb;
     int          chan;
     logic [63:0] pattern;
     chan = src_chan[slot];
+    if (jc_forced[slot][mf % MAX_MF])
+      return jc_force[slot][mf % MAX_MF];
     if (chan >= 0 && chans[chan].last_slot() == slot)
       return chans[chan].source_jc(mf);
     pattern = mix64(64'(slot) + 64'h3C3C_0000);
@@ -687,6 +739,9 @@ module odtu_slice_tb;
     end
     if (!core_rst_n || core_reset_settle > 0)
       check(tx_valid === 2'b00, "core_reset", "tx_valid during core reset");
+    if (cycle >= core_quiet_from && cycle <= core_quiet_to)
+      check(tx_valid === 2'b00, "reset_timing", $sformatf("tx_valid %b in cycle %0d after a core reset pin fell in cycle %0d",
+                                                      tx_valid, cycle, core_quiet_from - RESET_EDGES));
   endfunction
 
   always @(negedge core_clk) begin
@@ -712,7 +767,7 @@ module odtu_slice_tb;
     if (bench_started) begin
       if (ring_out_valid !== 1'b1) begin
         check(ring_out_valid === 1'b0 && ring_out === 8'h00, "ring_idle_zero", "ring_out not zero while not valid");
-        if (ring_rst_n && !ring_reset_seen)
+        if (ring_rst_n && !ring_reset_seen && $realtime > ring_break_until)
           check(ring_byte_count == 0, "ring_frame", $sformatf("ring_out frame broke off after %0d bytes", ring_byte_count));
         ring_byte_count = 0;
         ring_reset_seen = 1'b0;
@@ -730,6 +785,9 @@ module odtu_slice_tb;
       end
     end
   end
+
+  always @(negedge ring_rst_n)
+    ring_taken = 0;
 
   task automatic ring_send(logic [111:0] frame, int bytes = 7);
     for (int i = 0; i < bytes; i++) begin
@@ -779,6 +837,8 @@ module odtu_slice_tb;
       return;
     end
     ring_responses++;
+    if (response.status != RING_NOT_READY)
+      ring_taken++;
     check(response.response && response.write == write && response.hop == 0 && response.addr == addr
           && response.byte1_high == 0 && response.status != 3, "ring_access",
           $sformatf("bad response %h to %s of 0x%03h", frame, write ? "write" : "read", addr));
@@ -1140,6 +1200,27 @@ module odtu_slice_tb;
     gen_mf        = 0;
     gen_frames_sent = 0;
     gen_mfas      = 8'h00;
+    valid_cycles  = 0;
+    ring_busy     = 1'b0;
+    ring_byte_count = 0;
+    ring_shift    = '0;
+    ring_responses = 0;
+    ring_reset_seen = 1'b0;
+    ring_break_until = 0.0;
+    ring_taken    = 0;
+    core_quiet_from = LATE;
+    core_quiet_to = 0;
+    fill_sampling = 1'b0;
+    for (int i = 0; i < 2; i++)
+      frame_jc[i] = '0;
+    for (int m = 0; m < MAX_MF; m++)
+      mf_cycle[m] = 0;
+    test_state_init();
+  endtask
+
+  // State of one test. The stream position and the multiframe count carry over to the next
+  // test of a run.
+  function automatic void test_state_init();
     mfas_mode     = 0;
     mfas_mf       = 0;
     mfas_frame    = 0;
@@ -1150,7 +1231,8 @@ module odtu_slice_tb;
     pattern_index = 0;
     pattern_left  = BURSTS[0];
     pattern_in_gap = 1'b0;
-    valid_cycles  = 0;
+    spread_sum    = 0;
+    spread_owed   = 0;
     inj_omfi_mf   = -1;
     inj_omfi_frame = 0;
     inj_omfi_lane = 0;
@@ -1165,22 +1247,17 @@ module odtu_slice_tb;
     window_clean  = 1'b1;
     window_cycles = 0;
     window_valid  = 0;
-    ring_busy     = 1'b0;
-    ring_byte_count = 0;
-    ring_shift    = '0;
-    ring_responses = 0;
-    ring_reset_seen = 1'b0;
     core_reset_settle = 0;
     reset_cycle   = 0;
-    for (int i = 0; i < 2; i++)
-      frame_jc[i] = '0;
     for (int s = 0; s < N_SLOT; s++) begin
       src_chan[s]     = -1;
       src_pos[s]      = 0;
       msi_override[s] = -1;
+      for (int m = 0; m < MAX_MF; m++)
+        jc_forced[s][m] = 1'b0;
     end
     for (int m = 0; m < MAX_MF; m++)
-      mf_cycle[m] = 0;
+      mf_gaps[m] = 0;
     for (int c = 0; c < MAX_CHAN; c++) begin
       chans[c]          = null;
       gen_words[c]      = 0;
@@ -1202,13 +1279,15 @@ module odtu_slice_tb;
       chk_total[c]      = 0;
       chk_last_cycle[c] = 0;
       chk_min_gap[c]    = LATE;
+      fill_min[c]       = NEVER;
+      fill_max[c]       = -1;
       for (int b = 0; b < 4; b++)
         pair_seen[b][c] = 1'b0;
       for (int m = 0; m < MAX_MF; m++)
         gen_base[c][m] = 0;
     end
     core_reset_model();
-  endtask
+  endfunction
 
   // Both resets from power-up, then the ID register
   task automatic bench_start();
@@ -1235,9 +1314,65 @@ module odtu_slice_tb;
     gen_on = 1'b1;
   endtask
 
+  // RESET PULSES
+  // A pulse on core_rst_n. Words already on their way may still leave in the cycles before the
+  // registers take the reset, and none after that until the release has gone through.
+  task automatic core_pulse(realtime width);
+    longint fall_cycle;
+    fall_cycle = cycle;
+    reset_cycle = cycle;
+    core_rst_n = 1'b0;
+    core_reset_model();
+    for (int c = 0; c < MAX_CHAN; c++)
+      if (!chk_tolerant[c])
+        chk_deadline[c] = fall_cycle + RESET_EDGES - 1;
+    core_quiet_from = fall_cycle + RESET_EDGES;
+    core_quiet_to   = LATE;
+    #(width);
+    core_rst_n = 1'b1;
+    core_quiet_to = cycle + RESET_EDGES;
+  endtask
+
+  task automatic ring_pulse(realtime width);
+    ring_rst_n = 1'b0;
+    ring_break_until = LATE;
+    #(width);
+    ring_rst_n = 1'b1;
+    ring_break_until = $realtime + 4 * RING_PERIOD;
+  endtask
+
+  // Waits for the next core_clk rising edge and then a fraction of a core_clk period
+  task automatic wait_core_phase(real fraction);
+    @(posedge core_clk);
+    #(fraction * period_ns);
+  endtask
+
+  // Between two tests of one run the channels are disabled and a core reset clears the slice,
+  // and the bench forgets the last test's channels. The stream position and multiframe count
+  // go on. The channels go first so that no word is under way when the reset comes.
+  task automatic bench_restart();
+    fill_sampling = 1'b0;
+    while (ring_busy)
+      @(negedge ring_clk);
+    scan_mode = 1'b0;
+    for (int c = 0; c < MAX_CHAN; c++)
+      if (chans[c] != null && chans[c].enabled)
+        disable_channel(c);
+    wait_cycles(100);
+    gen_on = 1'b0;
+    core_reset(20);
+    wait_cycles(20);
+    test_state_init();
+  endtask
+
   // FINISH
   task automatic finish_run();
     int failures;
+    if (probe_count > 0) begin
+      $display("NOTE %0d probes inside the design saw %0d ring requests and %0d core accesses", probe_count,
+               probe_requests, probe_accesses);
+      check(probe_failures == 0, "probes", $sformatf("%0d probe failures", probe_failures));
+    end
     $display("FIGURE cycles %0d", cycle);
     foreach (group_order[i])
       $display("CHECK %s %0d checks %0d failures", group_order[i], group_checks[group_order[i]],
@@ -2126,25 +2261,490 @@ module odtu_slice_tb;
     check_events(2, "align");
   endtask
 
+  // Short ring and core reset pulses at four phases of a core_clk period, with traffic on two
+  // channels and a register write open on the ring
+  task automatic test_reset_phase();
+    real         phases [4] = '{0.10, 0.35, 0.60, 0.85};
+    int          nums [2]   = '{3, 17};
+    int          ring_delays [4] = '{6, 7, 8, 10};
+    logic [11:0] addr;
+    logic [31:0] old_value;
+    logic [31:0] new_value;
+    logic [31:0] data;
+    logic [31:0] again;
+    logic [31:0] first_data;
+    int          first_status;
+    int          status;
+    int          tries;
+    int          base;
+    realtime     pulse_time;
+    longint      accesses;
+    string       seen;
+    addr = REG_SLOT_CFG + 12'd30;
+    add_channel(3, '{4, 5, 6}, 952, 1);
+    add_channel(17, '{21}, 600, 2);
+    foreach (nums[i])
+      setup_channel(nums[i]);
+    stream_start();
+    base = gen_mf;
+    wait_frame(base + 1, 2);
+    foreach (nums[i])
+      check_running(nums[i], base + 1, "before_reset");
+
+    // Ring reset as the write's last byte is stored, as the node hands it over and while it
+    // waits for the core. The slot is unused, so the write is taken, and the two values differ
+    // in every field but the used bit.
+    foreach (phases[k]) begin
+      old_value = {1'b0, 7'b0, 8'h5A ^ 8'(k), 2'b00, 6'h05, 2'b00, 6'd10};
+      new_value = old_value ^ 32'h00FF_3F1F;
+      reg_write(addr, old_value);
+      fork
+        ring_send(ring_request(1'b1, 0, addr, new_value));
+        begin
+          repeat (ring_delays[k]) @(negedge ring_clk);
+          wait_core_phase(phases[k]);
+          ring_pulse(0.25);
+        end
+      join
+      // First byte in cycle 4 after ring_rst_n rises
+      repeat (3) @(posedge ring_clk);
+      ring_rx_q.delete();
+      ring_access(1'b0, addr, '0, status, data);
+      check(status == RING_DONE && (data == old_value || data == new_value), "reset_phase",
+            $sformatf("ring reset at %.2f of a core period: first access status %0d, SLOT_CFG %h (wrote %h over %h)",
+                      phases[k], status, data, new_value, old_value));
+      repeat (40) @(negedge ring_clk);
+      reg_read(addr, again);
+      check(again == data, "reset_phase", $sformatf("SLOT_CFG %h, then %h with no write between", data, again));
+      $display("NOTE ring reset at %.2f of a core period, %0d ring cycles into a write: %0s", phases[k], ring_delays[k],
+               data == new_value ? "written" : "not written");
+    end
+
+    // A frame whose first byte comes in cycle 3 after the release is ignored
+    for (int k = 1; k < 4; k += 2) begin
+      @(negedge ring_clk);
+      wait_core_phase(phases[k]);
+      ring_pulse(0.25);
+      repeat (2) @(posedge ring_clk);
+      ring_send(ring_request(1'b0, 0, REG_ID, '0));
+      repeat (40) @(negedge ring_clk);
+      check(ring_rx_q.size() == 0, "reset_phase", $sformatf("frame from cycle 3 after a ring reset at %.2f was answered",
+                                                            phases[k]));
+      ring_rx_q.delete();
+      reg_read(REG_ID, data);
+      check(data == ID_BASE + 32'(n_chan), "reset_phase", $sformatf("ID %h after the ignored frame", data));
+    end
+
+    // Ring resets leave the traffic alone
+    foreach (nums[i]) begin
+      check_running(nums[i], base + 1, "traffic");
+      check_chan_status(nums[i], 3, "traffic");
+      check_events(nums[i], "traffic");
+    end
+    expect_reg(REG_ALIGN_LOSS, 0, 32'hFFFF_FFFF, "traffic", "ALIGN_LOSS after the ring resets");
+
+    // Core reset while the write waits for the core or for its response. The reset clears the
+    // slot, so afterwards it holds either 0 or the whole new value.
+    foreach (phases[k]) begin
+      new_value = {1'b0, 7'b0, 8'hA5 ^ 8'(k), 2'b00, 6'h3A, 2'b00, 6'd21};
+      accesses = probe_accesses;
+      fork
+        ring_access(1'b1, addr, new_value, first_status, first_data);
+        begin
+          repeat (9 + k) @(negedge ring_clk);
+          wait_core_phase(phases[k]);
+          pulse_time = $realtime;
+          core_pulse(0.1);
+        end
+      join
+      seen = probe_count > 0 ? $sformatf(", %0d core accesses", probe_accesses - accesses) : "";
+      reg_access(1'b0, addr, '0, status, data, tries);
+      check(status == RING_DONE && (data == new_value || data == 0) && !(first_status == RING_NOT_READY && data != 0),
+            "reset_phase", $sformatf("core reset at %.2f of a core period: write answered %0d, SLOT_CFG %h (wrote %h)",
+                                     phases[k], first_status, data, new_value));
+      $display("NOTE core reset at %.2f of a core period (%.3f ns), %0d ring cycles into a write: status %0d, %0s%0s",
+               phases[k], pulse_time, 9 + k, first_status, data == new_value ? "written" : "cleared", seen);
+    end
+
+    // Core reset as the node decides on a write, so that some request meets the first ring
+    // cycle in which the node sees the core's reset end
+    foreach (phases[k]) begin
+      new_value = {1'b0, 7'b0, 8'h3C ^ 8'(k), 2'b00, 6'h11, 2'b00, 6'd12};
+      accesses = probe_accesses;
+      fork
+        ring_access(1'b1, addr, new_value, first_status, first_data);
+        begin
+          repeat (4 + k) @(negedge ring_clk);
+          wait_core_phase(phases[k]);
+          core_pulse(0.1);
+        end
+      join
+      seen = probe_count > 0 ? $sformatf(", %0d core accesses", probe_accesses - accesses) : "";
+      reg_access(1'b0, addr, '0, status, data, tries);
+      check(status == RING_DONE && (first_status == RING_DONE ? data == new_value || data == 0 : data == 0)
+            && first_status != RING_NO_REG, "reset_phase",
+            $sformatf("core reset at %.2f of a core period before the node decided: write answered %0d, SLOT_CFG %h",
+                      phases[k], first_status, data));
+      $display("NOTE core reset at %.2f of a core period, %0d ring cycles into a write: status %0d, %0s%0s", phases[k], 4 + k,
+               first_status, data == new_value ? "written" : "cleared", seen);
+    end
+
+    // The stream after a core reset: a word in cycle 3 is ignored, one in cycle 4 taken in
+    for (int taken = 0; taken < 2; taken++) begin
+      gen_on = 1'b0;
+      wait_cycles(2);
+      wait_core_phase(phases[2 * taken + 1]);
+      core_pulse(0.1);
+      repeat (2 + taken) @(posedge core_clk);
+      stream_restart();
+      gen_on = 1'b1;
+      if (!taken) begin
+        // The rx_somf in cycle 3 is missed, so the slice waits for the next one
+        acquire_pending = 1'b0;
+        wait_cycles(300);
+        acquire_pending = 1'b1;
+      end else begin
+        wait_cycles(300);
+      end
+      check_global("stream_after_reset");
+      $display("NOTE rx_somf in cycle %0d after core_rst_n rose: aligned %0d", 3 + taken, bench_aligned);
+    end
+    expect_reg(REG_ALIGN_LOSS, 0, 32'hFFFF_FFFF, "stream_after_reset", "ALIGN_LOSS after acquisition");
+  endtask
+
+  // Ring resets of 0.2 to 9 ns after a completed write, when the request toggle and the core's
+  // copy of it are both 1. The last write before each reset enables a channel, so a repeat of
+  // it would be ignored and would set CFG_ERROR.
+  task automatic test_ring_reset_short();
+    realtime     offsets [8] = '{0.5, 0.5, 0.5, 0.5, 1.9, 2.6, 3.6, 0.05};
+    realtime     widths [8]  = '{1.0, 0.2, 3.0, 9.0, 0.2, 1.0, 4.5, 9.0};
+    int          slots [8]   = '{30, 31, 32, 34, 35, 36, 37, 38};
+    int          nums [2]    = '{2, 27};
+    int          chan;
+    int          status;
+    int          base;
+    longint      requests;
+    longint      accesses;
+    logic [31:0] data;
+    add_channel(2, '{6, 7, 8}, 952, 1);
+    add_channel(27, '{33}, 600, 1);
+    foreach (slots[k])
+      add_channel(10 + k, '{slots[k]}, 700 + 20 * k, 1);
+    foreach (nums[i])
+      setup_channel(nums[i]);
+    foreach (slots[k])
+      write_slots(10 + k);
+    stream_start();
+    base = gen_mf;
+    wait_frame(base + 1, 2);
+    foreach (nums[i])
+      check_running(nums[i], base + 1, "before_reset");
+    if (probe_count == 0)
+      $display("NOTE core accesses are not counted: no probe is bound inside the design");
+
+    foreach (widths[k]) begin
+      chan = 10 + k;
+      wait_clear_of(slots[k] / 2);
+      if (ring_taken % 2 == 1)
+        reg_read(REG_ID, data);
+      enable_channel(chan);
+      check(ring_taken % 2 == 1, "bench", $sformatf("%0d requests since the last ring reset", ring_taken));
+      requests = probe_requests;
+      accesses = probe_accesses;
+
+      @(posedge ring_clk);
+      #(offsets[k]);
+      ring_pulse(widths[k]);
+      // First byte in cycle 4 after ring_rst_n rises, the first cycle after the reset ends
+      repeat (3) @(posedge ring_clk);
+      ring_rx_q.delete();
+      ring_access(1'b0, REG_CHAN_CFG + 12'(chan), '0, status, data);
+      check(status == RING_DONE && data == chan_cfg_word(chan, 1'b1), "ring_reset_short",
+            $sformatf("%.2f ns reset %.2f ns after an edge: first access status %0d, CHAN_CFG %h", widths[k], offsets[k],
+                      status, data));
+      repeat (30) @(negedge ring_clk);
+      if (probe_count > 0)
+        check(probe_accesses - accesses == probe_requests - requests && probe_requests - requests == 1, "core_access",
+              $sformatf("%.2f ns reset %.2f ns after an edge: %0d core accesses for %0d ring requests", widths[k],
+                        offsets[k], probe_accesses - accesses, probe_requests - requests));
+      expect_reg(REG_CFG_ERROR, 0, 32'hFFFF_FFFF, "ring_reset_short",
+                 $sformatf("CFG_ERROR after a %.2f ns reset %.2f ns after an edge", widths[k], offsets[k]));
+      expect_reg(REG_LOOP_CFG, LOOP_CFG_RESET, 32'hFFFF_FFFF, "ring_reset_short", "LOOP_CFG");
+      expect_reg(REG_SLOT_CFG + 12'(slots[k]), {1'b1, 7'b0, msi_of(chan), 2'b00, 6'(slots[k]), 2'b00, 6'(chan)},
+                 32'hFFFF_FFFF, "ring_reset_short", $sformatf("SLOT_CFG %0d", slots[k]));
+    end
+
+    foreach (nums[i]) begin
+      check_running(nums[i], base + 1, "traffic");
+      check_events(nums[i], "traffic");
+      expect_reg(REG_CHAN_CFG + 12'(nums[i]), chan_cfg_word(nums[i], 1'b1), 32'hFFFF_FFFF, "ring_reset_short",
+                 $sformatf("CHAN_CFG %0d", nums[i]));
+    end
+  endtask
+
+  // Every cycle valid, all 40 slots used, a single slot and a wide channel at Cm 952
+  task automatic full_load(ref int nums[$]);
+    int lane0 [$];
+    for (int s = 0; s < 40; s += 2)
+      lane0.push_back(s);
+    add_channel(5, lane0, 952, 19);
+    add_channel(0, '{1}, 952, 1);
+    add_channel(9, '{3, 5, 7, 9, 11, 13, 15, 17}, 951, 7);
+    add_channel(12, '{19, 21, 23, 25, 27, 29}, 900, 5);
+    add_channel(20, '{31, 33, 35, 37}, 476, 3);
+    add_channel(31, '{39}, 454, 1);
+    nums = '{5, 0, 9, 12, 20, 31};
+    foreach (nums[i])
+      setup_channel(nums[i]);
+    stream_start();
+  endtask
+
+  // Reads the fill of each channel over the ring in turn, while fill_sampling is set. It
+  // leaves the ring idle for two cycles after each read, so that the test's own reads get in.
+  task automatic sample_fill(int nums[$]);
+    logic [31:0] data;
+    int          fill;
+    while (fill_sampling) begin
+      foreach (nums[i]) begin
+        if (!fill_sampling)
+          break;
+        reg_read(REG_CHAN_STATUS + 12'(nums[i]), data);
+        fill = int'(data[24:16]);
+        if (data[1:0] == 2'd3) begin
+          if (fill < fill_min[nums[i]])
+            fill_min[nums[i]] = fill;
+          if (fill > fill_max[nums[i]])
+            fill_max[nums[i]] = fill;
+        end
+        repeat (2) @(negedge ring_clk);
+      end
+    end
+  endtask
+
+  task automatic report_fill(int nums[$], string what);
+    foreach (nums[i])
+      $display("NOTE %s: channel %0d on %0d slots held %0d to %0d words (start level %0d, %0d slot words)", what,
+               nums[i], chans[nums[i]].ts, fill_min[nums[i]], fill_max[nums[i]], 6 * chans[nums[i]].ts,
+               12 * chans[nums[i]].ts);
+  endtask
+
+  task automatic check_clean(int nums[$], string group);
+    foreach (nums[i]) begin
+      check_chan_status(nums[i], 3, group);
+      check_events(nums[i], group);
+      check_gmp_errors(nums[i], group);
+    end
+    expect_reg(REG_ALIGN_LOSS, 0, 32'hFFFF_FFFF, group, "ALIGN_LOSS");
+    expect_reg(REG_CFG_ERROR, 0, 32'hFFFF_FFFF, group, "CFG_ERROR");
+    check_global(group);
+  endtask
+
+  int full_load_nums [$];
+  int full_load_start;
+
+  // Four whole multiframes at full input rate after the channels start
+  task automatic test_full_rate();
+    int nums [$];
+    int base;
+    bit events_clean;
+    full_load(nums);
+    base = gen_mf;
+    wait_frame(base + 1, 0);
+    wait_cycles(300);
+    foreach (nums[i])
+      check_start_rate(nums[i], "rate");
+    wait_frame(base + 1, 3);
+    window_on = 1'b1;
+    fill_sampling = 1'b1;
+    fork
+      sample_fill(nums);
+    join_none
+    for (int m = base + 2; m <= base + 4; m++) begin
+      wait_frame(m, 10);
+      check_global("full_rate");
+    end
+    wait_frame(base + 5, 3);
+    window_on = 1'b0;
+    fill_sampling = 1'b0;
+    while (ring_busy)
+      @(negedge ring_clk);
+
+    foreach (nums[i])
+      check_running(nums[i], base + 1, "full_rate");
+    check_clean(nums, "full_rate");
+    events_clean = group_fails.exists("full_rate") ? group_fails["full_rate"] == 0 : 1'b0;
+    check(window_valid == window_cycles, "full_rate", "rx_valid was low in the window");
+    report_fill(nums, "full rate");
+    $display("NOTE full-rate window of %0d cycles from mf %0d frame 3 to mf %0d frame 3", window_cycles, base + 1, base + 5);
+    figure_rate("slot_words_per_cycle", window_clean && events_clean && fail_count == 0 ? 2 * window_valid : 0,
+                window_cycles);
+    full_load_nums  = nums;
+    full_load_start = base + 1;
+  endtask
+
+  // The multiframe period steps by step_ppm up, up, down and down over four multiframes
+  task automatic test_density_step();
+    int  nums [$];
+    int  step_ppm;
+    int  first;
+    int  start;
+    real mf_cycles [5];
+    step_ppm = 2000;
+    void'($value$plusargs("step_ppm=%d", step_ppm));
+    if (full_load_nums.size() > 0) begin
+      nums  = full_load_nums;
+      start = full_load_start;
+    end else begin
+      full_load(nums);
+      start = gen_mf + 1;
+      wait_frame(start, 3);
+    end
+    first = gen_mf + 1;
+    mf_cycles[0] = real'(MF_VALID);
+    for (int k = 1; k < 5; k++)
+      mf_cycles[k] = k < 3 ? mf_cycles[k - 1] * (1.0 + step_ppm * 1.0e-6) : mf_cycles[k - 1] / (1.0 + step_ppm * 1.0e-6);
+    for (int k = 1; k < 5; k++) begin
+      mf_gaps[(first + k - 1) % MAX_MF] = int'(mf_cycles[k]) - MF_VALID;
+      $display("NOTE multiframe %0d: %0d idle cycles", first + k - 1, mf_gaps[(first + k - 1) % MAX_MF]);
+    end
+    valid_mode = VALID_SPREAD;
+    gap_junk   = 1'b1;
+    foreach (nums[i]) begin
+      fill_min[nums[i]] = NEVER;
+      fill_max[nums[i]] = -1;
+    end
+    fill_sampling = 1'b1;
+    fork
+      sample_fill(nums);
+    join_none
+    for (int m = first; m < first + 4; m++) begin
+      wait_frame(m, 10);
+      check_global("density_step");
+    end
+    wait_frame(first + 4, 3);
+    fill_sampling = 1'b0;
+    while (ring_busy)
+      @(negedge ring_clk);
+
+    foreach (nums[i])
+      check_running(nums[i], start, "density_step");
+    check_clean(nums, "density_step");
+    report_fill(nums, $sformatf("steps of %0d ppm", step_ppm));
+  endtask
+
+  // Codewords of the second generator in the JC of single-slot channels, a reference in one
+  // multiframe and the test codeword in the next. A wrong MSI keeps every channel waiting, so
+  // only their GMP sinks act.
+  task automatic test_jc_layout();
+    logic [47:0] layout [3 * LAYOUT_CASES];
+    logic [47:0] expected;
+    logic [31:0] data;
+    bit          synced;
+    int          cm;
+    logic [17:0] sigma;
+    int          cnd;
+    int          crc6_errors;
+    int          crc9_errors;
+    int          base;
+    int          frame;
+    odtu_chan    ch;
+    read_layout(layout);
+    check(LAYOUT_CASES <= n_chan, "bench", "more codewords than channels");
+    mfas_mode = 1;
+    for (int i = 0; i < LAYOUT_CASES; i++) begin
+      add_channel(i, '{i}, 952, 1);
+      msi_override[i] = msi_of(i) ^ 8'hFF;
+      setup_channel(i);
+    end
+    stream_start();
+    base = gen_mf;
+    for (int i = 0; i < LAYOUT_CASES; i++) begin
+      jc_forced[i][base % MAX_MF]       = 1'b1;
+      jc_force[i][base % MAX_MF]        = layout[3 * i];
+      jc_forced[i][(base + 1) % MAX_MF] = 1'b1;
+      jc_force[i][(base + 1) % MAX_MF]  = layout[3 * i + 1];
+      jc_forced[i][(base + 2) % MAX_MF] = 1'b1;
+      jc_force[i][(base + 2) % MAX_MF]  = layout[3 * i];
+    end
+
+    // Each channel is read between the decode of its test codeword and its next JC
+    wait_frame(base + 1, 0);
+    for (int i = 0; i < LAYOUT_CASES; i++) begin
+      frame = i / 2;
+      wait_frame(base + 1, frame + 2);
+      wait_clear_of(frame);
+      expected    = layout[3 * i + 2];
+      synced      = expected[43];
+      cm          = int'(expected[42:33]);
+      sigma       = expected[32:15];
+      cnd         = int'(expected[14:8]);
+      crc6_errors = int'(expected[7:4]);
+      crc9_errors = int'(expected[3:0]);
+      ch = chans[i];
+      check(ch.sink.synced == synced && ch.sink.cm == cm && ch.sink.sigma == sigma && ch.sink.cnd == cnd
+            && ch.sink.crc6_errors == crc6_errors && ch.sink.crc9_errors == crc9_errors, "layout_model",
+            $sformatf("case %0d: model synced %0d Cm %0d sigma %h CnD %0d errors %0d %0d, generator %0d %0d %h %0d %0d %0d",
+                      i, ch.sink.synced, ch.sink.cm, ch.sink.sigma, ch.sink.cnd, ch.sink.crc6_errors,
+                      ch.sink.crc9_errors, synced, cm, sigma, cnd, crc6_errors, crc9_errors));
+
+      reg_read(REG_CHAN_STATUS + 12'(i), data);
+      check(data[2] == synced && data[1:0] == 2'd1, "jc_layout",
+            $sformatf("case %0d: synchronized %0d in state %0d, expected %0d in 1", i, data[2], data[1:0], synced));
+      reg_read(REG_CHAN_CM + 12'(i), data);
+      check(int'(data[9:0]) == cm, "jc_layout", $sformatf("case %0d: Cm %0d, expected %0d", i, data[9:0], cm));
+      reg_read(REG_CHAN_CND + 12'(i), data);
+      check(data[17:0] == sigma && int'(data[30:24]) == cnd, "jc_layout",
+            $sformatf("case %0d: sigma %h CnD %0d, expected %h and %0d", i, data[17:0], data[30:24], sigma, cnd));
+      reg_read(REG_CHAN_GMP_ERR + 12'(i), data);
+      check(int'(data[15:0]) == crc6_errors && int'(data[31:16]) == crc9_errors, "jc_layout",
+            $sformatf("case %0d: CRC-6 errors %0d, CRC-9 errors %0d, expected %0d and %0d", i, data[15:0], data[31:16],
+                      crc6_errors, crc9_errors));
+      check(gen_mf == base + 1 || (gen_mf == base + 2 && gen_frame < frame - 1), "bench",
+            $sformatf("case %0d read after the next JC of its slot", i));
+    end
+  endtask
+
   initial begin : main
+    string tests [$];
+    int    from;
     bench_started = 1'b0;
     bench_init();
     model_selftest();
     bench_start();
-    case (test_name)
-      "workload":   test_workload();
-      "burst":      test_burst();
-      "wide77":     test_wide(VALID_BURST);
-      "wide100":    test_wide(VALID_FULL);
-      "single":     test_single();
-      "config":     test_config();
-      "squelch":    test_squelch();
-      "align":      test_align();
-      "core_reset": test_core_reset();
-      "ring_reset": test_ring_reset();
-      "reset_race": test_reset_race();
-      default:      check(0, "bench", {"unknown test ", test_name});
-    endcase
+
+    // A run may hold several tests, separated by commas. Each test after the first starts
+    // from a core reset, apart from density_step, which goes on with the channels of full_rate.
+    from = 0;
+    for (int i = 0; i <= test_name.len(); i++)
+      if (i == test_name.len() || test_name[i] == ",") begin
+        tests.push_back(test_name.substr(from, i - 1));
+        from = i + 1;
+      end
+    foreach (tests[i]) begin
+      if (i > 0 && !(tests[i] == "density_step" && tests[i - 1] == "full_rate"))
+        bench_restart();
+      if (tests.size() > 1)
+        $display("NOTE test %s from %0t in multiframe %0d", tests[i], $realtime, gen_mf);
+      case (tests[i])
+        "workload":         test_workload();
+        "burst":            test_burst();
+        "wide77":           test_wide(VALID_BURST);
+        "wide100":          test_wide(VALID_FULL);
+        "single":           test_single();
+        "config":           test_config();
+        "squelch":          test_squelch();
+        "align":            test_align();
+        "core_reset":       test_core_reset();
+        "ring_reset":       test_ring_reset();
+        "reset_race":       test_reset_race();
+        "reset_phase":      test_reset_phase();
+        "ring_reset_short": test_ring_reset_short();
+        "full_rate":        test_full_rate();
+        "density_step":     test_density_step();
+        "jc_layout":        test_jc_layout();
+        default:            check(0, "bench", {"unknown test ", tests[i]});
+      endcase
+    end
     finish_run();
   end
 
