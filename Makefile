@@ -29,7 +29,7 @@ early: $(PLACE_OUT)
 # Every stage from the RTL to the GDS, the ECO included, then the project's own checks and the
 # sign-off command. Its failures are the next work.
 OWN_CHECKS := check-layout check-layout-bad check-rules check-rules-bad check-clock check-clock-bad \
-  scan-flush scan-flush-bad xprop xprop-bad
+  scan-flush scan-flush-bad xprop xprop-bad reset-probes reset-probes-bad
 
 signoff: gds views
 	@status=0; \

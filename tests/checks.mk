@@ -55,4 +55,37 @@ xprop-bad:
 	@grep -E 'unknown|XPROP' $(XPROP_DIR)/bad/xprop.log | head -8
 	@grep -q 'unknown ring output.*reading register 2' $(XPROP_DIR)/bad/xprop.log && grep -q 'XPROP FAIL' $(XPROP_DIR)/bad/xprop.log
 
-.PHONY: scan-flush scan-flush-bad xprop xprop-bad
+# RESET AND HANDSHAKE PROBES
+# The bench with probes bound into the four reset synchronizers and the handshake, on the reset
+# tests: the flop that drives each reset tree may see a change only on its own clock edge, and
+# the core may never perform more accesses than the ring handed over.
+PROBE_DIR := $(CHECKS_DIR)/probes
+PROBE_TESTS := reset_race,reset_phase ring_reset,ring_reset_short core_reset
+probe_file_list = { python3 -c 'import json, sys; print("\n".join(sys.argv[1] + name for name in json.load(open("design.json"))["files"]))' '$(1)'; \
+  printf '%s\n' $(wildcard tb/models/*.sv) tests/models/asap7_clock_gate.sv tb/odtu_model.sv tb/odtu_slice_tb.sv \
+  tests/cases/odtu_slice_probes.sv +test=$(2) $(3); }
+
+reset-probes:
+	@mkdir -p $(PROBE_DIR)
+	@status=0; for test in $(PROBE_TESTS); do \
+	  $(call probe_file_list,,$$test,) > $(PROBE_DIR)/$$test.f; \
+	  $(call run_four_state,$(PROBE_DIR)/$$test.f,odtu_slice_tb,1) > $(PROBE_DIR)/$$test.log 2>&1 || status=1; \
+	  grep -E '^(CHECK probes|MISMATCH|BENCH)' $(PROBE_DIR)/$$test.log | head -5; \
+	  grep -q '^CHECK probes [1-9][0-9]* checks 0 failures' $(PROBE_DIR)/$$test.log && grep -q '^BENCH PASS' $(PROBE_DIR)/$$test.log || status=1; \
+	done; exit $$status
+
+# The same run must fail on a copy of the RTL whose reset synchronizer lets the pin clear the
+# flop that feeds the reset tree.
+reset-probes-bad:
+	@rm -rf $(PROBE_DIR)/bad && mkdir -p $(PROBE_DIR)/bad
+	cp -r rtl $(PROBE_DIR)/bad/
+	patch -s -d $(PROBE_DIR)/bad -p1 < tests/cases/reset_sync_pin_clears_second_flop.patch
+	@$(call probe_file_list,$(PROBE_DIR)/bad/,reset_race$(comma)reset_phase,+define+RESET_FLOP_INPUT=!stage2_n) > $(PROBE_DIR)/bad/files.f
+	@if $(call run_four_state,$(PROBE_DIR)/bad/files.f,odtu_slice_tb,1) > $(PROBE_DIR)/bad/probes.log 2>&1; then \
+	  echo "probe run passed a reset synchronizer whose pin reaches the reset flop's input"; exit 1; fi
+	@grep -E '^MISMATCH reset_sync' $(PROBE_DIR)/bad/probes.log | head -3
+	@grep -q '^MISMATCH reset_sync' $(PROBE_DIR)/bad/probes.log && grep -q '^BENCH FAIL' $(PROBE_DIR)/bad/probes.log
+
+comma := ,
+
+.PHONY: scan-flush scan-flush-bad xprop xprop-bad reset-probes reset-probes-bad
