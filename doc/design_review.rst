@@ -32,7 +32,7 @@ plusargs.
      - serious
      - Choice and commit in one stage. The stage after it only registers addresses and
        cannot refuse.
-     - ``test=wide100``; ``test=single`` (one-slot channel, no read without a credit);
+     - ``test=wide100``; ``test=single,jc_layout`` (one-slot channel, no read without a credit);
        placed timing of the scheduler in the run records
    * - R3
      - Reading started when the channel as a whole held six words. For a 40-slot channel
@@ -78,9 +78,9 @@ plusargs.
      - Each side receives the other side's reset through a reset synchronizer with
        asynchronous assertion, the core reloads its last-seen toggle from the
        synchronized request, and the ring node drops a request open across a core reset.
-     - ``test=core_reset`` and ``test=reset_race`` (one-cycle core resets at many phases of
+     - ``test=core_reset`` and ``test=reset_race,reset_phase`` (one-cycle core resets at many phases of
        ``ring_clk`` against reads and writes, no write repeated and none taken when answered
-       not ready); ``test=ring_reset`` (ring reset alone in mid-traffic, a request in the
+       not ready); ``test=ring_reset,ring_reset_short`` (ring reset alone in mid-traffic, a request in the
        first cycle allowed after it)
    * - R8
      - Rounds were numbered from 0 while G.709 numbers entities from 1. For an ODU1 on
@@ -111,7 +111,7 @@ plusargs.
      - minor
      - Stated as contention in the plan.
      - Assertion in the design: an uncontended credit reaches ``tx_data`` within seven
-       cycles (``test=single``)
+       cycles (``test=single,jc_layout``)
    * - R12
      - The 181 x 113 um figure was a core, and any margin inside it pushed utilization
        above 50%.
@@ -141,7 +141,7 @@ were fixed the same way:
      - serious
      - The core answers every request toggle, as not ready when a reset absorbed it, and the
        ring side waits for that answer.
-     - ``test=reset_race``
+     - ``test=reset_race,reset_phase``
    * - R14
      - The scan stitch left each scan output's tie-off net under the port's name, so a
        written netlist joined it to the last flop of the chain and 346 registers read a
@@ -150,3 +150,73 @@ were fixed the same way:
      - The stitch removes the tie-off cells and nets, and every port gets its own buffer.
      - The sign-off command's equivalence and structure checks on the placed netlist in CI
 
+Second review
+-------------
+
+A second reading of the plan against the requirements gave five more cases. Each was
+worked through the design as it stood and given a directed test, a probe or a layout run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R15
+     - The pin cleared both flops of each reset synchronizer, so the input of the flop that
+       drives the reset tree fell at any point of the cycle. That flop could go metastable
+       and hand synchronous resets and clock-gate enables a level that some registers
+       took and others did not, while traffic or a register write went on.
+     - serious
+     - The pin clears only the first flop. Two plain flops carry assertion and release, so
+       the reset tree changes only on a clock edge. Release stays three cycles after the
+       pin.
+     - ``test=reset_race,reset_phase`` (resets at four phases of the core cycle in
+       mid-traffic with a write in flight); the reset probes of ``make reset-probes``,
+       which fail on the former synchronizer
+   * - R16
+     - Read as written, the loop had no measure of the input rate: at 100% valid cycles
+       and Cm 952 each slot is written faster than a rate word for 77% reads it, and the
+       FIFOs overflow within a multiframe.
+     - none
+     - Already in the design: the loop counts the core cycles of every multiframe and
+       divides by that count, and channels start one multiframe after it is known. The
+       specification now bounds the change of that count between multiframes to 0.2%
+       (0.4% empties a one-slot channel).
+     - ``test=full_rate,density_step`` (four multiframes at 100% valid with a 20-slot and
+       a one-slot channel at Cm 952, then steps of 0.2% up and down)
+   * - R17
+     - A ring reset pulse between two ring edges clears the request toggle one edge later.
+       A core copy taken from the pin would have ended by then, and the core would take the
+       toggle's fall as a new request.
+     - none
+     - Already in the design: the core's copy comes from the ring side's synchronized
+       reset, which holds until after the toggle has cleared, and the core reloads its
+       last-seen toggle for two more cycles.
+     - ``test=ring_reset,ring_reset_short`` (pulses of 0.2 to 9 ns after a completed write,
+       no access without a request, an access in the first allowed cycle)
+   * - R18
+     - Via stacks from the rails and macro stripes to M8 and M9 need metal on M6 and M7,
+       and rails and reserved tracks repeat at different pitches. Removing the macros'
+       stacks that met a reserved track left the loop context macro 131 mV of drop, and
+       the rails' square 54 nm M6 patches stood closer to 277 of the 480 reserved M6
+       tracks than the 72 nm that the spacing table asks beside them.
+     - serious
+     - Each macro stripe gets its own M8 strap and six stacks whose M6 and M7 parts sit on
+       free tracks, with a short M5 jog where needed. Rail stacks use a via with a
+       one-wire M6 patch, and each reserved track is chosen clear of every shape by that
+       shape's own spacing.
+     - The sign-off IR drop and DRC checks; the reserved-track rule of ``make check-rules``
+       with the spacing table, which fails on the earlier layout
+   * - R19
+     - ΣC8D and its CRC-9 and parity need 30 bits, and JC4 to JC6 hold 24. Without the
+       position of every bit, an extractor and a model could share a wrong layout.
+     - none
+     - Already in the specification: every JC bit from ITU-T G.709 Annex D (D8, D9, D17,
+       D18 and two CRC-9 bits in JC1 to JC3).
+     - ``test=single,jc_layout`` with codewords from a second generator that shares no
+       code with the first, including single-bit errors in the ΣC8D bits of JC1 and JC2
+       and the CRC-9 bits of JC3 and JC6

@@ -412,6 +412,13 @@ loop updates every channel, all within 100 cycles:
 KP and KI are the shift counts in ``LOOP_CFG`` (8 and 4 after reset). A new R applies
 from the cycle after the loop writes it.
 
+Because T is measured in every multiframe, R follows the valid density of the input from
+77% of cycles up to every cycle. R is set from the multiframe before, so T may change by at
+most 0.2% from one multiframe to the next (38 cycles at 19,120). A deframer whose gaps
+follow a fixed clock ratio changes T by a few cycles. A larger step moves each slot's fill
+by about 952 words times the step before the loop can follow, and from 0.4% a one-slot
+channel can empty or overflow its FIFO, which squelches it.
+
 Credits
 ~~~~~~~
 
@@ -501,8 +508,10 @@ core is in reset, or until the node has seen the core's reset end, a request for
 slice is answered with status 1 (not ready) and nothing is accessed. The master repeats
 such a request. An access that is open when the core resets is answered by the core: as
 not ready if the reset kept the core from taking it, and with its result if the core took
-it after the reset ended. A reset of either side never makes a register access happen
-twice or without a request.
+it after the reset ended. An access that the core performed just before a core reset,
+whose answer had not yet reached the node, is also answered as not ready. The reset
+clears its effect, and the master repeats it. Apart from that repeat, a reset of either
+side never makes a register access happen twice or without a request.
 
 Register map
 ~~~~~~~~~~~~
@@ -629,9 +638,9 @@ Requests that meet
 Resets
 ------
 
-``core_rst_n`` and ``ring_rst_n`` are caught at once, however short the pulse, and act
-inside the slice from the second rising edge of their own clock after the pin falls, for
-at least one cycle. They are released inside the slice three cycles of their own clock
+``core_rst_n`` and ``ring_rst_n`` are caught at once, however short the pulse. The
+internal reset rises at the second rising edge of its own clock after the pin falls, so
+registers take it at the third, and it lasts at least one cycle. They are released inside the slice three cycles of their own clock
 after they rise. Below, cycle 1 after a reset pin
 rises is the cycle that ends with the first rising edge of that clock after it, with the
 pin meeting the synchronizer's recovery time at that edge.
