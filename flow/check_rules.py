@@ -6,8 +6,9 @@ clock layers: every clock net from the port to the inputs of the last cluster bu
   via stacks at pins, and no such net also drives a register.
 padding: every cell with five or more signal pins has one free site on each side; only filler
   cells (CLASS CORE SPACER) may stand there.
-reserved tracks: in every group of four neighbouring M6 and M7 tracks, one is free of any wire,
-  via or pin across the die.
+reserved tracks: in every group of four neighbouring M6 and M7 tracks, one is free across the
+  die: a minimum-width wire on it would meet every wire, via and pin at the spacing that the
+  layer's spacing table asks beside the wider of the two.
 """
 import argparse
 import re
@@ -43,7 +44,8 @@ def read_lef(paths):
                 body = words[i:end]
                 if "ROUTING" in body:
                     layers[name] = {"width": float(body[body.index("WIDTH") + 1]),
-                                    "direction": body[body.index("DIRECTION") + 1]}
+                                    "direction": body[body.index("DIRECTION") + 1],
+                                    "spacing": spacing_table(body)}
                 i = end
             elif word == "VIA" and i + 1 < len(words):
                 name = words[i + 1]
@@ -72,6 +74,28 @@ def read_lef(paths):
                 masters[name] = master
             i += 1
     return masters, layers, vias, site_width
+
+
+def spacing_table(body):
+    """Spacing beside a shape as a list of (least width, spacing), from the layer's
+    SPACINGTABLE with its first parallel-run column, or from its plain SPACING."""
+    if "SPACINGTABLE" in body:
+        i = body.index("SPACINGTABLE")
+        end = body.index(";", i)
+        rows = []
+        j = i
+        while True:
+            try:
+                j = body.index("WIDTH", j + 1, end)
+            except ValueError:
+                break
+            rows.append((float(body[j + 1]), float(body[j + 2])))
+        return rows
+    return [(0.0, float(body[body.index("SPACING") + 1]))]
+
+
+def spacing_beside(table, width):
+    return max(spacing for least, spacing in table if width >= least - 1e-6)
 
 
 def via_shapes(words, i, name, scale=1.0):
@@ -353,18 +377,24 @@ def main():
             return 2
         _, start, count, step = grid[0]
         half = layers[layer]["width"] / 2
+        table = layers[layer]["spacing"]
+        # A track is taken when a minimum-width wire on it would overlap a shape or stand
+        # closer to it than the spacing that the wider of the two needs.
         used = set()
         for x1, y1, x2, y2 in shapes[layer]:
             low, high = (y1, y2) if horizontal else (x1, x2)
-            first = int((low - half - start) // step)
-            for index in range(max(first, 0), min(int((high + half - start) // step) + 2, count)):
+            keep = spacing_beside(table, max(min(x2 - x1, y2 - y1), 2 * half))
+            first = int((low - half - keep - start) // step)
+            last = int((high + half + keep - start) // step) + 2
+            for index in range(max(first, 0), min(last, count)):
                 centre = start + index * step
-                if centre + half > low + 1e-4 and centre - half < high - 1e-4:
+                gap = max(low - (centre + half), (centre - half) - high)
+                if gap < keep - 1e-4:
                     used.add(index)
         for group in range(count // 4):
             groups += 1
             if all(index in used for index in range(4 * group, 4 * group + 4)):
-                track_faults.append("%s: tracks %d to %d (from %.3f um) all carry metal" % (
+                track_faults.append("%s: tracks %d to %d (from %.3f um) all taken by metal or its spacing" % (
                     layer, 4 * group, 4 * group + 3, start + 4 * group * step))
 
     for title, faults, checked in (("clock layers", clock_faults, "%d tree nets" % len(tree_nets)),
