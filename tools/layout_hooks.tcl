@@ -25,3 +25,16 @@ proc use_extraction_rules {rules_file} {
 proc extract_for_timing {} {
   extract_parasitics -for_timing
 }
+
+# Steps that stay only if a test passes after them, and are otherwise taken back with their
+# wiring. Both run in the caller's scope. Returns 1 when the steps stay.
+proc keep_if_better {steps test} {
+  begin_trial
+  uplevel 1 $steps
+  if {[uplevel 1 [list expr $test]]} {
+    end_trial -keep
+    return 1
+  }
+  end_trial -undo
+  return 0
+}
