@@ -26,6 +26,39 @@ foreach inst [$block getInsts] {
 }
 puts "clock tree: [llength $macro_clock_pins] macro clock pins set aside"
 
+# CLOCK GATES BESIDE THEIR REGISTERS
+# Placement leaves most gates by their enable logic, 20 to 50 um from their registers, where a
+# few dozen of them share a small patch. The nets from their leaf buffers and to the buffers
+# after them then crowd M6 and M7 there, and the router dives under supply pads on M5. Each gate
+# moves to the middle of its registers before the tree is built, and the enables have ample
+# slack for the longer wire.
+set moved_gates 0
+set gate_distance 0.0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set sum_x 0.0
+  set sum_y 0.0
+  set loads 0
+  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set box [[$iterm getInst] getBBox]
+    set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0}]
+    set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0}]
+    incr loads
+  }
+  if {$loads == 0} continue
+  set box [$inst getBBox]
+  set x [expr {int($sum_x / $loads - [$box getDX] / 2.0)}]
+  set y [expr {int($sum_y / $loads - [$box getDY] / 2.0)}]
+  lassign [$inst getLocation] old_x old_y
+  set gate_distance [expr {$gate_distance + abs($x - $old_x) + abs($y - $old_y)}]
+  $inst setLocation $x $y
+  incr moved_gates
+}
+detailed_placement
+puts [format "clock tree: %d clock gates moved to their registers, %.1f um on average" $moved_gates \
+  [expr {$moved_gates ? $gate_distance / $moved_gates / $dbu : 0.0}]]
+
 # CORE CLOCK SINKS
 # A clock gate counts as many times as it has registers, so the centre is that of all registers.
 set clock_net [$block findNet core_clk]

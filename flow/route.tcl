@@ -19,9 +19,11 @@ puts [format "global route: wns %.1f tns %.1f hold %.1f" [worst_slack -max] [tot
 report_checks -path_delay max -group_path_count 5 -fields {slew cap} -digits 1 > $report/global_setup.txt
 
 # REPAIR ON GLOBAL ROUTES
+# Without a margin, setup repair here sizes cells down and to slower threshold voltages wherever
+# paths meet, and can leave as little as 10 ps. The margin keeps about what the tree left.
 global_route -start_incremental
 repair_design
-repair_timing -setup -skip_last_gasp
+repair_timing -setup -skip_last_gasp -setup_margin 20
 repair_timing -hold -hold_margin 10
 detailed_placement
 global_route -end_incremental
@@ -29,10 +31,15 @@ estimate_parasitics -global_routing
 puts [format "global route repaired: wns %.1f tns %.1f hold %.1f" [worst_slack -max] [total_negative_slack -max] [worst_slack -min]]
 
 # DETAILED ROUTE
+proc marker_count {drc_report} {
+  set drc_file [open $drc_report]
+  set count [regexp -all {violation type:} [read $drc_file]]
+  close $drc_file
+  return $count
+}
+
 detailed_route -output_drc $report/drc.rpt -verbose 1
-set drc_file [open $report/drc.rpt]
-set markers [regexp -all {violation type:} [read $drc_file]]
-close $drc_file
+set markers [marker_count $report/drc.rpt]
 puts "detailed route: $markers markers"
 
 # CLOCK TRUNK LAYERS
@@ -82,33 +89,50 @@ proc trunk_detours {} {
   return $found
 }
 
+proc detour_pieces {detours} {
+  set count 0
+  dict for {net_name boxes} $detours {
+    incr count [llength $boxes]
+  }
+  return $count
+}
+
+# A round stays only if it leaves fewer detour pieces and no more markers than it found, and the
+# rounds stop at the first that does not. Without that test a round can push a detour onto
+# another net or leave markers, and the next round starts from a worse layout.
 set detours [trunk_detours]
 set rounds 0
 while {[dict size $detours] && $rounds < 3} {
   incr rounds
-  puts "clock trunk layers: round $rounds, detours below M6 on [join [dict keys $detours] { }]"
-  set held {}
-  global_route -start_incremental
-  dict for {net_name boxes} $detours {
-    foreach box $boxes {
-      lassign $box xmin ymin xmax ymax lowest
-      for {set level $lowest} {$level <= 5} {incr level} {
-        lappend held [odb::dbObstruction_create $block [[ord::get_db_tech] findRoutingLayer $level] \
-          [expr {$xmin - 100}] [expr {$ymin - 100}] [expr {$xmax + 100}] [expr {$ymax + 100}]]
+  puts "clock trunk layers: round $rounds, [detour_pieces $detours] detour pieces below M6 on [join [dict keys $detours] { }]"
+  set kept [keep_if_better {
+    set held {}
+    global_route -start_incremental
+    dict for {net_name boxes} $detours {
+      foreach box $boxes {
+        lassign $box xmin ymin xmax ymax lowest
+        for {set level $lowest} {$level <= 5} {incr level} {
+          lappend held [odb::dbObstruction_create $block [[ord::get_db_tech] findRoutingLayer $level] \
+            [expr {$xmin - 100}] [expr {$ymin - 100}] [expr {$xmax + 100}] [expr {$ymax + 100}]]
+        }
       }
+      odb::dbWire_destroy [[$block findNet $net_name] getWire]
     }
-    odb::dbWire_destroy [[$block findNet $net_name] getWire]
-  }
-  global_route -end_incremental
-  detailed_route -output_drc $report/drc.rpt -verbose 1
-  foreach obstruction $held {
-    odb::dbObstruction_destroy $obstruction
-  }
-  set detours [trunk_detours]
+    global_route -end_incremental
+    detailed_route -output_drc $report/drc_round.rpt -verbose 1
+    foreach obstruction $held {
+      odb::dbObstruction_destroy $obstruction
+    }
+    set round_detours [trunk_detours]
+    set round_markers [marker_count $report/drc_round.rpt]
+  } {[detour_pieces $round_detours] < [detour_pieces $detours] && $round_markers <= $markers}]
+  puts [format "clock trunk layers: round %d %s, %d pieces and %d markers after it" $rounds \
+    [expr {$kept ? "kept" : "taken back"}] [detour_pieces $round_detours] $round_markers]
+  if {!$kept} break
+  set detours $round_detours
+  set markers $round_markers
+  file copy -force $report/drc_round.rpt $report/drc.rpt
 }
-set drc_file [open $report/drc.rpt]
-set markers [regexp -all {violation type:} [read $drc_file]]
-close $drc_file
 puts "clock trunk layers: [dict size $detours] nets with detours after $rounds rounds, $markers markers"
 
 # ANTENNAS
