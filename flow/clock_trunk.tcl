@@ -1,7 +1,7 @@
 # CLOCK TRUNK
 # Sourced after the tree is built. Every clock net that drives a buffer, an inverter or a clock
-# gate, from the port to the inputs of the last cluster buffers, takes the double-width rule and
-# is held to M6 and M7.
+# gate, from the port to the inputs of the last cluster buffers, takes a trunk rule and is held to
+# M6 and M7.
 set trunk_nets 0
 set mixed {}
 foreach net [[ord::get_db_block] getNets] {
@@ -22,7 +22,13 @@ foreach net [[ord::get_db_block] getNets] {
   if {$drives_tree && $drives_sink} {
     lappend mixed [$net getName]
   } elseif {$drives_tree} {
-    assign_ndr -ndr clock_trunk -net [$net getName]
+    # A double-width stub of such a short net stood 16 nm beside reserved tracks, where the
+    # spacing table asks 72 nm beside wires that wide.
+    if {[string match clknet_* [$net getName]]} {
+      assign_ndr -ndr clock_branch -net [$net getName]
+    } else {
+      assign_ndr -ndr clock_trunk -net [$net getName]
+    }
     hold_net_to_layers [$net getName] M6-M7
     incr trunk_nets
   }

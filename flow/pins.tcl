@@ -38,7 +38,9 @@ set_io_pin_constraint -pin_names [ports_matching ring_*] -region bottom:8-[forma
 set_io_pin_constraint -pin_names [ports_matching scan_*] -region top:*
 
 set corner_x [expr {$margin + 1.0}]
-place_pin -pin_name core_clk -layer M5 -location [list $corner_x 0] -force_to_die_boundary
+# The clock pin sits on M7 so that its net leaves on a clock layer. On M5 the router ran
+# 1.5 um along the edge on M4 and up on M3 to the first trunk buffer.
+place_pin -pin_name core_clk -layer M7 -location [list $corner_x 0] -force_to_die_boundary
 place_pin -pin_name core_rst_n -layer M5 -location [list [expr {$corner_x + 1.0}] 0] -force_to_die_boundary
 
 place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 2

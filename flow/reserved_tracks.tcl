@@ -5,9 +5,19 @@
 # are not multiples of the track pitch, so a fixed phase would meet them, while every group holds
 # a clear track. The macros are fed afterwards by stacks that keep to the other tracks.
 
-# Supply shapes on one layer: {x1 y1 x2 y2} for wires and for the layer's part of vias.
+# Supply shapes and port pins on one layer: {x1 y1 x2 y2} for wires, pins and the layer's part
+# of vias.
 proc supply_shapes {layer_name} {
   set shapes {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        if {[[$box getTechLayer] getName] eq $layer_name} {
+          lappend shapes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+      }
+    }
+  }
   foreach net_name {VDD VSS} {
     foreach swire [[[ord::get_db_block] findNet $net_name] getSWires] {
       foreach sbox [$swire getWires] {

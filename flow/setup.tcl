@@ -25,8 +25,12 @@ foreach lib [[ord::get_db] getLibs] {
 set_placement_padding -masters $padded_masters -left 1 -right 1
 puts "padding: [llength $padded_masters] masters with five or more signal pins"
 
-# CLOCK TRUNK RULE
-# Double width and spacing on M6 and M7, given to the trunk nets once the tree is built.
+# CLOCK TRUNK RULES
+# Double width and spacing on M6 and M7 for the long trunk nets, double spacing alone for the
+# short nets that the tree builder adds below the taps, given once the tree is built.
 if {[[ord::get_db_block] findNonDefaultRule clock_trunk] eq "NULL"} {
   create_ndr -name clock_trunk -width {M6:M7 *2} -spacing {M6:M7 *2}
+}
+if {[[ord::get_db_block] findNonDefaultRule clock_branch] eq "NULL"} {
+  create_ndr -name clock_branch -spacing {M6:M7 *2}
 }
