@@ -14,3 +14,6 @@ route-03,2026-12-20,32,routed and filled,68812,+25.0,0.0,+633.6,+2.1 (fast; shif
 signoff-01,2026-12-20,32,signed-off run on route-02,68818,+41.3,0.0,,+2.6 (FF),n/a,1666 router / 1324 DRC,10783.4,SIGNOFF FAIL: 17 passed; scan output tie nets joined to chain ends; supply-grid and register-file pin markers
 route-04,2026-12-20,32,routed and ECO pass-through,,+4.8,0.0,,+2.6 (FF),0,0,,RTL freeze outline; port buffers; reset race fix; clock check SS 297.9/64.5 TT 228.2/49.5 FF 188.5/41.1 ps; clock-layer rule 309 on 303 nets; padding 0; reserved tracks 0
 place-04,2026-12-20,32,placed,59571,-34.3,-218.9,+665.5,+16.8,not routed,not routed,8800.7,frozen outline and port buffers; worst path the loop's multiplier (u_loop.s2_w2 to s3_product_low); met after the tree (route-04 +4.8)
+synth-03,2026-12-20,32,synthesized,59257,,,,,not routed,not routed,11460.8,reset synchronizers with one pin-cleared flop and two plain flops (review case R15); 13801 registers
+route-05,2026-12-20,32,routed and ECO,68656,+23.6,0.0,,+3.8 (FF),0,0,,macro stripes fed by own M8 straps; rail stack M6 patches one wire wide; ECO repaired 128 limit misses; gates beside registers; clock check SS 300.2/59.0 TT 225.0/42.3 FF 182.6/33.8 ps; clock-layer rule 0; padding 0; reserved tracks 0 with the spacing table
+signoff-03,2026-12-20,32,signed-off run on route-05,68656,+35.4,0.0,,+5.7 (FF),0,0,10768.4,SIGNOFF PASS: 28 passed; IR 1.40% VDD 1.66% VSS (estimate); power 101.2 mW (estimate); own checks pass

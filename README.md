@@ -9,8 +9,9 @@ status travel over an 8-bit register ring. It is one hardened block in ASAP7 at
 
 ![Routed layout of odtu_slice](doc/odtu_slice_layout.png)
 
-**The block is not signed off.** The last whole sign-off run (signoff-02) gave SIGNOFF FAIL,
-and the items still open are listed in `signoff/pending` and below.
+The last whole sign-off run (signoff-03, `make signoff` in a checkout of the committed files)
+gave **SIGNOFF PASS** in both modes at every corner, with 28 checks passed and the rest not
+applicable. The project's own checks all pass, and `signoff/pending` is empty.
 
 ## Targets and results
 
@@ -19,49 +20,52 @@ rest on their typical-only view and are estimates.
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, 5% OCV, 28 ps uncertainty | 941 ps | setup +25.9 ps, hold +1.2 ps, both modes at every corner | signoff-02 |
-| Routed func WNS at SS, flow timer | 0 ps or better | +4.8 ps | route-04 |
-| Hold at FF | 0 ps or better | +2.6 ps | route-04 |
-| Scan shift in both domains | 10 ns | met (sign-off slack check) | signoff-02 |
-| Core clock insertion delay | at most 350 ps | 297.9 ps at SS, 228.2 at TT, 188.5 at FF | route-04 |
-| Core clock skew, macro clock pins included | at most 80 ps | 64.5 ps at SS, 49.5 at TT, 41.1 at FF | route-04 |
-| Cells, planned 50,000, ceiling 100,000 | N_CHAN from 32 to 40 | 59,571 synthesized at N_CHAN = 32 (70,367 at 40) | synth-01, synth-02 |
+| Core clock at SS, 0.63 V, 100 C, 5% OCV, 28 ps uncertainty | 941 ps | setup +35.4 ps, hold +5.7 ps, both modes at every corner | signoff-03 |
+| Routed func WNS at SS, flow timer | 0 ps or better | +23.6 ps | route-05 |
+| Hold at FF, flow timer after the ECO stage | 0 ps or better | +3.8 ps | route-05 |
+| Scan shift in both domains | 10 ns | met (sign-off slack check) | signoff-03 |
+| Core clock insertion delay | at most 350 ps | 300.2 ps at SS, 225.0 at TT, 182.6 at FF | signoff-03 (own check) |
+| Core clock skew, macro clock pins included | at most 80 ps | 59.0 ps at SS, 42.3 at TT, 33.8 at FF | signoff-03 (own check) |
+| Cells, planned 50,000, ceiling 100,000 | N_CHAN from 32 to 40 | 59,257 synthesized at N_CHAN = 32 (70,367 at 40) | synth-01, synth-03 |
 | Outline | 1.6:1 at 50% | core 193.86 x 120.15 um, die 196.56 x 122.85 um, 49.4% of the synthesized area | RTL freeze |
-| SLVT share | at most 35% of cells | 9.8% at placement | place-03 |
-| Clock nets on M6 and M7 up to the last cluster buffers | 0 violations | 309 violations on 303 nets (open) | route-04 |
-| One site of padding on cells with five or more signal pins | 0 violations | 0 | route-04 |
-| One track in four on M6 and M7 free | 0 violations | 0 | route-04 |
-| Router markers, DRC deck, LVS | clean | 0 markers, DRC pass, LVS pass | signoff-02 |
-| Static IR drop, each rail | at most 2.5% | 18.7% on VDD, 14.1% on VSS (open, estimate) | signoff-02 |
-| Throughput of the workload | 2.0 slot words a cycle | 2.0 | signoff-02 |
-| Coverage | 90% of lines and branches | 99.1% and 97.1% | signoff-01 (pass again in signoff-02) |
-| Power on the workload | | 101.1 mW (estimate, typical-only macro view) | signoff-02 |
-| Mutants | 85% of 30, 70% of 20 in control | pass | signoff-02 |
+| SLVT share | at most 35% of cells | 11.3% at placement | signoff-03 (own check) |
+| Clock nets on M6 and M7 up to the last cluster buffers | 0 violations | 0 in 235 tree nets | signoff-03 (own check) |
+| One site of padding on cells with five or more signal pins | 0 violations | 0 | signoff-03 (own check) |
+| One track in four on M6 and M7 free, spacing table included | 0 violations | 0 in 1247 groups | signoff-03 (own check) |
+| Router markers, DRC deck, LVS | clean | 0 markers, DRC pass, LVS pass | route-05, signoff-03 |
+| Static IR drop, each rail | at most 2.5% | 1.40% on VDD, 1.66% on VSS (estimate) | signoff-03 |
+| Throughput of the workload | 2.0 slot words a cycle | 2.0 | signoff-03 |
+| Coverage | 90% of lines and branches | 99.2% and 97.8% | signoff-03 |
+| Power on the workload | | 101.2 mW (estimate, typical-only macro view) | signoff-03 |
+| Mutants | 85% of 30, 70% of 20 in control | pass | signoff-03 |
 
 ## Closed and open
 
 Closed:
 
-* The specification, plan, design review, integration notes and the full-size RTL with
-  its testbench and reference model. All eleven bench runs pass on the RTL and on both
-  netlists, and the four-state reset check passes.
+* The specification, plan, two design reviews (R1 to R19), integration notes and the
+  full-size RTL with its testbench and reference model. All bench runs pass on the RTL and
+  on both netlists, and the four-state reset check and the reset probes pass.
 * Synthesis, floorplan, power grid, scan (16 chains), placement, clock tree, routing,
   ECO stage, GDS and views, each stage rebuilt only when its inputs change.
-* Sign-off checks that pass on the final layout: lock, design, bench, coverage, mutants,
-  gatesim, size, equiv, rtl, structure, crossings, placement, macros, grid, routing, drc,
-  lvs, parasitics, corners, slack, clocks, sdc, constrained, exceptions, power, goals.
-* The project's own checks that pass: floorplan and scan targets, padding and reserved
-  tracks, clock insertion and skew at every corner, scan flush through every chain, and
-  the four-state reset check. Each is seen to fail on a bad input.
+* Every check of the sign-off command on the final layout, in both modes at every corner.
+* The project's own checks: floorplan and scan targets, the three manufacturability
+  rules, clock insertion and skew at every corner, scan flush through every chain, the
+  four-state reset check and the reset probes. Each is seen to fail on a bad input.
 
-Open, each in `signoff/pending` with its figure and cause:
+Open weaknesses, none of them a failing check:
 
-* Static IR drop of 18.7% against 2.5%, worst at the loop context macro.
-* Slew 3 ps over the 0.32 ns limit on 9 pins at SS, and no buffer on `ring_rst_n`.
-* The clock-layer rule, 309 violations on 303 clock tree nets.
+* The loop corrects each channel's fill once a multiframe, so the multiframe period may
+  change by at most 0.2% between multiframes (0.4% empties a one-slot channel).
+* Line ends of the chip's wires beside our supply shapes: 1,727 M6 shapes and 4,668 M7
+  macro stack pieces stand 32 to 39 nm from a reserved track, legal for a wire that runs
+  past them but not for one that ends beside them.
+* The crossing entry for the scan-mode reset bypass is taken on its reason, and our own
+  equivalence job removes the scan outputs (the sign-off command's equivalence check
+  covers them).
 
 Flat timing across a hierarchy does not apply: the slice is one level. The sign-off
-verdict of the last whole run is in `runs/signoff-02.rst`.
+verdict of the last whole run is in `runs/signoff-03.rst`.
 
 ## Repository
 
