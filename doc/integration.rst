@@ -28,7 +28,7 @@ Block views
 Pins and clocks
 ---------------
 
-* ``core_clk`` and ``core_rst_n`` sit at the southwest corner, the stream in on the west
+* ``core_clk`` (on M7) and ``core_rst_n`` sit at the southwest corner, the stream in on the west
   edge with lane 0 in the north half, the stream out on the east edge, the ring on the
   south edge and the test pins on the north edge.
 * ``core_clk`` runs at 1.0625 GHz and ``ring_clk`` at 250 MHz, asynchronous to it. Both
@@ -78,7 +78,9 @@ Routing and power
 
 * Signals use M1 to M7. One track in each group of four neighbouring tracks on M6 and M7
   is left free across the whole block for the chip's routing. The LEF abstract shows those
-  tracks open.
+  tracks open. A chip wire can run along them past every shape of the block, but a wire
+  should not end on them beside the block's supply stacks: some stand 32 to 39 nm from the
+  track, inside the kit's end-of-line spacing of 40 nm.
 * Clock nets from ``core_clk`` to the last cluster buffers run on M6 and M7.
 * The supply is on M8 and M9. The block's M9 straps are its supply pins, and the chip
   feeds them from its own grid above. The block's own static drop is held to 2.5% of the

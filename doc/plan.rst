@@ -175,7 +175,9 @@ set-up, from the kit as installed:
   routing.
 
 A check of the routed database reports each rule's violations separately, and each must
-be zero.
+be zero. A reserved track counts as free only when a minimum-width wire on it would meet
+every shape at the spacing that the kit's spacing table asks, which is 72 nm beside
+shapes 33 nm wide or more on M6 and M7.
 
 Clocking
 --------
@@ -276,3 +278,13 @@ where the chip feeds them. The power grid is M8 and M9 straps over the M1 and M2
 joined by via stacks, with no supply strap on M3 to M7. The macros draw 2.0 mW each
 (128 x 64) and 1.2 mW each (64 x 64), 18.4 mW together, on top of the cells' power from
 the workload's activity.
+
+Every stack crosses M6 and M7, where one track in four must stay free, and the rails
+(270 nm) and reserved tracks (256 nm) repeat at different pitches. We therefore choose
+the reserved track of each group of four after the grid is built, as one that no supply
+shape or pin comes within its spacing of. The rail stacks use a via whose M6 patch is one
+wire wide, since the grid tool's square 54 nm patch would need 72 nm beside it. Each
+macro supply stripe has an M8 strap of its own joined to the M9 straps, and six stacks in
+its middle whose M6 and M7 parts sit on free tracks, reached from the stripe by a short M5
+jog where needed. The whole sign-off run signoff-03 read 1.40% on VDD and 1.66% on VSS,
+an estimate because the macros have a typical-only view.
