@@ -53,3 +53,14 @@ tool-check:
 	@for command in signoff $(SYNTHESIS_TOOL) $(LAYOUT_TOOL) $(EQUIVALENCE_TOOL) $(FOUR_STATE_SIMULATOR) openroad verilator yosys klayout; do \
 	  command -v $$command >/dev/null || { echo "missing tool: $$command"; exit 1; }; \
 	done
+
+# CELLS BY UNIT
+# The flow's synthesis with every module kept, for the planned size's breakdown by unit.
+UNITS_DIR := $(FLOW_DIR)/units
+synth-units:
+	@mkdir -p $(UNITS_DIR)
+	SYNTH_TOP=$(DESIGN) SYNTH_SDC=$(SDC_FUNC) SYNTH_DIR=$(UNITS_DIR) \
+	  $(SYNTHESIS_TOOL) tools/synth_units.tcl > $(UNITS_DIR)/synth.log 2>&1 || { tail -20 $(UNITS_DIR)/synth.log; exit 1; }
+	@grep -E '^(cells|registers|area) ' $(UNITS_DIR)/units_results.txt
+
+.PHONY: synth-units
