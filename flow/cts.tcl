@@ -59,6 +59,16 @@ detailed_placement
 puts [format "clock tree: %d clock gates moved to their registers, %.1f um on average" $moved_gates \
   [expr {$moved_gates ? $gate_distance / $moved_gates / $dbu : 0.0}]]
 
+# SCAN ENABLE AND RESET TREES
+source [file join [file dirname [info script]] fanout_trees.tcl]
+detailed_placement
+estimate_parasitics -placement
+unset_case_analysis [get_ports {scan_en scan_mode}]
+report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 4 > $env(CTS_DIR)/fanout_limits.txt
+puts [format "fanout tree: %d slew, %d capacitance and %d fanout limits broken with scan free" \
+  [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] [sta::max_fanout_violation_count]]
+read_sdc $env(SDC_FUNC)
+
 # CORE CLOCK SINKS
 # A clock gate counts as many times as it has registers, so the centre is that of all registers.
 set clock_net [$block findNet core_clk]

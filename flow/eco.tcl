@@ -26,14 +26,83 @@ proc limit_violations {report_file} {
   return $count
 }
 
+# CLASSES
+# A net belongs to the tree of the first driver above it that is not a repair buffer: the scan
+# enable and reset trees built with the clock tree, the clock, or other logic.
+proc net_class {net} {
+  if {[$net getSigType] eq "CLOCK"} {
+    return clock
+  }
+  for {set depth 0} {$depth < 20} {incr depth} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      foreach bterm [$net getBTerms] {
+        if {[$bterm getName] in {scan_en scan_mode}} {
+          return scan
+        }
+      }
+      return other
+    }
+    set name [$driver getName]
+    if {[regexp {^fanout_scan_en} $name] || $name eq $::scan_port_buffer} {
+      return scan
+    }
+    if {[regexp {^fanout_.*rst} $name]} {
+      return reset
+    }
+    if {![regexp {^(BUF|INV|HB)} [[$driver getMaster] getName]]} {
+      return other
+    }
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal]} {
+        set net [$iterm getNet]
+      }
+    }
+  }
+  return other
+}
+
+proc class_counts {nets} {
+  set counts [dict create scan 0 reset 0 clock 0 other 0]
+  foreach net $nets {
+    if {$net eq "NULL"} continue
+    dict incr counts [net_class $net]
+  }
+  return [join [lmap {class count} $counts {list $class $count}] ", "]
+}
+
+# Nets of the pins in a limit report.
+proc limit_nets {report_file} {
+  set nets [dict create]
+  set file [open $report_file]
+  foreach line [split [read $file] "\n"] {
+    if {![regexp {^(\S+)/(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $line -> inst_name pin_name]} continue
+    set iterm [[[ord::get_db_block] findInst $inst_name] findITerm $pin_name]
+    dict set nets [$iterm getNet] 1
+  }
+  close $file
+  return [dict keys $nets]
+}
+
+set scan_port_buffer [[lindex [[[$block findBTerm scan_en] getNet] getITerms] 0] getInst]
+set scan_port_buffer [$scan_port_buffer getName]
 set limit_misses [limit_violations $report/limits_routed.txt]
+puts "eco: nets with limits broken by class: [class_counts [limit_nets $report/limits_routed.txt]]"
 set setup_slack [worst_slack -max]
 set hold_slack [worst_slack -min]
 puts [format "eco: before wns %.1f hold %.1f limits %d" $setup_slack $hold_slack $limit_misses]
 
 # REPAIR ROUND
-# A layout that meets timing and every limit passes through unchanged.
-if {$limit_misses || $setup_slack < 0 || $hold_slack < 0} {
+# A layout that meets timing and every limit passes through unchanged. Hold is repaired below
+# a small margin, since hold inside a chip's flat timing came out a few picoseconds worse than
+# in the block alone.
+set hold_floor 5.0
+if {$limit_misses || $setup_slack < 0 || $hold_slack < $hold_floor} {
   remove_fillers
 
   # Cells and pins as routed, to find what the repair touches.
@@ -56,8 +125,8 @@ if {$limit_misses || $setup_slack < 0 || $hold_slack < 0} {
   if {$setup_slack < 0} {
     repair_timing -setup -skip_last_gasp -skip_cell_moves
   }
-  if {$hold_slack < 0} {
-    repair_timing -hold -hold_margin 5
+  if {$hold_slack < $hold_floor} {
+    repair_timing -hold -hold_margin [expr {$hold_floor + 3.0}]
   }
 
   # New and resized cells alone go to legal sites.
@@ -103,6 +172,7 @@ if {$limit_misses || $setup_slack < 0 || $hold_slack < 0} {
     }
   }
   puts "eco: [llength $locked] cells held, [dict size $touched] nets touched, $rerouted wires taken up"
+  puts "eco: nets touched by class: [class_counts [lmap name [dict keys $touched] {$block findNet $name}]]"
 
   global_route -end_incremental
   detailed_route -output_drc $report/drc.rpt -verbose 1
