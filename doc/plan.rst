@@ -4,8 +4,8 @@ Plan of the odtu_slice block
 ``odtu_slice`` demultiplexes one ODUC2 group of an 800G OTN chip into up to ``N_CHAN``
 lower-order ODUs and desynchronizes each of them toward the ODU switch. The chip carries
 four slices. The block is one hardened level in ASAP7, clocked at 1.0625 GHz (941 ps) at
-SS, 0.63 V and 100 C, with about 50,000 standard cells and ten two-port register-file
-macros. The behaviour at its ports is given in *Interface of the odtu_slice block*, and
+SS, 0.63 V and 100 C, with about 60,000 standard cells after synthesis and ten two-port
+register-file macros. The behaviour at its ports is given in *Interface of the odtu_slice block*, and
 the faults found in this plan in *Design review of the odtu_slice plan*.
 
 Data flow
@@ -108,8 +108,21 @@ Credit latency
 
 Channel count
   ``N_CHAN`` sets the accumulators, pending counts, rate words, Cm copies and the width
-  of the scheduler. It may lie between 32 and 40. It is set from the first synthesis to
-  come nearest 50,000 cells, and the run record of that synthesis gives both counts.
+  of the scheduler. It may lie between 32 and 40. It was to be set from the first
+  synthesis to come nearest 50,000 cells, which is 32, the lowest accepted value.
+
+Size
+  The first estimate of 50,000 cells was low. At ``N_CHAN`` = 32 synthesis gives 59,257
+  cells, and the plan's size is now about 60,000 after synthesis, with 13,801 registers.
+  Scan, port buffers, the clock tree and repair bring the routed layout to about 69,000.
+  A synthesis with every module kept (run synth-04) shows where the estimate fell short.
+  The read side (FIFO banks, accumulators and read scheduler) came to 19,400 against
+  15,000, and the input side (input stage, overhead extractor and demultiplexer) to 16,400
+  against 12,500, while the decoder, loop, register file and output came close to their
+  22,500. The read scheduler's two-word grant across 32 channels, the demultiplexer's
+  per-channel decision in each lane, and the register file's per-slot and per-channel
+  tables read back over the ring take most of the difference. The function was neither
+  cut nor padded, and the locked ceiling of 100,000 cells stands.
 
 Floorplan
 ---------

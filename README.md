@@ -26,7 +26,7 @@ rest on their typical-only view and are estimates.
 | Scan shift in both domains | 10 ns | met (sign-off slack check) | signoff-03 |
 | Core clock insertion delay | at most 350 ps | 300.2 ps at SS, 225.0 at TT, 182.6 at FF | signoff-03 (own check) |
 | Core clock skew, macro clock pins included | at most 80 ps | 59.0 ps at SS, 42.3 at TT, 33.8 at FF | signoff-03 (own check) |
-| Cells, planned 50,000, ceiling 100,000 | N_CHAN from 32 to 40 | 59,257 synthesized at N_CHAN = 32 (70,367 at 40) | synth-01, synth-03 |
+| Cells, planned about 60,000 after synthesis (first estimate 50,000), ceiling 100,000 | N_CHAN from 32 to 40 | 59,257 synthesized at N_CHAN = 32 (70,367 at 40), breakdown by unit in synth-04 | synth-01, synth-03, synth-04 |
 | Outline | 1.6:1 at 50% | core 193.86 x 120.15 um, die 196.56 x 122.85 um, 49.4% of the synthesized area | RTL freeze |
 | SLVT share | at most 35% of cells | 11.3% at placement | signoff-03 (own check) |
 | Clock nets on M6 and M7 up to the last cluster buffers | 0 violations | 0 in 235 tree nets | signoff-03 (own check) |
