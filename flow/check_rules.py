@@ -8,7 +8,11 @@ padding: every cell with five or more signal pins has one free site on each side
   cells (CLASS CORE SPACER) may stand there.
 reserved tracks: in every group of four neighbouring M6 and M7 tracks, one is free across the
   die: a minimum-width wire on it would meet every wire, via and pin at the spacing that the
-  layer's spacing table asks beside the wider of the two.
+  layer's spacing table asks beside the wider of the two, and could end anywhere along it, so
+  no supply shape or pin lies within the end-of-line window beside it. Each track that the
+  layout reserves (a routing obstruction one wire wide on it) must be such a track, and every
+  supply shape on M6 and M7 must lie on a track, one wire wide across it. Signal wire ends
+  beside the reserved tracks are counted for the abstract, not judged.
 """
 import argparse
 import re
@@ -45,7 +49,8 @@ def read_lef(paths):
                 if "ROUTING" in body:
                     layers[name] = {"width": float(body[body.index("WIDTH") + 1]),
                                     "direction": body[body.index("DIRECTION") + 1],
-                                    "spacing": spacing_table(body)}
+                                    "spacing": spacing_table(body),
+                                    "end_of_line": end_of_line(body)}
                 i = end
             elif word == "VIA" and i + 1 < len(words):
                 name = words[i + 1]
@@ -92,6 +97,24 @@ def spacing_table(body):
             rows.append((float(body[j + 1]), float(body[j + 2])))
         return rows
     return [(0.0, float(body[body.index("SPACING") + 1]))]
+
+
+def end_of_line(body):
+    """Width below which a wire end is an end of line, and how far beside such a wire the
+    layer's end-of-line rules reach: the ENDOFLINE window, the EOLKEEPOUT side extension and
+    the convex corner spacing, whichever is widest. None without an ENDOFLINE rule."""
+    if "ENDOFLINE" not in body:
+        return None
+    i = body.index("ENDOFLINE")
+    eol_width = float(body[i + 1])
+    reach = float(body[body.index("WITHIN", i) + 1])
+    if "EOLKEEPOUT" in body:
+        j = body.index("EXTENSION", body.index("EOLKEEPOUT"))
+        reach = max(reach, float(body[j + 2]))
+    if "CORNERSPACING" in body:
+        j = body.index("SPACING", body.index("CORNERSPACING") + 1)
+        reach = max(reach, float(body[j + 1]))
+    return eol_width, reach
 
 
 def spacing_beside(table, width):
@@ -156,6 +179,7 @@ def read_def(path, lef_vias):
             location = (int(words[place + 2]) / dbu, int(words[place + 3]) / dbu, words[place + 5])
         components[words[1]] = (words[2], location)
     pins = {}
+    pin_shapes = defaultdict(list)
     section = re.search(r"\nPINS \d+ ;(.*?)\nEND PINS", text, re.S)
     for body in (section.group(1).split(";") if section else []):
         words = tokens(body)
@@ -164,9 +188,35 @@ def read_def(path, lef_vias):
                 if key in words:
                     k = words.index(key)
                     pins[words[1]] = (int(words[k + 2]) / dbu, int(words[k + 3]) / dbu)
+            # Each port's shapes come before its placement.
+            pending = []
+            for k, word in enumerate(words):
+                if word == "LAYER" and words[k + 2] == "(":
+                    pending.append((words[k + 1], [int(words[k + j]) / dbu for j in (3, 4, 7, 8)]))
+                elif word in ("PLACED", "FIXED", "COVER"):
+                    x, y, orient = int(words[k + 2]) / dbu, int(words[k + 3]) / dbu, words[k + 5]
+                    for layer, (x1, y1, x2, y2) in pending:
+                        (ax, ay), (bx, by) = pin_turn(x1, y1, orient), pin_turn(x2, y2, orient)
+                        pin_shapes[layer].append((words[1], (x + min(ax, bx), y + min(ay, by),
+                                                             x + max(ax, bx), y + max(ay, by))))
+                    pending = []
+    blockages = defaultdict(list)
+    section = re.search(r"\nBLOCKAGES \d+ ;(.*?)\nEND BLOCKAGES", text, re.S)
+    for body in (section.group(1).split(";") if section else []):
+        words = tokens(body)
+        if len(words) > 2 and words[0] == "-" and words[1] == "LAYER":
+            for k, word in enumerate(words):
+                if word == "RECT":
+                    x1, y1, x2, y2 = (int(words[k + j]) / dbu for j in (2, 3, 6, 7))
+                    blockages[words[2]].append((min(x1, x2), min(y1, y2), max(x1, x2), max(y1, y2)))
     nets = parse_nets(text, "NETS", dbu, vias)
     special = parse_nets(text, "SPECIALNETS", dbu, vias)
-    return dbu, die, tracks, vias, ndr, components, pins, nets, special
+    return dbu, die, tracks, vias, ndr, components, pins, pin_shapes, blockages, nets, special
+
+
+def pin_turn(x, y, orient):
+    return {"N": (x, y), "S": (-x, -y), "W": (-y, x), "E": (y, -x),
+            "FN": (-x, y), "FS": (x, -y), "FW": (y, x), "FE": (-y, -x)}[orient]
 
 
 def viarule_shapes(words, dbu):
@@ -262,6 +312,10 @@ def cell_box(component, masters):
     return (x, y, x + width, y + height)
 
 
+def by_layer(counts):
+    return ", ".join("%s %d" % (layer, counts.get(layer, 0)) for layer in RESERVED_LAYERS)
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_file", required=True)
@@ -270,7 +324,8 @@ def main():
     args = parser.parse_args()
 
     masters, layers, lef_vias, site_width = read_lef(args.lef)
-    dbu, die, tracks, vias, ndr, components, pins, nets, special = read_def(args.def_file, lef_vias)
+    dbu, die, tracks, vias, ndr, components, pins, pin_shapes, blockages, nets, special = read_def(
+        args.def_file, lef_vias)
     if not nets or not components or site_width is None:
         print("ERROR: the layout could not be read")
         return 2
@@ -357,17 +412,24 @@ def main():
                 padding_faults.append("%s: %s less than a site to the east" % (instance, row[k + 1][2]))
 
     # RESERVED TRACKS
+    # Every net's metal and every pin is held to the spacing table. Supply metal and pins must
+    # also stay out of the end-of-line window beside a track, so that a wire can end anywhere on
+    # it; signal wires are the router's, and only their ends beside reserved tracks are counted.
     shapes = defaultdict(list)
-    for collection in (nets, special):
+    for kind, collection in (("signal", nets), ("supply", special)):
         for name, net in collection.items():
             ndr_widths = ndr.get(net["rule"], {})
             for wire in net["wires"]:
                 box = wire_box(wire, layers, ndr_widths)
-                shapes[box[0]].append(box[1:])
+                shapes[box[0]].append((box[1:], kind, name))
             for via, (x, y) in net["vias"]:
                 for layer, x1, y1, x2, y2 in vias.get(via, []):
-                    shapes[layer].append((x + x1, y + y1, x + x2, y + y2))
-    track_faults = []
+                    shapes[layer].append(((x + x1, y + y1, x + x2, y + y2), kind, name))
+    for layer, found in pin_shapes.items():
+        for name, box in found:
+            shapes[layer].append((box, "pin", name))
+    group_faults, window_faults, grid_faults = [], [], []
+    window_count, grid_count, end_count = {}, {}, {}
     groups = 0
     for layer in RESERVED_LAYERS:
         horizontal = layers[layer]["direction"] == "HORIZONTAL"
@@ -375,27 +437,86 @@ def main():
         if not grid:
             print("ERROR: no %s tracks in the layout" % layer)
             return 2
+        if layers[layer]["end_of_line"] is None:
+            print("ERROR: no end-of-line rule for %s in the LEF" % layer)
+            return 2
         _, start, count, step = grid[0]
         half = layers[layer]["width"] / 2
         table = layers[layer]["spacing"]
-        # A track is taken when a minimum-width wire on it would overlap a shape or stand
-        # closer to it than the spacing that the wider of the two needs.
+        eol_width, reach = layers[layer]["end_of_line"]
+
+        def across(box):
+            return (box[1], box[3]) if horizontal else (box[0], box[2])
+
+        def along(box):
+            return (box[0], box[2]) if horizontal else (box[1], box[3])
+
+        def place(low, high):
+            return "%s %.3f to %.3f um" % ("y" if horizontal else "x", low, high)
+
+        reserved = set()
+        for box in blockages[layer]:
+            low, high = across(box)
+            index = round(((low + high) / 2 - start) / step)
+            if abs(high - low - 2 * half) < 1e-4 and abs(start + index * step - (low + high) / 2) < 1e-4:
+                reserved.add(index)
+        if not reserved:
+            print("ERROR: no %s track is reserved (a routing obstruction one wire wide on it)" % layer)
+            return 2
+
+        # A track is taken when a minimum-width wire on it would overlap a shape, stand closer to
+        # it than the spacing that the wider of the two needs, or, for supply metal and pins, see
+        # it within its end-of-line reach. A shape exactly at that reach counts as inside.
         used = set()
-        for x1, y1, x2, y2 in shapes[layer]:
-            low, high = (y1, y2) if horizontal else (x1, x2)
-            keep = spacing_beside(table, max(min(x2 - x1, y2 - y1), 2 * half))
-            first = int((low - half - keep - start) // step)
-            last = int((high + half + keep - start) // step) + 2
+        window_count[layer] = grid_count[layer] = 0
+        ends = defaultdict(list)
+        for box, kind, owner in shapes[layer]:
+            low, high = across(box)
+            keep = spacing_beside(table, max(min(box[2] - box[0], box[3] - box[1]), 2 * half))
+            window = reach if kind != "signal" else 0.0
+            first = int((low - half - max(keep, reach) - start) // step)
+            last = int((high + half + max(keep, reach) - start) // step) + 2
             for index in range(max(first, 0), min(last, count)):
                 centre = start + index * step
                 gap = max(low - (centre + half), (centre - half) - high)
-                if gap < keep - 1e-4:
+                taken = gap < keep - 1e-4 or gap < window + 1e-4
+                if taken:
                     used.add(index)
+                if index not in reserved:
+                    continue
+                if taken:
+                    window_count[layer] += 1
+                    window_faults.append("%s: %s %s (%s) %.3f um from the reserved wire on track %d" % (
+                        layer, kind, owner, place(low, high), gap, index))
+                elif kind == "signal" and gap < reach + 1e-4 and high - low < eol_width - 1e-4:
+                    ends[(owner, round(low, 4), round(high, 4))].append(along(box))
+            if kind == "supply":
+                centre = (low + high) / 2
+                index = round((centre - start) / step)
+                if abs(high - low - 2 * half) > 1e-4 or abs(start + index * step - centre) > 1e-4:
+                    grid_count[layer] += 1
+                    grid_faults.append("%s: supply %s (%s) off the track grid" % (layer, owner, place(low, high)))
+        end_count[layer] = 0
+        for spans in ends.values():
+            spans.sort()
+            reach_end = None
+            for low, high in spans:
+                if reach_end is None or low > reach_end + 1e-4:
+                    end_count[layer] += 2
+                    reach_end = high
+                else:
+                    reach_end = max(reach_end, high)
         for group in range(count // 4):
             groups += 1
             if all(index in used for index in range(4 * group, 4 * group + 4)):
-                track_faults.append("%s: tracks %d to %d (from %.3f um) all taken by metal or its spacing" % (
-                    layer, 4 * group, 4 * group + 3, start + 4 * group * step))
+                group_faults.append("%s: tracks %d to %d (from %.3f um) all taken by metal, its spacing or an "
+                                    "end-of-line window" % (layer, 4 * group, 4 * group + 3, start + 4 * group * step))
+    # A few of each kind come first in the listing.
+    track_faults = []
+    for faults in (group_faults, window_faults, grid_faults):
+        track_faults += faults[:7]
+    for faults in (group_faults, window_faults, grid_faults):
+        track_faults += faults[7:]
 
     for title, faults, checked in (("clock layers", clock_faults, "%d tree nets" % len(tree_nets)),
                                    ("padding", padding_faults, "%d padded cells" % padded),
@@ -403,6 +524,13 @@ def main():
         print("%s: %d violations in %s" % (title, len(faults), checked))
         for fault in faults[:20]:
             print("  " + fault)
+        if title == "reserved tracks":
+            print("reserved tracks in detail: %d groups with no free track, %d shapes within the spacing or "
+                  "end-of-line window of a reserved wire (%s), %d supply shapes off the track grid (%s)" % (
+                      len(group_faults), len(window_faults), by_layer(window_count),
+                      len(grid_faults), by_layer(grid_count)))
+            print("signal wire ends beside reserved tracks: %d (%s), not judged here" % (
+                sum(end_count.values()), by_layer(end_count)))
     return 1 if clock_faults or padding_faults or track_faults else 0
 
 

@@ -9,16 +9,20 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # but the stacks. The M8 straps run along the middle of a row, clear of the stacks' M8 pads at the
 # rails, and join M9 only. A strap over a rail blocked the stacks of the other net on up to four
 # rails around it (PDN-0178). M9 straps repeat every 7.168 um, less than a macro is wide, so
-# each macro sees both nets. The reserved M7 tracks are chosen afterwards, clear of the stacks.
-set m7_tracks [$block findTrackGrid [[ord::get_db_tech] findLayer M7]]
-set m7_origin [expr {[lindex [$m7_tracks getGridX] 0] / double($dbu)}]
-set reserved_step 0.256                 ;# four M7 tracks
+# each macro sees both nets.
+# Track 4m of each group of four M7 tracks is reserved, and the grid tool puts the stacks under
+# the middle of each M9 strap, so every strap is centred on an M7 track 4m+2, two tracks from
+# the reserved ones on both sides.
+set m7_grid [[$block findTrackGrid [[ord::get_db_tech] findLayer M7]] getGridX]
+set m7_origin [expr {[lindex $m7_grid 0] / double($dbu)}]
+set m7_pitch [expr {([lindex $m7_grid 1] - [lindex $m7_grid 0]) / double($dbu)}]
+set reserved_step [expr {4 * $m7_pitch}]
 set m9_pitch [expr {28 * $reserved_step}]
-set m9_first [expr {$m7_origin + 1.5 * 0.064}]
-while {$m9_first < $core_xlo + 1.0} {
+set m9_first [expr {$m7_origin + 2 * $m7_pitch}]
+while {$m9_first < $core_xlo + 0.5} {
   set m9_first [expr {$m9_first + $reserved_step}]
 }
-set m9_offset [expr {$m9_first - $core_xlo - 0.5}]
+set m9_offset [expr {$m9_first - $core_xlo}]
 set m8_pitch [expr {8 * $row_height}]
 
 define_pdn_grid -name core -voltage_domains CORE -pins {M9}
