@@ -3,6 +3,7 @@
 include flow/Makefile.flow
 include tools/tools.mk
 include tests/checks.mk
+include flow/handoff.mk
 
 all: timing
 

@@ -23,7 +23,24 @@ write_timing_model -library_name $env(DESIGN)_$corner $views/$env(DESIGN)_$corne
 
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $views/$env(DESIGN).abstract.lef
-  write_verilog $views/$env(DESIGN).v
+
+  # Fill, taps and decaps have no signal pin and stay out of the netlist, as in the netlist that
+  # sign-off writes from the database for its own checks.
+  set physical_masters {}
+  foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+      set signal_pins 0
+      foreach mterm [$master getMTerms] {
+        if {[$mterm getSigType] ni {POWER GROUND}} {
+          incr signal_pins
+        }
+      }
+      if {$signal_pins == 0} {
+        lappend physical_masters [$master getName]
+      }
+    }
+  }
+  write_verilog -remove_cells $physical_masters $views/$env(DESIGN).v
 
   # Reserved tracks as blockages of the database, for the abstract to leave open.
   set out [open $views/reserved_tracks.txt w]
