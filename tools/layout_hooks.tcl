@@ -38,3 +38,8 @@ proc keep_if_better {steps test} {
   end_trial -undo
   return 0
 }
+
+# Opens, dead ends and loops of the routed wiring by metal alone; returns the fault count.
+proc wiring_faults {} {
+  check_wiring
+}
