@@ -148,7 +148,7 @@ check_placement
 write_db $report/$env(DESIGN).odb
 write_def $report/$env(DESIGN).def
 write_verilog $report/$env(DESIGN).v
-puts "wiring faults: [check_wiring]"
+puts "wiring faults: [wiring_faults]"
 
 # ROUTED TIMING
 extract_for_timing
