@@ -54,7 +54,7 @@ check-handoff-lef: $(HANDOFF_OUT)
 # obstruction over a reserved M7 track.
 check-handoff-lef-bad: $(HANDOFF_OUT)
 	@mkdir -p $(HANDOFF_CHECK_DIR)
-	sed -f tests/cases/handoff_abstract_faults.sed $(HANDOFF_DIR)/$(DESIGN).lef > $(HANDOFF_CHECK_DIR)/bad.lef
+	python3 tests/cases/break_abstract.py $(HANDOFF_DIR)/$(DESIGN).lef $(HANDOFF_CHECK_DIR)/bad.lef
 	@if python3 tests/handoff/check_abstract.py --lef $(HANDOFF_CHECK_DIR)/bad.lef --def $(FLOW_DIR)/eco/$(DESIGN).def \
 	    --tech-lef $(TECH_LEF) > $(HANDOFF_CHECK_DIR)/lef_bad.log 2>&1; then \
 	  echo "abstract check passed a bad abstract"; exit 1; fi
@@ -148,15 +148,18 @@ check-handoff-netlist: $(HANDOFF_OUT)
 # of another drive strength.
 check-handoff-netlist-bad: $(HANDOFF_OUT)
 	@mkdir -p $(HANDOFF_CHECK_DIR)
-	sed -f tests/cases/handoff_netlist_faults.sed $(HANDOFF_DIR)/$(DESIGN).v > $(HANDOFF_CHECK_DIR)/bad.v
+	python3 tests/cases/break_netlist.py $(HANDOFF_DIR)/$(DESIGN).v $(HANDOFF_CHECK_DIR)/bad.v > $(HANDOFF_CHECK_DIR)/bad_names.txt
+	@cat $(HANDOFF_CHECK_DIR)/bad_names.txt
 	@if $(netlist_comparison) --netlist $(HANDOFF_CHECK_DIR)/bad.v --spef $(HANDOFF_DIR)/$(DESIGN)_slow.spef \
 	    > $(HANDOFF_CHECK_DIR)/netlist_bad.log 2>&1; then \
 	  echo "netlist check passed a bad netlist"; exit 1; fi
 	@grep -E '^(MISS|FAIL)' $(HANDOFF_CHECK_DIR)/netlist_bad.log
-	@grep -q '^MISS instance port_buffer7807: BUFx3_ASAP7_75t_R in the netlist, BUFx2_ASAP7_75t_R' $(HANDOFF_CHECK_DIR)/netlist_bad.log \
-	  && grep -q '^MISS net _000001_ ' $(HANDOFF_CHECK_DIR)/netlist_bad.log \
-	  && grep -q '^MISS net _000002_ ' $(HANDOFF_CHECK_DIR)/netlist_bad.log \
-	  && grep -q '^MISS parasitics of _000001_: rebuffer1789/A not on that net' $(HANDOFF_CHECK_DIR)/netlist_bad.log
+	@buffer=$$(sed -n 's/^resized //p' $(HANDOFF_CHECK_DIR)/bad_names.txt); \
+	set -- $$(sed -n 's/^swapped the inputs of \(\S*\) (\(\S*\)) and \(\S*\) (\(\S*\))$$/\1 \2 \3 \4/p' $(HANDOFF_CHECK_DIR)/bad_names.txt); \
+	grep -qE "^MISS instance $$buffer: BUFx3_ASAP7_75t_[A-Z]+ in the netlist, BUFx2_ASAP7_75t_[A-Z]+" $(HANDOFF_CHECK_DIR)/netlist_bad.log \
+	  && grep -qF "MISS net $$2 " $(HANDOFF_CHECK_DIR)/netlist_bad.log \
+	  && grep -qF "MISS net $$4 " $(HANDOFF_CHECK_DIR)/netlist_bad.log \
+	  && grep -qE "^MISS parasitics of ($$2|$$4): " $(HANDOFF_CHECK_DIR)/netlist_bad.log
 
 check-handoff: check-handoff-lef check-handoff-liberty check-handoff-netlist
 check-handoff-bad: check-handoff-lef-bad check-handoff-liberty-bad check-handoff-netlist-bad
