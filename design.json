@@ -66,8 +66,8 @@
       "+test=wide77",
       "+test=wide100",
       "+test=single,jc_layout",
-      "+test=config",
-      "+test=squelch",
+      "+test=config,empty_channel",
+      "+test=squelch,fill_limit",
       "+test=align",
       "+test=core_reset",
       "+test=ring_reset,ring_reset_short",

@@ -341,6 +341,9 @@ an MSI mismatch, and the loop has measured a multiframe period (an aligned multi
 has been seen whole). From round 0 of that multiframe each data round of the channel is
 written to its FIFOs, one word in each slot, and each stuff round is dropped whole.
 
+A channel enabled with no slots (ts = 0) never starts. It stays waiting, and this is not a
+configuration error.
+
 Reading starts when every slot of the channel holds six words, which is when the
 channel's fill count reaches 6 × ts. From then on credits from the channel's phase
 accumulator move words to the output.

@@ -1939,6 +1939,110 @@ module odtu_slice_tb;
     end
   endtask
 
+  // Payload words of one lane sent so far in the stream's multiframe
+  function automatic int payload_sent();
+    return gen_frame * FRAME_WORDS + gen_row * PAYLOAD_WORDS + (gen_word > 0 ? gen_word - 1 : 0);
+  endfunction
+
+  task automatic wait_payload(int mf, int words);
+    while (gen_mf < mf || (gen_mf == mf && payload_sent() < words))
+      @(negedge core_clk);
+  endtask
+
+  // The channels stay below the start level in their first multiframe, and a KP of 15 turns the
+  // fill error at the next start into a rate of zero, so they never read. Each data round then
+  // adds exactly ts words, so one round meets a fill of 11 x ts and must fit, and the next must
+  // overflow. The slots of the wider channels lie in different slot pairs, so the words of a
+  // round arrive in different cycles.
+  task automatic test_fill_limit();
+    int          nums [4] = '{3, 18, 27, 9};
+    int          first_cm;
+    int          next_cm;
+    int          base;
+    int          rounds [$];
+    int          fit_round;
+    int          over_round;
+    longint      error;
+    longint      rate;
+    logic [31:0] data;
+    odtu_chan    ch;
+    first_cm = 5;
+    next_cm  = 10;
+    add_channel(3,  '{0, 2}, first_cm, 0);
+    add_channel(18, '{4, 10, 17}, first_cm, 0);
+    add_channel(27, '{21, 26, 31, 36}, first_cm, 0);
+    add_channel(9,  '{39}, first_cm, 0);
+    loop_cfg = 32'h0000_040F;
+    reg_write(REG_LOOP_CFG, loop_cfg);
+    foreach (nums[i])
+      setup_channel(nums[i]);
+    stream_start();
+    base = gen_mf;
+    foreach (nums[i])
+      set_cm(nums[i], base + 2, next_cm);
+
+    // Round k of the second multiframe meets a fill of (first_cm + k) x ts
+    for (int r = 0; r < ROUNDS; r++)
+      if (is_data_round(r, next_cm))
+        rounds.push_back(r);
+    fit_round  = rounds[11 - first_cm];
+    over_round = rounds[12 - first_cm];
+
+    // Still filling at the second start, so the rate is clamped to zero
+    wait_frame(base + 2, 0);
+    wait_cycles(300);
+    foreach (nums[i]) begin
+      ch = chans[nums[i]];
+      error = longint'(first_cm - 6) * ch.ts;
+      rate  = feed_forward(ch.cm_use, ch.ts, ch.sink.cnd, last_period) + error * (longint'(1) << loop_cfg[11:8])
+              + error * (longint'(1) << loop_cfg[3:0]);
+      if (rate < 0)
+        rate = 0;
+      if (rate > (longint'(1) << 25) - 1)
+        rate = (longint'(1) << 25) - 1;
+      reg_read(REG_CHAN_RATE + 12'(nums[i]), data);
+      check(longint'(data[24:0]) == rate, "fill_limit",
+            $sformatf("channel %0d rate %0d, expected %0d", nums[i], data[24:0], rate));
+      reg_read(REG_CHAN_STATUS + 12'(nums[i]), data);
+      check(data[2:0] == 3'b110 && int'(data[24:16]) == first_cm * ch.ts, "fill_limit",
+            $sformatf("channel %0d status %h at the second start, expected filling with %0d words", nums[i], data,
+                      first_cm * ch.ts));
+    end
+    check(payload_sent() < 20 * rounds[0], "bench", "rate read-out ran into the first data round");
+
+    // The round that meets 11 x ts is written whole
+    wait_payload(base + 2, 20 * (fit_round + 1));
+    foreach (nums[i]) begin
+      reg_read(REG_CHAN_STATUS + 12'(nums[i]), data);
+      check(data[2:0] == 3'b111 && int'(data[24:16]) == 12 * chans[nums[i]].ts, "fill_limit",
+            $sformatf("channel %0d status %h after round %0d, expected running with %0d words", nums[i], data,
+                      fit_round, 12 * chans[nums[i]].ts));
+    end
+    check(gen_mf == base + 2 && payload_sent() < 20 * over_round, "bench", "fill read-out ran into the next data round");
+
+    // The next one overflows
+    wait_payload(base + 2, 20 * (over_round + 1));
+    foreach (nums[i]) begin
+      chans[nums[i]].expect_overflow++;
+      squelch(nums[i]);
+    end
+    foreach (nums[i]) begin
+      check_chan_status(nums[i], 1, "overflow");
+      check_events(nums[i], "overflow");
+    end
+    check(gen_mf == base + 2, "bench", "overflow read-out ran into the next multiframe");
+  endtask
+
+  // Every channel enabled with no slots (ts = 0) before the slice is aligned stays waiting
+  task automatic test_empty_channel();
+    for (int c = 0; c < n_chan; c++)
+      reg_write(REG_CHAN_CFG + 12'(c), 32'h8000_0000);
+    for (int c = 0; c < n_chan; c++)
+      expect_reg(REG_CHAN_STATUS + 12'(c), 32'h0000_0001, 32'hFFFF_FFFF, "empty_channel",
+                 $sformatf("CHAN_STATUS %0d with ts = 0", c));
+    expect_reg(REG_CFG_ERROR, 0, 32'hFFFF_FFFF, "empty_channel", "CFG_ERROR");
+  endtask
+
   // Loss of alignment on an OMFI error and recovery two multiframes later, with every channel
   // set up and every status register read while the slice is out of alignment
   task automatic test_align();
@@ -2742,6 +2846,8 @@ module odtu_slice_tb;
         "full_rate":        test_full_rate();
         "density_step":     test_density_step();
         "jc_layout":        test_jc_layout();
+        "fill_limit":       test_fill_limit();
+        "empty_channel":    test_empty_channel();
         default:            check(0, "bench", {"unknown test ", tests[i]});
       endcase
     end
