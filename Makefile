@@ -9,11 +9,33 @@ all: timing
 
 # CI: the sign-off command's function checks, synthesis through placement with both modes
 # timed, the layout check and its bad case, the equivalence proof and the early sign-off run.
-ci: tool-check ci-function ci-flow equivalence ci-equiv early
+# The function checks need only the RTL and the bench, so they run beside the layout and their
+# log is printed when they end. Once the layout is placed and timed, the jobs on it run two at a
+# time, each printing its output when it ends. Timing comes first and alone because a parallel
+# make would start its recipe once for each summary file. A job in the background ignores an
+# interrupt, so the function checks are stopped by hand when CI is.
+CI_DIR := build/ci
+CI_FUNCTION_CORES := 11
+CI_LAYOUT_THREADS := 4
+
+ci: tool-check
+	+@rm -rf $(CI_DIR) && mkdir -p $(CI_DIR); \
+	$(MAKE) --no-print-directory ci-function > $(CI_DIR)/function.log 2>&1 & function_job=$$!; \
+	trap 'kill $$function_job 2>/dev/null; exit 1' INT TERM HUP; \
+	$(MAKE) --no-print-directory THREADS=$(CI_LAYOUT_THREADS) timing \
+	  && $(MAKE) --no-print-directory -k -j 2 --output-sync=target THREADS=$(CI_LAYOUT_THREADS) \
+	    early ci-equiv equivalence ci-flow; \
+	layout=$$?; \
+	wait $$function_job; function=$$?; \
+	cat $(CI_DIR)/function.log; \
+	[ $$function -eq 0 ] || echo "ci: the function checks failed (exit $$function)"; \
+	[ $$layout -eq 0 ] || echo "ci: a layout job failed (exit $$layout)"; \
+	[ $$function -eq 0 ] && [ $$layout -eq 0 ]
 
 # Coverage joined at RTL freeze, mutants once the bench passed.
 ci-function:
-	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out build/signoff/function
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants -j $(CI_FUNCTION_CORES) \
+	  --out build/signoff/function
 
 ci-flow: timing check-layout check-layout-bad
 
@@ -21,10 +43,10 @@ ci-flow: timing check-layout check-layout-bad
 # see the netlist with its scan ports as written.
 ci-equiv: $(PLACE_OUT)
 	signoff run signoff/$(DESIGN).toml --only equiv,structure -D layout=$(FLOW_DIR)/place/$(DESIGN).def \
-	  --out build/signoff/placed
+	  -j $(THREADS) --out build/signoff/placed
 
 early: $(PLACE_OUT)
-	signoff run signoff/$(DESIGN).toml --early $(FLOW_DIR)/place/$(DESIGN).def --out build/signoff/early
+	signoff run signoff/$(DESIGN).toml --early $(FLOW_DIR)/place/$(DESIGN).def -j $(THREADS) --out build/signoff/early
 
 # SIGN-OFF
 # Every stage from the RTL to the GDS, the ECO included, then the project's own checks and the
