@@ -18,3 +18,4 @@ synth-03,2026-12-20,32,synthesized,59257,,,,,not routed,not routed,11460.8,reset
 route-05,2026-12-20,32,routed and ECO,68656,+23.6,0.0,,+3.8 (FF),0,0,,macro stripes fed by own M8 straps; rail stack M6 patches one wire wide; ECO repaired 128 limit misses; gates beside registers; clock check SS 300.2/59.0 TT 225.0/42.3 FF 182.6/33.8 ps; clock-layer rule 0; padding 0; reserved tracks 0 with the spacing table
 signoff-03,2026-12-20,32,signed-off run on route-05,68656,+35.4,0.0,,+5.7 (FF),0,0,10768.4,SIGNOFF PASS: 28 passed; IR 1.40% VDD 1.66% VSS (estimate); power 101.2 mW (estimate); own checks pass
 synth-04,2026-12-20,32,synthesized with modules kept,66663,,,,,not routed,not routed,11824.1,cells by unit for the planned size; the flat netlist of the same RTL has 59257
+ci-01,2026-12-20,32,CI,,,,,,,,,fresh-clone CI 1204 s serial to 821 s with the function checks beside the layout
