@@ -1,16 +1,16 @@
 name,figure,value
 odtu_slice,bench_cycles,56426
 odtu_slice,bench_slot_words_per_cycle,2
-odtu_slice,cell_area_um2,10768.4
+odtu_slice,cell_area_um2,10957.5
 odtu_slice,core_area_um2,23292.3
 odtu_slice,die_area_um2,24147.4
 odtu_slice,excepted_endpoints,22960
 odtu_slice,exceptions,11
-odtu_slice,hold_slack_ns,0.005669
+odtu_slice,hold_slack_ns,0.009932
 odtu_slice,max_delays_ns,0.941
 odtu_slice,period_ns,0.941
-odtu_slice,power_mw,101.243
-odtu_slice,setup_slack_ns,0.035373
+odtu_slice,power_mw,100.834
+odtu_slice,setup_slack_ns,0.047839
 odtu_slice,synth_cells,59247
 odtu_slice,timed_endpoints,58048
-odtu_slice,wire_length_um,601510
+odtu_slice,wire_length_um,582150
