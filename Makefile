@@ -4,6 +4,7 @@ include flow/Makefile.flow
 include tools/tools.mk
 include tests/checks.mk
 include flow/handoff.mk
+include flow/trial.mk
 
 all: timing
 
@@ -49,16 +50,23 @@ early: $(PLACE_OUT)
 	signoff run signoff/$(DESIGN).toml --early $(FLOW_DIR)/place/$(DESIGN).def -j $(THREADS) --out build/signoff/early
 
 # SIGN-OFF
-# Every stage from the RTL to the GDS, the ECO included, then the project's own checks and the
-# sign-off command. Its failures are the next work.
+# Every stage from the RTL to the GDS, the ECO included, and the hand-off folder, then the
+# project's own checks, the port report and the sign-off command. Its failures are the next work.
 OWN_CHECKS := check-layout check-layout-bad check-rules check-rules-bad check-clock check-clock-bad \
-  scan-flush scan-flush-bad xprop xprop-bad reset-probes reset-probes-bad
+  scan-flush scan-flush-bad xprop xprop-bad reset-probes reset-probes-bad check-handoff check-handoff-bad \
+  integration-trial integration-trial-bad
 
-signoff: gds views
-	@status=0; \
-	$(MAKE) --no-print-directory -k $(OWN_CHECKS) || status=1; \
-	signoff run signoff/$(DESIGN).toml --out build/signoff/full $(SIGNOFF_ARGS) || status=1; \
-	exit $$status
+# The own checks run beside the sign-off command, which is given most of the cores, and their
+# log is printed when both have ended.
+SIGNOFF_JOBS := 10
+
+signoff: gds views handoff
+	+@status=0; mkdir -p build/signoff; \
+	$(MAKE) --no-print-directory -k $(OWN_CHECKS) port-report > build/signoff/own_checks.log 2>&1 & checks=$$!; \
+	trap 'kill $$checks 2>/dev/null; exit 1' INT TERM HUP; \
+	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) --out build/signoff/full $(SIGNOFF_ARGS) || status=1; \
+	wait $$checks || { status=1; echo "signoff: an own check failed"; }; \
+	cat build/signoff/own_checks.log; exit $$status
 
 clean:
 	rm -rf $(FLOW_DIR)/synth $(FLOW_DIR)/floorplan $(FLOW_DIR)/place $(FLOW_DIR)/timing \
