@@ -188,9 +188,12 @@ set-up, from the kit as installed:
   routing.
 
 A check of the routed database reports each rule's violations separately, and each must
-be zero. A reserved track counts as free only when a minimum-width wire on it would meet
-every shape at the spacing that the kit's spacing table asks, which is 72 nm beside
-shapes 33 nm wide or more on M6 and M7.
+be zero. Track 4m of every group of four is the reserved one on both layers. It counts as
+free only when a minimum-width wire on it would meet every shape at the spacing that the
+kit's spacing table asks (72 nm beside shapes 33 nm wide or more on M6 and M7), when no
+supply shape or pin lies within the end-of-line reach of the technology LEF (40 nm from the
+wire's edge), so that a chip wire may end anywhere on it, and when every supply shape on
+M6 and M7 sits on its track grid.
 
 Clocking
 --------
@@ -242,6 +245,14 @@ take their synchronous reset. An ICGx1 drives about 16 clock pins within the 60 
 slew limit at TT and its 46 fF limit, so larger groups get a buffer after the gate.
 Every gated net gets its own leaf tree, and ungated clusters have the same depth.
 
+The gates are moved to the middle of their registers before the tree is built, which
+leaves ``scan_en`` (at every scan flop and gate) and the synchronized resets far from the
+buffers that placement gave them. The clock stage therefore takes those repeaters off and
+builds each of these trees again from its loads as they then stand: groups of 16 loads
+under a buffer, four buffers under each buffer above, one root at the middle, and the
+loads that want the complement on a tree of their own behind an inverter. Both modes hold
+``scan_en`` constant, so its slew is judged with the scan ports free.
+
 Resets and modes
 ----------------
 
@@ -286,18 +297,24 @@ Power and static IR drop
 ------------------------
 
 Static IR drop is held to 2.5% of the supply on each rail. The block's drop adds to the
-chip grid's above it, so the 2.5% is the block's own share, measured from the M9 straps
-where the chip feeds them. The power grid is M8 and M9 straps over the M1 and M2 rails,
+chip grid's above it, so the 2.5% is shared between the levels. The block's own drop is
+measured from the M9 straps where the chip feeds them, and the chip's grid may take the
+rest. The power grid is M8 and M9 straps over the M1 and M2 rails,
 joined by via stacks, with no supply strap on M3 to M7. The macros draw 2.0 mW each
 (128 x 64) and 1.2 mW each (64 x 64), 18.4 mW together, on top of the cells' power from
 the workload's activity.
 
 Every stack crosses M6 and M7, where one track in four must stay free, and the rails
-(270 nm) and reserved tracks (256 nm) repeat at different pitches. We therefore choose
-the reserved track of each group of four after the grid is built, as one that no supply
-shape or pin comes within its spacing of. The rail stacks use a via whose M6 patch is one
-wire wide, since the grid tool's square 54 nm patch would need 72 nm beside it. Each
-macro supply stripe has an M8 strap of its own joined to the M9 straps, and six stacks in
-its middle whose M6 and M7 parts sit on free tracks, reached from the stripe by a short M5
-jog where needed. The whole sign-off run signoff-03 read 1.40% on VDD and 1.66% on VSS,
-an estimate because the macros have a typical-only view.
+(270 nm) and reserved tracks (256 nm) repeat at different pitches. We reserve track 4m of
+every group of four on both layers and put every supply shape on M6 and M7 on a track
+4m+2, one wire wide. The M9 straps are centred on M7 tracks 4m+2, so the stack columns
+under them are too. Each rail stack moves its V5, V6 and M6 patch to the nearest M6 track
+4m+2, at most 128 nm from its rail, with an M5 piece from the rail and an M7 piece back to
+V7 on the rail, both in their layer's direction. A shape on a track 4m+2 stands 96 nm from
+the reserved wires on both sides, beyond the 40 nm end-of-line reach of the technology
+LEF and the 72 nm that the spacing table asks beside a wide shape. Each macro supply stripe
+has an M8 strap of its own joined to the M9 straps, and six stacks in its middle whose M6
+and M7 parts sit on tracks 4m+2, reached from the stripe by a short M5 jog where needed.
+The floorplan stage stops if a supply shape or pin lies off its grid or within a reserved
+track's reach. The whole sign-off run signoff-04 read 1.54% on VDD and 1.40% on VSS, an
+estimate because the macros have a typical-only view.

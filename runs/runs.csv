@@ -19,3 +19,5 @@ route-05,2026-12-20,32,routed and ECO,68656,+23.6,0.0,,+3.8 (FF),0,0,,macro stri
 signoff-03,2026-12-20,32,signed-off run on route-05,68656,+35.4,0.0,,+5.7 (FF),0,0,10768.4,SIGNOFF PASS: 28 passed; IR 1.40% VDD 1.66% VSS (estimate); power 101.2 mW (estimate); own checks pass
 synth-04,2026-12-20,32,synthesized with modules kept,66663,,,,,not routed,not routed,11824.1,cells by unit for the planned size; the flat netlist of the same RTL has 59257
 ci-01,2026-12-20,32,CI,,,,,,,,,fresh-clone CI 1204 s serial to 821 s with the function checks beside the layout
+route-06,2026-12-20,32,routed and ECO,69795,+31.4,0.0,,+10.5 (flow),0,0,,scan_en and reset trees built at the clock stage (0 limit misses before the ECO stage); supply shapes on tracks 4m+2; ECO hold floor 5 ps; clock check SS 293.4/46.4 TT 221.2/35.0 FF 180.3/28.7 ps; rules 0 with end of line
+signoff-04,2026-12-20,32,signed-off run on route-06,69795,+47.8,0.0,,+9.9,0,0,10957.5,SIGNOFF PASS: 28 passed; outline goal met; IR 1.54% VDD 1.40% VSS (estimate); power 100.8 mW (estimate); mutants 28/30 and 20/20

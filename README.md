@@ -7,10 +7,13 @@ them to the ODU switch at a smooth rate set by a desynchronizer loop. Configurat
 status travel over an 8-bit register ring. It is one hardened block in ASAP7 at
 1.0625 GHz, with about 60,000 standard cells and ten two-port register-file macros.
 
-![Routed layout of odtu_slice](doc/odtu_slice_layout.png)
+![Final layout of odtu_slice: register-file macros outlined in black, standard cells in grey, clock trunk and H-tree on M6 (blue) and M7 (red)](doc/odtu_slice_clock.png)
 
-The last whole sign-off run (signoff-03, `make signoff` in a checkout of the committed files)
-gave **SIGNOFF PASS** in both modes at every corner, with 28 checks passed and the rest not
+The picture is the final database of signoff-04 with only the clock trunk and H-tree
+wired (`make picture`); the fully routed picture is `doc/odtu_slice_layout.png`.
+
+The last whole sign-off run (signoff-04, from an empty build folder) gave **SIGNOFF PASS**
+in both modes at every corner with the outline goal, 28 checks passed and the rest not
 applicable. The project's own checks all pass, and `signoff/pending` is empty.
 
 ## Targets and results
@@ -20,24 +23,26 @@ rest on their typical-only view and are estimates.
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, 5% OCV, 28 ps uncertainty | 941 ps | setup +35.4 ps, hold +5.7 ps, both modes at every corner | signoff-03 |
-| Routed func WNS at SS, flow timer | 0 ps or better | +23.6 ps | route-05 |
-| Hold at FF, flow timer after the ECO stage | 0 ps or better | +3.8 ps | route-05 |
-| Scan shift in both domains | 10 ns | met (sign-off slack check) | signoff-03 |
-| Core clock insertion delay | at most 350 ps | 300.2 ps at SS, 225.0 at TT, 182.6 at FF | signoff-03 (own check) |
-| Core clock skew, macro clock pins included | at most 80 ps | 59.0 ps at SS, 42.3 at TT, 33.8 at FF | signoff-03 (own check) |
-| Cells, planned about 60,000 after synthesis (first estimate 50,000), ceiling 100,000 | N_CHAN from 32 to 40 | 59,257 synthesized at N_CHAN = 32 (70,367 at 40), breakdown by unit in synth-04 | synth-01, synth-03, synth-04 |
-| Outline | 1.6:1 at 50% | core 193.86 x 120.15 um, die 196.56 x 122.85 um, 49.4% of the synthesized area | RTL freeze |
-| SLVT share | at most 35% of cells | 11.3% at placement | signoff-03 (own check) |
-| Clock nets on M6 and M7 up to the last cluster buffers | 0 violations | 0 in 235 tree nets | signoff-03 (own check) |
-| One site of padding on cells with five or more signal pins | 0 violations | 0 | signoff-03 (own check) |
-| One track in four on M6 and M7 free, spacing table included | 0 violations | 0 in 1247 groups | signoff-03 (own check) |
-| Router markers, DRC deck, LVS | clean | 0 markers, DRC pass, LVS pass | route-05, signoff-03 |
-| Static IR drop, each rail | at most 2.5% | 1.40% on VDD, 1.66% on VSS (estimate) | signoff-03 |
-| Throughput of the workload | 2.0 slot words a cycle | 2.0 | signoff-03 |
-| Coverage | 90% of lines and branches | 99.2% and 97.8% | signoff-03 |
-| Power on the workload | | 101.2 mW (estimate, typical-only macro view) | signoff-03 |
-| Mutants | 85% of 30, 70% of 20 in control | pass | signoff-03 |
+| Core clock at SS, 0.63 V, 100 C, 5% OCV, 28 ps uncertainty | 941 ps | setup +47.8 ps, hold +9.9 ps, both modes at every corner | signoff-04 |
+| Routed func WNS at SS, flow timer after the ECO stage | 0 ps or better | +31.4 ps | route-06 |
+| Hold, flow timer after the ECO stage | 0 ps or better | +10.5 ps | route-06 |
+| Scan shift in both domains | 10 ns | met (sign-off slack check) | signoff-04 |
+| Core clock insertion delay | at most 350 ps | 293.4 ps at SS, 221.2 at TT, 180.3 at FF | signoff-04 (own check) |
+| Core clock skew, macro clock pins included | at most 80 ps | 46.4 ps at SS, 35.0 at TT, 28.7 at FF | signoff-04 (own check) |
+| Cells, planned about 60,000 after synthesis (first estimate 50,000), ceiling 100,000 | N_CHAN from 32 to 40 | 59,257 synthesized at N_CHAN = 32 (70,367 at 40), 69,795 after the ECO stage; breakdown by unit in synth-04 | synth-01, synth-03, synth-04, route-06 |
+| Outline | 1.6:1 at 50%, die area at most 24,147.4 um² | core 193.86 x 120.15 um, die 196.56 x 122.85 um (24,147 um²), 49.4% of the synthesized area | signoff-04 |
+| SLVT share | at most 35% of cells | 8.9% at placement | signoff-04 (own check) |
+| Clock nets on M6 and M7 up to the last cluster buffers | 0 violations | 0 in 195 tree nets | signoff-04 (own check) |
+| One site of padding on cells with five or more signal pins | 0 violations | 0 | signoff-04 (own check) |
+| One track in four on M6 and M7 free, with spacing table, end of line and supply shapes on grid | 0 violations | 0 in 1,247 groups | signoff-04 (own check) |
+| Router markers, DRC deck, LVS | clean | 0 markers, DRC pass, LVS pass | route-06, signoff-04 |
+| Static IR drop, each rail | at most 2.5% | 1.54% on VDD, 1.40% on VSS (estimate) | signoff-04 |
+| Throughput of the workload | 2.0 slot words a cycle | 2.0 | signoff-04 |
+| Coverage | 90% of lines and branches | 99.2% and 97.8% | signoff-04 |
+| Power on the workload | | 100.8 mW (estimate, typical-only macro view) | signoff-04 |
+| Mutants | 85% of 30, 70% of 20 in control | 28 of 30, 20 of 20 | signoff-04 |
+| Limit misses reaching the ECO stage | | 0 (128 in route-05) | route-06 |
+| CI time, fresh clone | 20 minutes | 821 s | ci-01 |
 
 ## Closed and open
 
@@ -46,26 +51,34 @@ Closed:
 * The specification, plan, two design reviews (R1 to R19), integration notes and the
   full-size RTL with its testbench and reference model. All bench runs pass on the RTL and
   on both netlists, and the four-state reset check and the reset probes pass.
-* Synthesis, floorplan, power grid, scan (16 chains), placement, clock tree, routing,
-  ECO stage, GDS and views, each stage rebuilt only when its inputs change.
-* Every check of the sign-off command on the final layout, in both modes at every corner.
+* Synthesis, floorplan, power grid, scan (16 chains), placement, clock tree with the scan
+  enable and reset trees, routing, ECO stage, GDS, views and the hand-off folder, each
+  stage rebuilt only when its inputs change.
+* Every check of the sign-off command on the final layout, in both modes at every corner,
+  with the outline goal.
 * The project's own checks: floorplan and scan targets, the three manufacturability
-  rules, clock insertion and skew at every corner, scan flush through every chain, the
-  four-state reset check and the reset probes. Each is seen to fail on a bad input.
+  rules (the reserved tracks with end of line and the supply grid), clock insertion and
+  skew at every corner, scan flush through every chain, the four-state reset check, the
+  reset probes and the hand-off checks. Each is seen to fail on a bad input.
 
-Open weaknesses, none of them a failing check:
+Open, none of them a failing check of the sign-off command:
 
 * The loop corrects each channel's fill once a multiframe, so the multiframe period may
   change by at most 0.2% between multiframes (0.4% empties a one-slot channel).
-* Line ends of the chip's wires beside our supply shapes: 1,727 M6 shapes and 4,668 M7
-  macro stack pieces stand 32 to 39 nm from a reserved track, legal for a wire that runs
-  past them but not for one that ends beside them.
+* Two mutants survive: a saturating status counter that differs only after 254 underflows
+  of one channel, a multiframe apart (4.9 M cycles, beyond any bench run), and the reset term
+  of the handshake's settle flag, for which no run was written.
+* Chip wires may end anywhere on a reserved track as far as the block's supply shapes go.
+  Beside the block's own wire ends on the neighbouring tracks the chip's router must keep
+  its ends away, from the metal that the abstract shows. Vias from a reserved track, and
+  M7 tip-to-tip in the kit's deck, were not tried.
+* The router leaves 73 loops on M1 at clock leaf pins; its DRC and the sign-off routing
+  check pass.
 * The crossing entry for the scan-mode reset bypass is taken on its reason, and our own
   equivalence job removes the scan outputs (the sign-off command's equivalence check
   covers them).
 
-Flat timing across a hierarchy does not apply: the slice is one level. The sign-off
-verdict of the last whole run is in `runs/signoff-03.rst`.
+Flat timing across a hierarchy does not apply: the slice is one level.
 
 ## Repository
 
@@ -95,5 +108,10 @@ into the repository.
 |---|---|
 | `make ci` | the test command: the sign-off command's lock, design, bench, coverage and mutant checks, the flow through placement with both modes timed, the floorplan and scan check and its bad case, the equivalence proof, the sign-off command's equivalence and structure checks on the placed netlist, and the early sign-off run |
 | `make gds` | every stage from the RTL to the GDS, each rebuilt only when its inputs' content changes |
-| `make views` | the hand-off views: timing models at three corners, LEF abstract with the reserved tracks open, netlist, SPEF, constraints, GDS |
-| `make signoff` | the GDS and views, the project's own checks with their bad cases, then the whole sign-off run |
+| `make views` | the timing models at three corners, the LEF abstract with the reserved tracks open, the netlist, SPEF, constraints and GDS |
+| `make handoff` | the hand-off folder `build/handoff/` (see doc/integration.rst), and `make check-handoff` the checks of each view against the database |
+| `make integration-trial` | a small top that routes over the block's abstract along every reserved track and ends wires on them, checked by the router and the kit's DRC deck |
+| `make port-report` | edge, layer, place and worst slack of every pin group at SS and FF in both modes |
+| `make picture` | the README's picture of the final layout |
+| `make synth-units` | the synthesis with every module kept, for cells by unit |
+| `make signoff` | the GDS, views and hand-off folder, the project's own checks with their bad cases and the port report, beside the whole sign-off run |
