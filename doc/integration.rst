@@ -1,96 +1,374 @@
 Integration notes for odtu_slice
 ================================
 
-The chip carries four slices, one per ODUC2 group. Each is the same hardened block, and
-these notes give what the chip needs to place, connect, time and power it.
+The chip carries four slices, one per ODUC2 group. Each is the same hardened block. These
+notes give what the chip needs to place, connect, time, power and test it. Figures name the
+run that made them. Figures that touch the register-file macros rest on their typical-only
+view and are estimates.
 
-Block views
------------
+Hand-off set
+------------
 
-``make views`` writes the hand-off views from the final database:
+``make handoff`` gathers the views of the final database (the ECO stage's, in
+``build/flow/eco``) in one folder, ``build/handoff/``. The views themselves are written by
+``make views``, on which it depends. None of these files is committed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 46 28
+
+   * - File
+     - Use
+     - Built by
+   * - ``odtu_slice.gds``
+     - The layout, merged with the cells' layouts. The register-file macros stay empty cells,
+       because the kit has no layout for them.
+     - ``make gds`` (KLayout merge of the ECO DEF), copied by ``make views``
+   * - ``odtu_slice.lef``
+     - The abstract for the chip's floorplan and router: outline, signal pins on the die edge,
+       the M9 supply straps as pins, and obstructions with the reserved M6 and M7 tracks cut
+       open.
+     - ``make views``: ``write_abstract_lef`` in ``flow/views.tcl``, then
+       ``flow/open_reserved_tracks.py``
+   * - ``odtu_slice.v``
+     - The final netlist, without fill, tap and decap cells. It has the instances, masters and
+       connections of the netlist that sign-off writes from the database for its layout and
+       equivalence checks.
+     - ``make views``: ``write_verilog`` in ``flow/views.tcl``
+   * - ``odtu_slice_slow.lib``, ``odtu_slice_typical.lib``, ``odtu_slice_fast.lib``
+     - Timing models at SS, TT and FF. Each is written in a session that holds only that
+       corner's libraries, from the mission-mode constraints without the driving cell.
+     - ``make views``: ``write_timing_model`` in ``flow/views.tcl``
+   * - ``odtu_slice_slow.spef``, ``odtu_slice_typical.spef``, ``odtu_slice_fast.spef``
+     - Parasitics of the final routing, one name for each corner. The three are links to one
+       file.
+     - ``make eco`` (extraction with the kit's ``rcx_patterns.rules``), linked by
+       ``make handoff``
+   * - ``func.sdc``, ``shift.sdc``
+     - The block's constraints in mission mode and in scan shift.
+     - copied from ``constraints/`` by ``make views``
+   * - ``common.sdc``, ``odtu_slice_crossings.sdc``
+     - Sourced by both modes: loads, derates and the driving cell, then the crossings and
+       asynchronous inputs.
+     - copied from ``constraints/`` by ``make views``
+   * - ``rules.rpt``
+     - The three manufacturability rules (clock layers, padding, reserved tracks), each counted
+       on the routed database. It opens with the command, the checksums of the DEF and of the
+       script, and the rules as the script states them.
+     - ``make handoff``: ``flow/check_rules.py``
+   * - ``SHA256SUMS``
+     - Checksums of every file above.
+     - ``make handoff``
+
+The kit has one set of extraction rules, so the extraction is the same at every corner and
+the three SPEF files are identical. The corners differ only in their Liberty views.
+
+The delay arcs of the timing models (clock to output, and the clock insertion delay given as
+``min_clock_tree_path`` and ``max_clock_tree_path``) carry no derate, so the chip's 5% derate
+on the block instance reproduces the block's own timing. The setup and hold arcs already hold
+the block's internal derates and must take none, so ``-cell_check`` should not be used on
+the block.
+
+The constraint files are the block's own. ``common.sdc`` sources the sign-off command's
+helper ``/opt/signoff/sdc.tcl`` by its installed path, and the port budgets count from the
+mean clock arrival at the block's registers. In a top that times the block through its
+Liberty view the same files find no registers, so the budgets count from the block's clock
+pin instead, and every port's slack moves by the block's clock insertion delay.
+
+Each view is held to the final database by a check that must also fail on the bad input
+that its ``-bad`` target builds:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Target
+     - Check
+   * - ``check-handoff-lef``
+     - The abstract against the DEF: the outline, each port's name, direction, layer, shape
+       and edge, and each reserved track kept open at the spacing that a router asks beside
+       the abstract's obstructions.
+   * - ``check-handoff-liberty``
+     - The port paths of ``rx_*``, ``tx_*`` and the ring ports, the clock insertion delays and
+       the clock pin loads, timed at SS and FF through the Liberty view in a small top. They
+       are compared with the block's flat timing on the DEF and its SPEF, at the same corner
+       with one corner to a session, within 1 ps. On the released layout the worst
+       difference was 0.66 ps at SS (``ring_out`` setup) and 0.24 ps at FF, and the clock
+       latencies agreed within 0.06 ps.
+   * - ``check-handoff-netlist``
+     - The netlist against the DEF that sign-off reads: instances, masters, ports and the
+       pins on every net. Every net of the SPEF must be a net of the netlist with the same
+       pins.
+
+Ports
+-----
+
+Every ``rx_*``, ``tx_*``, ``ring_in*`` and ``ring_out*`` pin has a buffer and then its
+register, with no logic between. The budgets below are the time left outside the block, as
+the constraints state them. The slacks are the worst of each group in mission mode, from
+``make port-report`` on the final layout of signoff-04, on the ECO stage's extraction.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 12 14 12 18 7 7
+
+   * - Pins
+     - Dir.
+     - Edge, layer
+     - Along the edge (um)
+     - Clock
+     - Budget outside, mission mode
+     - Setup at SS (ps)
+     - Hold at FF (ps)
+   * - ``core_clk``
+     - in
+     - south, M7
+     - 2.45
+     - clock
+     - 941 ps period
+     -
+     -
+   * - ``core_rst_n``
+     - in
+     - south, M5
+     - 3.37
+     - none
+     - wire to the synchronizers within 941 ps
+     - 123.7
+     - not timed
+   * - ``rx_data[255:0]``
+     - in
+     - west, M4
+     - 8.65 to 120.49
+     - ``core_clk``
+     - 420 ps input delay
+     - 145.3
+     - 11.3
+   * - ``rx_valid``, ``rx_sof``, ``rx_somf``
+     - in
+     - west, M4
+     - 59.72 to 59.92
+     - ``core_clk``
+     - 420 ps input delay
+     - 300.0
+     - 15.0
+   * - ``tx_data[255:0]``
+     - out
+     - east, M4
+     - 10.38 to 59.82
+     - ``core_clk``
+     - 470 ps output delay
+     - 280.4
+     - 46.3
+   * - ``tx_valid[1:0]``, ``tx_chan[11:0]``
+     - out
+     - east, M4
+     - 51.85 to 62.51
+     - ``core_clk``
+     - 470 ps output delay
+     - 281.3
+     - 50.1
+   * - ``ring_clk``
+     - in
+     - south, M5
+     - 52.14
+     - clock
+     - 4 ns period
+     -
+     -
+   * - ``ring_rst_n``
+     - in
+     - south, M5
+     - 49.74
+     - none
+     - wire to the synchronizers within 941 ps
+     - 391.2
+     - not timed
+   * - ``ring_in[7:0]``, ``ring_in_valid``
+     - in
+     - south, M5
+     - 48.97 to 54.54
+     - ``ring_clk``
+     - 2.2 ns input delay
+     - 1,635.7
+     - 12.1
+   * - ``ring_out[7:0]``, ``ring_out_valid``
+     - out
+     - south, M5
+     - 51.66 to 53.10
+     - ``ring_clk``
+     - 2.2 ns output delay
+     - 1,481.0
+     - 90.3
+   * - ``scan_in[14:0]``, ``scan_out[14:0]``
+     - in, out
+     - north, M5
+     - 2.03 to 194.51, 99.18 to 101.58
+     - ``core_clk``
+     - 40% of the period
+     - 274.8, 163.1
+     - 20.8, 45.4
+   * - ``scan_in[15]``, ``scan_out[15]``
+     - in, out
+     - north, M5
+     - 2.89, 99.66
+     - ``ring_clk``
+     - 40% of the period
+     - 2,239.3, 2,036.4
+     - 21.0, 125.3
+   * - ``scan_en``, ``scan_mode``
+     - in
+     - north, M5
+     - 66.16, 49.93
+     - none
+     - held low in mission mode, high in shift
+     -
+     -
+
+In scan shift every pin has 40% of the 10 ns period outside the block, and the resets are
+held inactive. The smallest hold slack at a port in shift at FF is 8.4 ps (``rx_data``).
+
+Two slices on the ring share one 4 ns period. The specification gives the ring 1.8 ns each
+way, so our constraints hold the ring pins to 2.2 ns outside the block, which leaves
+1.8 ns inside. The chip must route a ring link between neighbouring slices within the
+0.4 ns left over.
+
+Clocks
+------
+
+* ``core_clk`` runs at 1.0625 GHz (941 ps) and ``ring_clk`` at 250 MHz, asynchronous to it.
+  Both run at 100 MHz in scan shift.
+* The core clock enters at the southwest corner on M7 and runs on a placed trunk and
+  H-tree on M6 and M7 to the leaf clusters. Its insertion delay from the pin to the register
+  and macro clock pins is 293.4 ps at SS, 221.2 ps at TT and 180.3 ps at FF, with a skew of
+  46.4, 35.0 and 28.7 ps (the project's clock check in signoff-04, on the ECO stage's
+  extraction).
+  The chip balances its own ``core_clk`` tree against the insertion that the Liberty views
+  give as ``max_clock_tree_path`` and ``min_clock_tree_path`` at each corner.
+* The port budgets count from the mean arrival at the port registers, so the chip's
+  launch and capture times refer to the same point.
+
+Resets
+------
+
+``core_rst_n`` and ``ring_rst_n`` may be asserted at any time and for any width. Each is
+released inside the block three cycles of its own clock after it rises.
+
+* A core reset alone clears the datapath and the configuration. The ring node answers
+  requests for the slice as not ready until it ends, and an access made just before the
+  reset is answered as not ready and must be repeated.
+* A ring reset alone clears the ring node only. The core keeps its configuration and
+  traffic.
+
+Both pins are asynchronous to both clocks. Only the wire to the clear pins of the reset
+synchronizers is timed (one core period at most).
+
+Test
+----
+
+Scan mode (``scan_mode`` high) passes both resets straight from their pins to the
+registers, so the tester holds them inactive while it shifts with ``scan_en`` high. Every
+chain's input and output sit on the north edge.
 
 .. list-table::
    :header-rows: 1
 
-   * - View
-     - Use
-   * - GDS
-     - the layout, with the register-file macros as the kit's abstract cells
-   * - LEF abstract
-     - pins, obstructions on M1 to M7 and the reserved tracks left open on M6 and M7
-   * - Liberty, one file per corner
-     - timing model at SS, TT and FF
-   * - Netlist and SPEF
-     - the final netlist and its extracted parasitics
-   * - Constraints
-     - ``constraints/func.sdc`` and ``constraints/shift.sdc``
+   * - Chains
+     - Clock
+     - Flops in each
+   * - 0
+     - ``core_clk``
+     - 905
+   * - 1 to 14
+     - ``core_clk``
+     - 914
+   * - 15
+     - ``ring_clk``
+     - 88
 
-Pins and clocks
+The chains invert, because the kit's scan flop has only an inverted output. ``make
+scan-flush`` shifts a pattern through every chain of the final netlist.
+
+Power
+-----
+
+* The supply is on M8 and M9. The block's pins are its M9 straps, 1 um wide every
+  7.168 um and alternating VDD and VSS (27 of each), which the chip feeds from its grid
+  above.
+* On the workload the block draws 100.8 mW at TT, 0.7 V, about 144 mA on each rail
+  (signoff-04, estimate).
+* The block's own static drop, fed ideally at every M9 strap, is 1.54% (10.8 mV) on VDD and
+  1.40% (9.8 mV) on VSS (signoff-04, estimate). The specification's 2.5% per rail is shared
+  between the levels, since their drops add, so the chip's grid may take at most the rest:
+  0.96% of the supply to the block's VDD straps and 1.10% to its VSS straps.
+* The macros are taken at 2.0 mW each (eight 128 x 64) and 1.2 mW each (two 64 x 64).
+
+Routing over the block
+----------------------
+
+Signals use M1 to M7 and the supply M8 and M9. Track 4m of every group of four M6 and M7
+tracks (counted from the first track of the layer's grid) is kept free across the whole
+block for the chip's routing, 480 tracks on M6 and 767 on M7. Every supply shape of the
+block on M6 and M7 lies on a track 4m+2, one wire wide, 96 nm from the reserved wires on
+either side, beyond the kit's 40 nm end-of-line reach. The block's own signal wires use the
+other tracks, with the spacing of the technology LEF to the reserved ones.
+
+The abstract shows the block's real M6 and M7 metal on the tracks beside each reserved one,
+taken from the GDS, and blocks the rest of those layers 32 nm beyond that metal, 96 nm from
+a wire on the reserved track. The chip's router therefore sees where the block's own wires
+end beside a reserved track (34,068 such ends on the final layout) and can keep its own
+wire ends the kit's tip-to-tip spacing of 40 nm from them. An obstruction bloated over the
+whole layer, as the abstract writer gives it, made the router hold the reserved wires to
+the 72 nm spacing of wide metal, and with a design-rule width the router saw no wire ends
+and the merged DRC deck found chip wire ends beside the block's.
+
+``make integration-trial`` shows what the chip may route there. It places the hand-off
+abstract in a top 3.2 um larger on each side and routes:
+
+* a minimum-width wire along every reserved track across the block, 480 on M6 and 767 on
+  M7, and
+* 248 wires that end over the block (496 ends) on every eighth M6 and twelfth M7 reserved
+  track, at positions from a fixed rule. Where the router finds an end beside a wire end
+  of the block, the end moves one pitch inward and is routed again.
+
+Every wire must stay on its track without a via, the router must report no violation, and
+the kit's DRC deck on the top merged with the block's GDS must find no marker that the
+block alone does not have. On the released layout all 1,247 cross wires and all 248
+ending wires were routed on their tracks with no router violation and no new marker, and
+2 of the 496 ends moved one pitch (run release-1.0, record trial-01).
+
+What the trial did not cover: vias from a reserved track to another layer (the abstract
+carries no V6 or V7 cut of the block, so a via at a crossing of a reserved M6 and a
+reserved M7 track is untried), and M7 tip-to-tip spacing in the kit's deck, whose rule
+M7.S.3 grows shapes along the wrong axis, so that only the router judges it.
+
+Timing margins at the ports
+---------------------------
+
+The worst hold slacks at the ports at FF in mission mode are in the port table above. The
+smallest is 11.3 ps (``rx_data``), and 8.4 ps in shift. The chip's flat timing of a block may read hold a few picoseconds
+worse than the block alone, so the ECO stage repairs hold in the block up to an 8 ps margin.
+
+What rests on the typical-only macro views
+------------------------------------------
+
+The register files have a typical view only. Every corner uses it, with a 10% derate on the
+macros in the block's constraints. Timing through the macros, the power on the workload and
+the static IR drop are estimates for that reason. The GDS holds no layout for them.
+
+Open weaknesses
 ---------------
 
-* ``core_clk`` (on M7) and ``core_rst_n`` sit at the southwest corner, the stream in on the west
-  edge with lane 0 in the north half, the stream out on the east edge, the ring on the
-  south edge and the test pins on the north edge.
-* ``core_clk`` runs at 1.0625 GHz and ``ring_clk`` at 250 MHz, asynchronous to it. Both
-  run at 100 MHz in scan shift.
-* Every ``rx_*``, ``tx_*``, ``ring_in*`` and ``ring_out*`` pin has a buffer and then its
-  register, with no logic between. The port budgets count from the mean clock arrival at
-  those registers.
-
-.. list-table:: Budgets outside the block
-   :header-rows: 1
-
-   * - Pins
-     - Mode
-     - Budget
-   * - ``rx_*``
-     - func
-     - 420 ps input delay
-   * - ``tx_*``
-     - func
-     - 470 ps output delay
-   * - ``ring_in*``, ``ring_out*``
-     - func
-     - 2.2 ns of the 4 ns period outside the block
-   * - every pin
-     - shift
-     - 40% of the 10 ns period
-
-Two slices on the ring share one 4 ns period. The ring budget is 1.8 ns each way, so our
-constraints hold the ring pins to 2.2 ns outside the block, which leaves 1.8 ns inside.
-The chip must route a ring link between neighbouring slices within the 0.4 ns left over.
-
-Resets and test
----------------
-
-``core_rst_n`` and ``ring_rst_n`` may be asserted at any time and for any width. Each is
-released inside the block three cycles of its own clock after it rises. A core reset
-alone clears the datapath and the configuration, and the ring node answers requests for
-the slice as not ready until it ends. A ring reset alone clears the ring node only.
-
-In scan mode both resets go straight from their pins to the registers, and the tester
-holds them inactive while it shifts. The 16 scan chains are 904 to 914 flops long on
-``core_clk`` (chains 0 to 14) and 88 flops on ``ring_clk`` (chain 15). Each chain's input
-and output sit on the north edge.
-
-Routing and power
------------------
-
-* Signals use M1 to M7. One track in each group of four neighbouring tracks on M6 and M7
-  is left free across the whole block for the chip's routing. The LEF abstract shows those
-  tracks open. A chip wire can run along them past every shape of the block, but a wire
-  should not end on them beside the block's supply stacks: some stand 32 to 39 nm from the
-  track, inside the kit's end-of-line spacing of 40 nm.
-* Clock nets from ``core_clk`` to the last cluster buffers run on M6 and M7.
-* The supply is on M8 and M9. The block's M9 straps are its supply pins, and the chip
-  feeds them from its own grid above. The block's own static drop is held to 2.5% of the
-  supply on each rail, so the chip's grid must keep its share within the chip's total.
-* The macros draw 2.0 mW each (eight 128 x 64) and 1.2 mW each (two 64 x 64), figures
-  of the typical-only macro view.
-
-Flat timing
------------
-
-The slice is one hardened level with no partition inside it, so there is no flat timing
-across a hierarchy to check at this level. The chip times the block through its Liberty
-views.
+* The loop corrects each channel's fill once a multiframe, so the multiframe period may
+  change by at most 0.2% between multiframes (0.4% empties a one-slot channel).
+* Chip wire ends beside the block's own wire ends on the neighbouring tracks are avoided
+  only by the chip's router, from the metal that the abstract shows.
+* The register files have typical views only, and the GDS holds no layout for them.
+* The three SPEF files are one extraction, since the kit has one set of RC rules.
+* The constraints source the sign-off command's helper by its installed path.
+* The router leaves 73 loops on M1 at clock leaf pins. Its DRC and the sign-off routing
+  check pass.
+* Two mutants survive the bench: a status counter that differs only after 254 underflows
+  of one channel, and the reset term of the handshake's settle flag.
+* The crossing entry for the scan-mode reset bypass is taken on its reason and is not
+  verified by the sign-off command.
