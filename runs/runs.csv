@@ -22,3 +22,4 @@ ci-01,2026-12-20,32,CI,,,,,,,,,fresh-clone CI 1204 s serial to 821 s with the fu
 route-06,2026-12-20,32,routed and ECO,69795,+31.4,0.0,,+10.5 (flow),0,0,,scan_en and reset trees built at the clock stage (0 limit misses before the ECO stage); supply shapes on tracks 4m+2; ECO hold floor 5 ps; clock check SS 293.4/46.4 TT 221.2/35.0 FF 180.3/28.7 ps; rules 0 with end of line
 signoff-04,2026-12-20,32,signed-off run on route-06,69795,+47.8,0.0,,+9.9,0,0,10957.5,SIGNOFF PASS: 28 passed; outline goal met; IR 1.54% VDD 1.40% VSS (estimate); power 100.8 mW (estimate); mutants 28/30 and 20/20
 trial-01,2026-12-20,32,integration trial,,,,,,,,,cross 1247/1247 on track and ends 248/248 with 0 router violations and 0 new deck markers on route-06; fails on route-05 and on the bloated abstract
+release-1.0,2026-12-20,32,release run on route-06,69795,+47.8,0.0,,+9.9,0,0,10957.5,SIGNOFF PASS with --release: 29 passed; hand-off checks and integration trial pass with bad cases failing; cut from c52d3a6

@@ -7,7 +7,7 @@ folder at 8 threads (layout route-06). Verdict: SIGNOFF PASS, 28 checks passed, 
 applicable (frozen, antenna, rebuilt, levels, faults, record), with the locked outline goal
 met. ``signoff/pending`` was empty. The run took 50 minutes at 12 jobs. The project's own
 checks ran beside it on the same build and all passed, each bad case failing as it should.
-The hand-off checks and the integration trial are in release-1.0.
+The hand-off checks and the integration trial ran in release-1.0.
 
 From the last lines of the report::
 

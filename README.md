@@ -12,9 +12,12 @@ status travel over an 8-bit register ring. It is one hardened block in ASAP7 at
 The picture is the final database of signoff-04 with only the clock trunk and H-tree
 wired (`make picture`); the fully routed picture is `doc/odtu_slice_layout.png`.
 
-The last whole sign-off run (signoff-04, from an empty build folder) gave **SIGNOFF PASS**
-in both modes at every corner with the outline goal, 28 checks passed and the rest not
-applicable. The project's own checks all pass, and `signoff/pending` is empty.
+**Release 1.0**, cut from commit c52d3a6 (doc/release.rst). Its figures come from
+signoff-04, the whole sign-off run from an empty build folder, and from release-1.0, the
+release run on the same layout: **SIGNOFF PASS** in both modes at every corner with the
+outline goal, 29 checks passed under the release bars and the rest not applicable. The
+project's own checks, the hand-off checks and the integration trial all pass, and
+`signoff/pending` is empty.
 
 ## Targets and results
 
