@@ -7,7 +7,7 @@ them to the ODU switch at a smooth rate set by a desynchronizer loop. Configurat
 status travel over an 8-bit register ring. It is one hardened block in ASAP7 at
 1.0625 GHz, with about 60,000 standard cells and ten two-port register-file macros.
 
-![Final layout of odtu_slice: register-file macros outlined in black, standard cells in grey, clock trunk and H-tree on M6 (blue) and M7 (red)](doc/odtu_slice_clock.png)
+![Final layout of odtu_slice: register-file macros outlined in black, standard cells in grey, clock trunk and H-tree on M6 (blue) and M7 (pink)](doc/odtu_slice_clock.png)
 
 The picture is the final database of signoff-04 with only the clock trunk and H-tree
 wired (`make picture`); the fully routed picture is `doc/odtu_slice_layout.png`.
