@@ -5,6 +5,7 @@ include tools/tools.mk
 include tests/checks.mk
 include flow/handoff.mk
 include flow/trial.mk
+include eco/eco1.mk
 
 all: timing
 

@@ -1,3 +1,13 @@
+--- a/design.json
++++ b/design.json
+@@ -16,6 +16,7 @@
+     "rtl/odtu_rx.sv",
+     "rtl/odtu_slice.sv",
+     "rtl/odtu_slot_demux.sv",
++    "rtl/odtu_status_summary.sv",
+     "rtl/odtu_sync.sv",
+     "rtl/odtu_tpram_128x64.sv",
+     "rtl/odtu_tpram_64x64.sv",
 diff -ruN a/rtl/odtu_regs.sv b/rtl/odtu_regs.sv
 --- a/rtl/odtu_regs.sv
 +++ b/rtl/odtu_regs.sv
