@@ -1,5 +1,19 @@
 # odtu_slice: ODTUCn.ts demultiplexer and desynchronizer slice
 .DEFAULT_GOAL := all
+
+# SIGN-OFF CONFIGURATIONS
+# odtu_slice is release 1.0. odtu_slice_eco1 is release 1.1, the ECO on release 1.0's routed
+# layout (eco/eco1.mk). CONFIG picks the configuration whose database the GDS, views, hand-off,
+# pictures and checks read, each into its own folder.
+RELEASE_CONFIG := odtu_slice_eco1
+CONFIG ?= odtu_slice
+ifeq ($(CONFIG),odtu_slice_eco1)
+OUT_DIR := build/odtu_slice_eco1
+DB_DIR := $(OUT_DIR)/flow/eco
+SOURCE_DIR := $(OUT_DIR)/src
+SIGNOFF_INPUTS = $(ECO1_DESIGN) $(ECO1_SYNTH_OUT)
+endif
+
 include flow/Makefile.flow
 include tools/tools.mk
 include tests/checks.mk
@@ -34,10 +48,21 @@ ci: tool-check
 	[ $$layout -eq 0 ] || echo "ci: a layout job failed (exit $$layout)"; \
 	[ $$function -eq 0 ] && [ $$layout -eq 0 ]
 
-# Coverage joined at RTL freeze, mutants once the bench passed.
+# Release 1.1's configuration takes every function check, and its patched copy must still
+# apply with no fuzz. Release 1.0's RTL and bench are frozen, so it keeps lock, design and bench
+# here, and its coverage and mutant figures stand in its release run and in make signoff.
+CI_FROZEN_CORES := 3
+CI_RELEASE_CORES := $(shell echo $$(( $(CI_FUNCTION_CORES) - $(CI_FROZEN_CORES) )))
+
 ci-function:
-	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants -j $(CI_FUNCTION_CORES) \
-	  --out build/signoff/function
+	+@$(MAKE) --no-print-directory -k -j 2 --output-sync=target ci-function-release ci-function-frozen
+
+ci-function-release: $(ECO1_DESIGN)
+	signoff run signoff/$(RELEASE_CONFIG).toml --only lock,design,bench,coverage,mutants -j $(CI_RELEASE_CORES) \
+	  --out build/signoff/function-$(RELEASE_CONFIG)
+
+ci-function-frozen:
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench -j $(CI_FROZEN_CORES) --out build/signoff/function
 
 ci-flow: timing check-layout check-layout-bad
 
@@ -51,26 +76,41 @@ early: $(PLACE_OUT)
 	signoff run signoff/$(DESIGN).toml --early $(FLOW_DIR)/place/$(DESIGN).def -j $(THREADS) --out build/signoff/early
 
 # SIGN-OFF
-# Every stage from the RTL to the GDS, the ECO included, and the hand-off folder, then the
-# project's own checks, the port report and the sign-off command. Its failures are the next work.
-OWN_CHECKS := check-layout check-layout-bad check-rules check-rules-bad check-clock check-clock-bad \
-  scan-flush scan-flush-bad xprop xprop-bad reset-probes reset-probes-bad check-handoff check-handoff-bad \
-  integration-trial integration-trial-bad
+# Both configurations from the RTL to the GDS, the ECO stages included, each with its views and
+# hand-off folder, then its own checks and the sign-off command. One configuration runs after
+# the other, since a whole sign-off run takes most of the machine. Its failures are the next work.
+SIGNOFF_CONFIGS := $(DESIGN) $(RELEASE_CONFIG)
+OWN_CHECKS := check-rules check-rules-bad check-clock check-clock-bad scan-flush scan-flush-bad \
+  xprop xprop-bad reset-probes reset-probes-bad check-handoff check-handoff-bad integration-trial integration-trial-bad
+OWN_CHECKS_odtu_slice := check-layout check-layout-bad $(OWN_CHECKS)
+OWN_CHECKS_odtu_slice_eco1 := $(OWN_CHECKS)
 
 # The own checks run beside the sign-off command, which is given most of the cores, and their
 # log is printed when both have ended.
 SIGNOFF_JOBS := 10
+SIGNOFF_DIR := $(OUT_DIR)/signoff
 
-signoff: gds views handoff
-	+@status=0; mkdir -p build/signoff; \
-	$(MAKE) --no-print-directory -k $(OWN_CHECKS) port-report > build/signoff/own_checks.log 2>&1 & checks=$$!; \
+signoff:
+	+@status=0; for config in $(SIGNOFF_CONFIGS); do \
+	  echo "signoff: configuration $$config"; \
+	  $(MAKE) --no-print-directory signoff-config CONFIG=$$config || status=1; \
+	done; exit $$status
+
+signoff-config: gds views handoff-files $(SIGNOFF_INPUTS)
+	+@status=0; mkdir -p $(SIGNOFF_DIR); \
+	$(MAKE) --no-print-directory -k $(OWN_CHECKS_$(CONFIG)) port-report > $(SIGNOFF_DIR)/own_checks.log 2>&1 & checks=$$!; \
 	trap 'kill $$checks 2>/dev/null; exit 1' INT TERM HUP; \
-	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) --out build/signoff/full $(SIGNOFF_ARGS) || status=1; \
-	wait $$checks || { status=1; echo "signoff: an own check failed"; }; \
-	cat build/signoff/own_checks.log; exit $$status
+	signoff run signoff/$(CONFIG).toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)/full $(SIGNOFF_ARGS) || status=1; \
+	wait $$checks || { status=1; echo "signoff: an own check of $(CONFIG) failed"; }; \
+	cat $(SIGNOFF_DIR)/own_checks.log; exit $$status
+
+# The hand-off set of the current release, or of the configuration given on the command line.
+handoff:
+	+@$(MAKE) --no-print-directory handoff-files \
+	  CONFIG=$(if $(filter command line,$(origin CONFIG)),$(CONFIG),$(RELEASE_CONFIG))
 
 clean:
 	rm -rf $(FLOW_DIR)/synth $(FLOW_DIR)/floorplan $(FLOW_DIR)/place $(FLOW_DIR)/timing \
 	  $(FLOW_DIR)/check $(FLOW_DIR)/equivalence
 
-.PHONY: all ci ci-function ci-flow ci-equiv early signoff clean
+.PHONY: all ci ci-function ci-function-release ci-function-frozen ci-flow ci-equiv early signoff signoff-config handoff clean

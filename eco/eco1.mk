@@ -19,7 +19,7 @@ $(ECO1_DIR)/source.sha256: $(ECO1_PATCHES) $(ECO1_COPIED) eco/relocate_design.py
 	@sha256sum $(filter-out FORCE,$^) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(ECO1) source: inputs changed"; fi
 
-$(ECO1_DESIGN) $(ECO1_RTL_LIST) &: $(ECO1_DIR)/source.sha256
+$(ECO1_DESIGN) $(ECO1_RTL_LIST) $(ECO1_SRC)/design.json &: $(ECO1_DIR)/source.sha256
 	@rm -rf $(ECO1_SRC) && mkdir -p $(ECO1_SRC)
 	cp -r rtl tb design.json $(ECO1_SRC)/
 	@for patch in $(ECO1_PATCHES); do \

@@ -3,7 +3,7 @@
 # tracks open, the netlist, Liberty and SPEF at each corner, the constraints of both modes with
 # the files they source, and the rule-check report. SHA256SUMS is written last and stands for the
 # whole folder.
-HANDOFF_DIR := build/handoff
+HANDOFF_DIR := $(OUT_DIR)/handoff
 HANDOFF_OUT := $(HANDOFF_DIR)/SHA256SUMS
 HANDOFF_CORNERS := slow typical fast
 HANDOFF_SDC := $(SDC_FUNC) $(SDC_SHIFT) constraints/common.sdc constraints/odtu_slice_crossings.sdc
@@ -12,7 +12,7 @@ RULES_LEF_FILES := $(TECH_LEF) $(STD_LEF_FILES) $(MACRO_LEF_FILES)
 # The kit has one set of extraction rules, so each corner's SPEF is a link to the one extraction.
 # The rule report opens with what was read and the rules as the script states them, and a
 # failing rule stops the hand-off once the report is written.
-$(HANDOFF_OUT): $(VIEWS_OUT) $(ECO_OUT) flow/check_rules.py flow/handoff_constraints.py
+$(HANDOFF_OUT): $(VIEWS_OUT) $(DB_OUT) flow/check_rules.py flow/handoff_constraints.py
 	@rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)
 	cp $(VIEWS_DIR)/$(DESIGN).gds $(VIEWS_DIR)/$(DESIGN).lef $(VIEWS_DIR)/$(DESIGN).v $(HANDOFF_DIR)/
 	cp $(foreach corner,$(HANDOFF_CORNERS),$(VIEWS_DIR)/$(DESIGN)_$(corner).lib) $(HANDOFF_DIR)/
@@ -23,12 +23,12 @@ $(HANDOFF_OUT): $(VIEWS_OUT) $(ECO_OUT) flow/check_rules.py flow/handoff_constra
 	ln -f $(HANDOFF_DIR)/$(DESIGN)_slow.spef $(HANDOFF_DIR)/$(DESIGN)_typical.spef
 	ln -f $(HANDOFF_DIR)/$(DESIGN)_slow.spef $(HANDOFF_DIR)/$(DESIGN)_fast.spef
 
-	@{ echo "# rule check: python3 flow/check_rules.py --def $(FLOW_DIR)/eco/$(DESIGN).def --lef $(RULES_LEF_FILES)"; \
-	  echo "# layout: $$(sha256sum $(FLOW_DIR)/eco/$(DESIGN).def)"; \
+	@{ echo "# rule check: python3 flow/check_rules.py --def $(DB_DEF) --lef $(RULES_LEF_FILES)"; \
+	  echo "# layout: $$(sha256sum $(DB_DEF))"; \
 	  echo "# script: $$(sha256sum flow/check_rules.py)"; \
 	  python3 -c 'import ast, sys; print(ast.get_docstring(ast.parse(open(sys.argv[1]).read())))' flow/check_rules.py \
 	    | sed 's/^/# /'; } > $(HANDOFF_DIR)/rules.rpt
-	@status=0; python3 flow/check_rules.py --def $(FLOW_DIR)/eco/$(DESIGN).def --lef $(RULES_LEF_FILES) \
+	@status=0; python3 flow/check_rules.py --def $(DB_DEF) --lef $(RULES_LEF_FILES) \
 	  >> $(HANDOFF_DIR)/rules.rpt 2>&1 || status=$$?; \
 	echo "# exit status $$status" >> $(HANDOFF_DIR)/rules.rpt; grep -v '^#' $(HANDOFF_DIR)/rules.rpt; \
 	if [ $$status -ne 0 ]; then echo "hand-off: the rule check failed, see $(HANDOFF_DIR)/rules.rpt"; exit 1; fi
@@ -36,18 +36,18 @@ $(HANDOFF_OUT): $(VIEWS_OUT) $(ECO_OUT) flow/check_rules.py flow/handoff_constra
 	cd $(HANDOFF_DIR) && sha256sum $$(ls | grep -v SHA256SUMS) > SHA256SUMS.new && mv SHA256SUMS.new SHA256SUMS
 	@cat $@
 
-handoff: $(HANDOFF_OUT)
+handoff-files: $(HANDOFF_OUT)
 
 # HAND-OFF CHECKS
 # Each view is held to the final database, and each check must fail on its bad case.
-HANDOFF_CHECK_DIR := build/checks/handoff
+HANDOFF_CHECK_DIR := $(OUT_DIR)/checks/handoff
 
 # ABSTRACT
 # The abstract against the final DEF: the outline, each port's name, direction, layer, shape and
 # edge, and each reserved track open at the spacing that a router asks beside the abstract's
 # obstructions.
 check-handoff-lef: $(HANDOFF_OUT)
-	python3 tests/handoff/check_abstract.py --lef $(HANDOFF_DIR)/$(DESIGN).lef --def $(FLOW_DIR)/eco/$(DESIGN).def \
+	python3 tests/handoff/check_abstract.py --lef $(HANDOFF_DIR)/$(DESIGN).lef --def $(DB_DEF) \
 	  --tech-lef $(TECH_LEF)
 
 # The outline a row taller, a pin moved along its edge, one on a wrong layer, one renamed and an
@@ -55,7 +55,7 @@ check-handoff-lef: $(HANDOFF_OUT)
 check-handoff-lef-bad: $(HANDOFF_OUT)
 	@mkdir -p $(HANDOFF_CHECK_DIR)
 	python3 tests/cases/break_abstract.py $(HANDOFF_DIR)/$(DESIGN).lef $(HANDOFF_CHECK_DIR)/bad.lef
-	@if python3 tests/handoff/check_abstract.py --lef $(HANDOFF_CHECK_DIR)/bad.lef --def $(FLOW_DIR)/eco/$(DESIGN).def \
+	@if python3 tests/handoff/check_abstract.py --lef $(HANDOFF_CHECK_DIR)/bad.lef --def $(DB_DEF) \
 	    --tech-lef $(TECH_LEF) > $(HANDOFF_CHECK_DIR)/lef_bad.log 2>&1; then \
 	  echo "abstract check passed a bad abstract"; exit 1; fi
 	@grep -E '^(MISS|FAIL)' $(HANDOFF_CHECK_DIR)/lef_bad.log | grep -vE 'asked$$|like the last$$|port scan_'
@@ -79,10 +79,10 @@ lib_files_slow = $(SLOW_LIB_FILES)
 lib_files_fast = $(FAST_LIB_FILES)
 constraint_misses = grep -E 'STA-[0-9]+.*(not found|does nothing)' $(1)
 
-$(HANDOFF_CHECK_DIR)/block_%.tsv: $(ECO_OUT) tests/handoff/port_timing.tcl $(SDC_FILES)
+$(HANDOFF_CHECK_DIR)/block_%.tsv: $(DB_OUT) tests/handoff/port_timing.tcl $(SDC_FILES)
 	@mkdir -p $(@D)
-	PORT_VIEW=block CORNER=$* CORNER_LIB_FILES="$(lib_files_$*)" BLOCK_DEF=$(FLOW_DIR)/eco/$(DESIGN).def \
-	  BLOCK_SPEF=$(FLOW_DIR)/eco/$(DESIGN).spef PORT_TIMING=$@.new \
+	PORT_VIEW=block CORNER=$* CORNER_LIB_FILES="$(lib_files_$*)" BLOCK_DEF=$(DB_DEF) \
+	  BLOCK_SPEF=$(DB_DIR)/$(DESIGN).spef PORT_TIMING=$@.new \
 	  openroad -no_init -exit tests/handoff/port_timing.tcl > $(@D)/block_$*.log 2>&1 || { tail -5 $(@D)/block_$*.log; exit 1; }
 	@if $(call constraint_misses,$(@D)/block_$*.log); then echo "block $*: a constraint matches nothing"; exit 1; fi
 	@mv $@.new $@
@@ -109,7 +109,7 @@ check-handoff-liberty: $(foreach corner,$(PORT_TIMING_CORNERS),$(HANDOFF_CHECK_D
 # on the good SS view with the clock-to-output tables of one output 2 ps later.
 check-handoff-liberty-bad: $(HANDOFF_CHECK_DIR)/block_slow.tsv $(HANDOFF_OUT)
 	@mkdir -p $(HANDOFF_CHECK_DIR)/bad
-	VIEW_LIB_FILES="$(SLOW_LIB_FILES)" ECO_DIR=$(FLOW_DIR)/eco BAD_LIB=$(HANDOFF_CHECK_DIR)/bad/$(DESIGN)_slow.lib \
+	VIEW_LIB_FILES="$(SLOW_LIB_FILES)" ECO_DIR=$(DB_DIR) BAD_LIB=$(HANDOFF_CHECK_DIR)/bad/$(DESIGN)_slow.lib \
 	  $(call run_layout,tests/cases/liberty_without_parasitics.tcl) > $(HANDOFF_CHECK_DIR)/bad/write.log 2>&1 \
 	  || { tail -5 $(HANDOFF_CHECK_DIR)/bad/write.log; exit 1; }
 	$(call model_timing,$(HANDOFF_CHECK_DIR)/bad/$(DESIGN)_slow.lib,slow,$(HANDOFF_CHECK_DIR)/bad/model_slow)
@@ -137,7 +137,7 @@ check-handoff-liberty-bad: $(HANDOFF_CHECK_DIR)/block_slow.tsv $(HANDOFF_OUT)
 # corners are one file. SIGNOFF_NETLIST may name the netlist that a sign-off run wrote from the
 # database, such as build/signoff/full/layout/final.v, to be compared as well.
 SIGNOFF_NETLIST ?=
-netlist_comparison = python3 tests/handoff/compare_netlist.py --signoff-config signoff/$(DESIGN).toml \
+netlist_comparison = python3 tests/handoff/compare_netlist.py --signoff-config signoff/$(CONFIG).toml \
   --lef $(STD_LEF_FILES) $(MACRO_LEF_FILES)
 
 check-handoff-netlist: $(HANDOFF_OUT)
@@ -164,5 +164,5 @@ check-handoff-netlist-bad: $(HANDOFF_OUT)
 check-handoff: check-handoff-lef check-handoff-liberty check-handoff-netlist
 check-handoff-bad: check-handoff-lef-bad check-handoff-liberty-bad check-handoff-netlist-bad
 
-.PHONY: handoff check-handoff check-handoff-bad check-handoff-lef check-handoff-lef-bad check-handoff-liberty \
+.PHONY: handoff-files check-handoff check-handoff-bad check-handoff-lef check-handoff-lef-bad check-handoff-liberty \
   check-handoff-liberty-bad check-handoff-netlist check-handoff-netlist-bad

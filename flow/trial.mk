@@ -5,10 +5,10 @@
 # judged by the router and by the kit's deck on the top merged with the block's GDS. The trial
 # reads the views and the GDS as they stand and starts no flow stage, so `make views` comes
 # first. It is not part of CI.
-TRIAL_DIR ?= $(FLOW_DIR)/trial
+TRIAL_DIR ?= $(OUT_DIR)/flow/trial
 TRIAL_LEF ?= $(VIEWS_DIR)/$(DESIGN).lef
 TRIAL_TRACKS ?= $(VIEWS_DIR)/reserved_tracks.txt
-TRIAL_BLOCK_GDS ?= $(FLOW_DIR)/gds/$(DESIGN).gds
+TRIAL_BLOCK_GDS ?= $(GDS_OUT)
 TRIAL_MARGIN ?= 3.2
 TRIAL_ROUTE_SECONDS ?= 900
 TRIAL_END_ROUNDS ?= 4

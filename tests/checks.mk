@@ -1,9 +1,9 @@
 # PROJECT CHECKS
-CHECKS_DIR := build/checks
+CHECKS_DIR := $(OUT_DIR)/checks
 
 # SCAN FLUSH
 # The final netlist once it exists, else the placed one. The chain list comes from the stitch.
-SCAN_NETLIST ?= $(firstword $(wildcard $(FLOW_DIR)/eco/$(DESIGN).v) $(FLOW_DIR)/place/$(DESIGN).v)
+SCAN_NETLIST ?= $(firstword $(wildcard $(DB_DIR)/$(DESIGN).v) $(FLOW_DIR)/place/$(DESIGN).v)
 SCAN_CHAINS ?= $(FLOW_DIR)/place/scan_chains.txt
 SCAN_FLUSH = python3 tests/scan/scan_flush.py --chains $(SCAN_CHAINS) --kit-verilog $(PLATFORM_DIR)/verilog/stdcell \
   --cell-models tests/models/asap7_flops.sv tests/models/asap7_clock_gate.sv --macro-models $(wildcard tb/models/*.sv) \
@@ -34,20 +34,23 @@ scan-flush-bad:
 # The RTL from power-up with every register unknown: no output may be unknown once reset has
 # acted, idle and while every register is read back over the ring.
 XPROP_DIR := $(CHECKS_DIR)/xprop
-xprop_file_list = { python3 -c 'import json, sys; print("\n".join(sys.argv[1] + name for name in json.load(open("design.json"))["files"]))' '$(1)'; \
+# $(call design_files,PREFIX) lists the RTL of the sources in SOURCE_DIR, each name behind PREFIX.
+design_files = python3 -c 'import json, sys; print("\n".join(sys.argv[1] + name for name in json.load(open(sys.argv[2]))["files"]))' \
+  '$(1)' $(SOURCE_DIR)/design.json
+xprop_file_list = { $(call design_files,$(1)); \
   printf '%s\n' $(wildcard tb/models/*.sv) tests/models/asap7_clock_gate.sv tests/xprop/xprop_tb.sv; }
 
-xprop:
+xprop: $(SOURCE_DIR)/design.json
 	@mkdir -p $(XPROP_DIR)
-	@$(call xprop_file_list,) > $(XPROP_DIR)/files.f
+	@$(call xprop_file_list,$(SOURCE_DIR)/) > $(XPROP_DIR)/files.f
 	@$(call run_four_state,$(XPROP_DIR)/files.f,xprop_tb,1) > $(XPROP_DIR)/xprop.log 2>&1; status=$$?; \
 	  grep -E 'unknown|^(core|ring) outputs|^registers read|XPROP' $(XPROP_DIR)/xprop.log; \
 	  [ $$status -eq 0 ] && grep -q '^XPROP PASS' $(XPROP_DIR)/xprop.log
 
 # The same bench must fail on a copy of the RTL whose channel configuration gates miss the reset.
-xprop-bad:
+xprop-bad: $(SOURCE_DIR)/design.json
 	@rm -rf $(XPROP_DIR)/bad && mkdir -p $(XPROP_DIR)/bad
-	cp -r rtl $(XPROP_DIR)/bad/
+	cp -r $(RTL_DIR) $(XPROP_DIR)/bad/rtl
 	patch -s -d $(XPROP_DIR)/bad -p1 < tests/cases/xprop_channel_gate_without_reset.patch
 	@$(call xprop_file_list,$(XPROP_DIR)/bad/) > $(XPROP_DIR)/bad/files.f
 	@if $(call run_four_state,$(XPROP_DIR)/bad/files.f,xprop_tb,1) > $(XPROP_DIR)/bad/xprop.log 2>&1; then \
@@ -61,14 +64,14 @@ xprop-bad:
 # the core may never perform more accesses than the ring handed over.
 PROBE_DIR := $(CHECKS_DIR)/probes
 PROBE_TESTS := reset_race,reset_phase ring_reset,ring_reset_short core_reset
-probe_file_list = { python3 -c 'import json, sys; print("\n".join(sys.argv[1] + name for name in json.load(open("design.json"))["files"]))' '$(1)'; \
-  printf '%s\n' $(wildcard tb/models/*.sv) tests/models/asap7_clock_gate.sv tb/odtu_model.sv tb/odtu_slice_tb.sv \
+probe_file_list = { $(call design_files,$(1)); \
+  printf '%s\n' $(wildcard tb/models/*.sv) tests/models/asap7_clock_gate.sv $(BENCH_DIR)/odtu_model.sv $(BENCH_DIR)/odtu_slice_tb.sv \
   tests/cases/odtu_slice_probes.sv +test=$(2) $(3); }
 
-reset-probes:
+reset-probes: $(SOURCE_DIR)/design.json
 	@mkdir -p $(PROBE_DIR)
 	@status=0; for test in $(PROBE_TESTS); do \
-	  $(call probe_file_list,,$$test,) > $(PROBE_DIR)/$$test.f; \
+	  $(call probe_file_list,$(SOURCE_DIR)/,$$test,) > $(PROBE_DIR)/$$test.f; \
 	  $(call run_four_state,$(PROBE_DIR)/$$test.f,odtu_slice_tb,1) > $(PROBE_DIR)/$$test.log 2>&1 || status=1; \
 	  grep -E '^(CHECK probes|MISMATCH|BENCH)' $(PROBE_DIR)/$$test.log | head -5; \
 	  grep -q '^CHECK probes [1-9][0-9]* checks 0 failures' $(PROBE_DIR)/$$test.log && grep -q '^BENCH PASS' $(PROBE_DIR)/$$test.log || status=1; \
@@ -76,9 +79,9 @@ reset-probes:
 
 # The same run must fail on a copy of the RTL whose reset synchronizer lets the pin clear the
 # flop that feeds the reset tree.
-reset-probes-bad:
+reset-probes-bad: $(SOURCE_DIR)/design.json
 	@rm -rf $(PROBE_DIR)/bad && mkdir -p $(PROBE_DIR)/bad
-	cp -r rtl $(PROBE_DIR)/bad/
+	cp -r $(RTL_DIR) $(PROBE_DIR)/bad/rtl
 	patch -s -d $(PROBE_DIR)/bad -p1 < tests/cases/reset_sync_pin_clears_second_flop.patch
 	@$(call probe_file_list,$(PROBE_DIR)/bad/,reset_race$(comma)reset_phase,+define+RESET_FLOP_INPUT=!stage2_n) > $(PROBE_DIR)/bad/files.f
 	@if $(call run_four_state,$(PROBE_DIR)/bad/files.f,odtu_slice_tb,1) > $(PROBE_DIR)/bad/probes.log 2>&1; then \
