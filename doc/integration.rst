@@ -366,8 +366,10 @@ Open weaknesses
 * The register files have typical views only, and the GDS holds no layout for them.
 * The three SPEF files are one extraction, since the kit has one set of RC rules.
 * The constraints source the sign-off command's helper by its installed path.
-* The router leaves 73 loops on M1 at clock leaf pins. Its DRC and the sign-off routing
-  check pass.
+* The route stage's wiring check counts 72 loops on M1 in the final layout. Each lies inside
+  the CLK pin of an ICGx8DC clock gate, where the router's V1 cut stands beside the cell's
+  own V1 cut to the pin's M2 strap, so the net is one node and nothing is open or shorted
+  (run loops-01). The router's DRC and the sign-off routing check pass.
 * Two mutants survive the bench: a status counter that differs only after 254 underflows
   of one channel, and the reset term of the handshake's settle flag.
 * The crossing entry for the scan-mode reset bypass is taken on its reason and is not

@@ -75,8 +75,10 @@ Open, none of them a failing check of the sign-off command:
   Beside the block's own wire ends on the neighbouring tracks the chip's router must keep
   its ends away, from the metal that the abstract shows. Vias from a reserved track, and
   M7 tip-to-tip in the kit's deck, were not tried.
-* The router leaves 73 loops on M1 at clock leaf pins; its DRC and the sign-off routing
-  check pass.
+* The route stage's wiring check counts 73 loops on M1 at clock leaf pins (72 after the ECO
+  stage). Each lies inside the CLK pin of an ICGx8DC clock gate, where the router's V1 cut
+  stands beside the cell's own V1 cut to the pin's M2 strap. That is no fault, and the
+  router's DRC and the sign-off routing check pass (loops-01).
 * The crossing entry for the scan-mode reset bypass is taken on its reason, and our own
   equivalence job removes the scan outputs (the sign-off command's equivalence check
   covers them).
