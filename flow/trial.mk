@@ -1,10 +1,11 @@
 # INTEGRATION TRIAL
 # The hand-off abstract stands as a macro in a small top. The cross top has a wire along every
 # reserved M6 and M7 track from edge to edge, the ends top short wires that end on reserved
-# tracks over the block, spread by a fixed rule and beside the block's supply shapes. Both are
-# judged by the router and by the kit's deck on the top merged with the block's GDS. The trial
-# reads the views and the GDS as they stand and starts no flow stage, so `make views` comes
-# first. It is not part of CI.
+# tracks over the block, spread by a fixed rule and beside the block's supply shapes, and the
+# turns top wires that change from a reserved M6 track to a reserved M7 track through a via at
+# their crossing. Each is judged by the router and by the kit's deck on the top merged with the
+# block's GDS. The trial reads the views and the GDS as they stand and starts no flow stage, so
+# `make views` comes first. It is not part of CI.
 TRIAL_DIR ?= $(FLOW_DIR)/trial
 TRIAL_LEF ?= $(VIEWS_DIR)/$(DESIGN).lef
 TRIAL_TRACKS ?= $(VIEWS_DIR)/reserved_tracks.txt
@@ -12,7 +13,7 @@ TRIAL_BLOCK_GDS ?= $(FLOW_DIR)/gds/$(DESIGN).gds
 TRIAL_MARGIN ?= 3.2
 TRIAL_ROUTE_SECONDS ?= 900
 TRIAL_END_ROUNDS ?= 4
-TRIAL_KINDS ?= cross ends
+TRIAL_KINDS ?= cross ends turns
 KLAYOUT_DRC_DECK := $(PLATFORM_DIR)/drc/asap7.lydrc
 
 # The deck runs on a flat copy of M5 to M8 and their vias. The top adds M6 and M7 wires only,
@@ -76,9 +77,14 @@ trial-cross: trial-block-markers
 trial-ends: trial-block-markers
 	$(call trial_top,ends)
 
-# The judge must fail a routed cross top with one wire moved a pitch off its track.
+trial-turns: trial-block-markers
+	$(call trial_top,turns)
+
+# The judge must fail a routed cross top with one wire moved a pitch off its track, and a
+# routed turns top with the via of one turn taken out.
 integration-trial-bad:
 	@test -f $(TRIAL_DIR)/cross/routed.def || { echo "trial: run make trial-cross first"; exit 1; }
+	@test -f $(TRIAL_DIR)/turns/routed.def || { echo "trial: run make trial-turns first"; exit 1; }
 	python3 tests/cases/trial_wire_off_track.py $(TRIAL_DIR)/cross/routed.def $(TRIAL_DIR)/cross/off_track.def
 	@if python3 flow/trial/judge.py --wires $(TRIAL_DIR)/cross/wires.txt --routed-def $(TRIAL_DIR)/cross/off_track.def \
 	    --route-drc $(TRIAL_DIR)/cross/route_drc.rpt --check-drc $(TRIAL_DIR)/cross/check_drc.rpt \
@@ -87,14 +93,25 @@ integration-trial-bad:
 	  echo "trial judge passed a wire off its track"; exit 1; fi
 	@grep -E '^(on track|  MISS|FAIL)' $(TRIAL_DIR)/cross/off_track.log
 	@grep -q 'MISS m6_cross_0: off its track' $(TRIAL_DIR)/cross/off_track.log
+	python3 tests/cases/trial_turn_without_via.py $(TRIAL_DIR)/turns/routed.def $(TRIAL_DIR)/turns/without_via.def
+	@if python3 flow/trial/judge.py --wires $(TRIAL_DIR)/turns/wires.txt --routed-def $(TRIAL_DIR)/turns/without_via.def \
+	    --route-drc $(TRIAL_DIR)/turns/route_drc.rpt --check-drc $(TRIAL_DIR)/turns/check_drc.rpt \
+	    --moved-ends $(TRIAL_DIR)/turns/moved_ends.txt --markers $(TRIAL_DIR)/turns/markers.lyrdb \
+	    --baseline $(TRIAL_DIR)/block/markers.lyrdb --block-gds $(TRIAL_BLOCK_GDS) > $(TRIAL_DIR)/turns/without_via.log 2>&1; then \
+	  echo "trial judge passed a turn without its via"; exit 1; fi
+	@grep -E '^(on track|turns|  MISS|FAIL)' $(TRIAL_DIR)/turns/without_via.log
+	@grep -q 'MISS m67_turns_.*: no via at 1 of its 1 crossings' $(TRIAL_DIR)/turns/without_via.log
 
-# Both tops run to the end, so the record holds the counts of each.
+# Every top runs to the end, so the record holds the counts and the time of each.
 integration-trial:
 	@test -f $(TRIAL_LEF) -a -f $(TRIAL_TRACKS) || { echo "trial: views missing, run make views"; exit 1; }
 	@start=$$(date +%s); status=0; \
-	for kind in $(TRIAL_KINDS); do $(MAKE) --no-print-directory trial-$$kind || status=1; done; \
+	for kind in $(TRIAL_KINDS); do \
+	  top_start=$$(date +%s); $(MAKE) --no-print-directory trial-$$kind || status=1; \
+	  echo "trial-$$kind: $$(( $$(date +%s) - top_start )) s"; \
+	done; \
 	echo "integration trial: $$(( $$(date +%s) - start )) s, abstract $(TRIAL_LEF)"; \
 	for kind in $(TRIAL_KINDS); do tail -1 $(TRIAL_DIR)/$$kind/judge.log 2>/dev/null || echo "FAIL $$kind: no result"; done; \
 	exit $$status
 
-.PHONY: trial-block-markers trial-cross trial-ends integration-trial integration-trial-bad
+.PHONY: trial-block-markers trial-cross trial-ends trial-turns integration-trial integration-trial-bad

@@ -6,14 +6,15 @@ import xml.etree.ElementTree as ElementTree
 
 
 def read_wires(path):
-    wires = {}
+    """Arms of every net in path order, as (layer, across, low, high, kind)."""
+    wires = collections.defaultdict(list)
     header = None
     for line in open(path):
         if line.startswith("#"):
             header = line.split()
             continue
         name, layer, across, low, high, kind = line.split()
-        wires[name] = (layer, int(across), int(low), int(high), kind)
+        wires[name].append((layer, int(across), int(low), int(high), kind))
     if header is None or not wires:
         raise SystemExit(f"{path}: no header or no wires")
     design = header[header.index("design") + 1]
@@ -22,13 +23,14 @@ def read_wires(path):
 
 
 def read_routes(def_path):
-    """Wire shapes of every net as (layer, x1, y1, x2, y2), and its via count, from a routed DEF."""
+    """Wire shapes of every net as (layer, x1, y1, x2, y2), and its vias as (bottom layer, x, y,
+    name), from a routed DEF."""
     text = open(def_path).read()
     section = re.search(r"^NETS \d+ ;(.*?)^END NETS", text, re.M | re.S)
     if not section:
         raise SystemExit(f"{def_path}: no NETS section")
     shapes = collections.defaultdict(list)
-    vias = collections.Counter()
+    vias = collections.defaultdict(list)
     half_width = 16
     for statement in section.group(1).split(";"):
         tokens = statement.replace("(", " ( ").replace(")", " ) ").split()
@@ -65,7 +67,7 @@ def read_routes(def_path):
             elif token == "MASK":
                 index += 2
             elif layer is not None and point is not None and not token.startswith("+"):
-                vias[name] += 1
+                vias[name].append((layer, point[0], point[1], token))
                 index += 1
             else:
                 index += 1
@@ -93,43 +95,71 @@ def read_pins(def_path):
     return pins
 
 
+def crossings(arms):
+    """Points where each arm meets the next, as (x, y)."""
+    points = []
+    for first, second in zip(arms, arms[1:]):
+        horizontal, upright = (first, second) if first[0] == "M6" else (second, first)
+        points.append((upright[1], horizontal[1]))
+    return points
+
+
 def check_tracks(wires, shapes, vias, pins):
-    """Nets whose wiring or pins leave the net's track or layer, or whose wiring does not join
-    its two pins."""
+    """Nets whose wiring or pins leave the net's tracks or layers, whose wiring does not join its
+    pins, or that lack a via at a crossing of their arms or have one elsewhere."""
     misses = {}
-    for name, (layer, across, low, high, kind) in wires.items():
-        ends = [pins.get(f"{name}_{end}") for end in "ab"]
-        if None in ends or any(pin[0] != layer or pin[2 if layer == "M6" else 1] != across for pin in ends):
+    for name, arms in wires.items():
+        first, last = arms[0], arms[-1]
+        ends = [pins.get(f"{name}_a"), pins.get(f"{name}_b")]
+        if None in ends or any(pin[0] != arm[0] or pin[2 if arm[0] == "M6" else 1] != arm[1]
+                               for pin, arm in zip(ends, (first, last))):
             misses[name] = "a pin off its track"
             continue
-        low, high = sorted(pin[1 if layer == "M6" else 2] for pin in ends)
         own = shapes.get(name, [])
         if not own:
             misses[name] = "not routed"
             continue
-        if vias.get(name):
-            misses[name] = f"{vias[name]} vias"
+        points = crossings(arms)
+        asked = {("M6", x, y) for x, y in points}
+        found = {(layer, x, y) for layer, x, y, _ in vias.get(name, [])}
+        if len(vias.get(name, [])) != len(points) or found != asked:
+            if asked - found:
+                misses[name] = f"no via at {len(asked - found)} of its {len(asked)} crossings"
+            else:
+                misses[name] = f"{len(vias.get(name, []))} vias"
             continue
-        off = [shape for shape in own if shape[0] != layer]
+        layers = {arm[0] for arm in arms}
+        off = [shape for shape in own if shape[0] not in layers]
         if off:
             misses[name] = f"wire on {off[0][0]}"
             continue
-        if layer == "M6":
-            spans = sorted((x1, x2) for _, x1, y1, x2, y2 in own)
-            sides = {(y1, y2) for _, x1, y1, x2, y2 in own}
-        else:
-            spans = sorted((y1, y2) for _, x1, y1, x2, y2 in own)
-            sides = {(x1, x2) for _, x1, y1, x2, y2 in own}
-        if sides != {(across - 16, across + 16)}:
-            misses[name] = "off its track"
-            continue
-        reach_low, reach_high = spans[0]
-        for start, stop in spans[1:]:
-            if start > reach_high:
+
+        # Each arm runs from its pin or crossing to the next.
+        places = [(ends[0][1], ends[0][2])] + points + [(ends[1][1], ends[1][2])]
+        for index, (layer, across, *_) in enumerate(arms):
+            axis = 0 if layer == "M6" else 1
+            low, high = sorted((places[index][axis], places[index + 1][axis]))
+            mine = [shape for shape in own if shape[0] == layer]
+            if not mine:
+                misses[name] = f"no wire on {layer}"
                 break
-            reach_high = max(reach_high, stop)
-        if reach_low > low or reach_high < high:
-            misses[name] = "does not join its pins"
+            if layer == "M6":
+                spans = sorted((x1, x2) for _, x1, y1, x2, y2 in mine)
+                sides = {(y1, y2) for _, x1, y1, x2, y2 in mine}
+            else:
+                spans = sorted((y1, y2) for _, x1, y1, x2, y2 in mine)
+                sides = {(x1, x2) for _, x1, y1, x2, y2 in mine}
+            if sides != {(across - 16, across + 16)}:
+                misses[name] = "off its track"
+                break
+            reach_low, reach_high = spans[0]
+            for start, stop in spans[1:]:
+                if start > reach_high:
+                    break
+                reach_high = max(reach_high, stop)
+            if reach_low > low or reach_high < high:
+                misses[name] = "does not join its pins"
+                break
     return misses
 
 
@@ -191,6 +221,8 @@ def main():
     parser.add_argument("--baseline", required=True, help="KLayout report on the block's GDS alone")
     parser.add_argument("--block-gds", required=True, help="for the block's supply shapes")
     parser.add_argument("--reach", type=float, default=0.048, help="um from a supply shape that counts as beside it")
+    parser.add_argument("--turn-reach", type=float, default=0.127,
+                        help="um from a crossing's centre to a supply shape that counts as beside it")
     args = parser.parse_args()
 
     design, block, wires = read_wires(args.wires)
@@ -200,11 +232,13 @@ def main():
     # WIRES ON THEIR TRACKS
     shapes, vias = read_routes(args.routed_def)
     misses = check_tracks(wires, shapes, vias, read_pins(args.routed_def))
-    layers = collections.Counter(layer for layer, *_ in wires.values())
-    inside = sum(1 for *_, kind in wires.values() if kind == "inside")
-    labels = {"cross": "across the block", "ends": "spread", "supply": "beside supply shapes"}
+    layers = collections.Counter("+".join(arm[0] for arm in arms) for arms in wires.values())
+    inside = sum(1 for arms in wires.values() if arms[0][4] == "inside")
+    labels = {"cross": "across the block", "ends": "spread", "supply": "beside supply shapes",
+              "turns": "turning at a crossing"}
     groups = collections.Counter(labels[name.split("_")[1]] for name in wires)
-    print(f"trial {design}: {len(wires)} wires ({layers['M6']} on M6, {layers['M7']} on M7; "
+    print(f"trial {design}: {len(wires)} wires ("
+          + ", ".join(f"{count} on {layer}" for layer, count in sorted(layers.items())) + "; "
           + ", ".join(f"{groups[group]} {group}" for group in sorted(groups))
           + f"), {2 * inside} wire ends over the block")
     print(f"on track: {len(wires) - len(misses)} of {len(wires)} wires routed on their own track from pin to pin")
@@ -216,6 +250,22 @@ def main():
     moved_groups = collections.Counter(labels[name.split("_")[1]] for name in moved_ends)
     print(f"ends moved a pitch at a time where the router found the block beside them: {len(moved)} moves "
           f"of {len(moved_ends)} ends" + "".join(f", {count} {group}" for group, count in sorted(moved_groups.items())))
+    turns = {name: crossings(arms) for name, arms in wires.items() if len(arms) > 1}
+    if turns:
+        supply = supply_shapes(args.block_gds)
+        turned = beside = 0
+        for name, points in turns.items():
+            found = {(x, y) for layer, x, y, _ in vias.get(name, []) if layer == "M6"}
+            turned += set(points) <= found
+            for x, y in points:
+                x, y = x / 1000.0 - offset[0], y / 1000.0 - offset[1]
+                if any(x - args.turn_reach <= sx2 and sx1 <= x + args.turn_reach
+                       and y - args.turn_reach <= sy2 and sy1 <= y + args.turn_reach
+                       for layer in supply for sx1, sy1, sx2, sy2 in supply[layer]):
+                    beside += 1
+                    break
+        print(f"turns: {turned} of {len(turns)} with their M6 to M7 via at the crossing, "
+              f"{beside} with a supply shape of the block within {args.turn_reach * 1000:.0f} nm of the crossing")
     for name, reason in sorted(misses.items())[:20]:
         print(f"  MISS {name}: {reason}")
     if misses:

@@ -20,12 +20,15 @@ foreach layer [[ord::get_db_tech] getLayers] {
 }
 
 # ROUTING LAYERS
-# Each net keeps to the layer of its track. The check that follows the route holds every wire
-# to its track, since the router may still leave it to reach a pin.
+# Each net keeps to the layer of its track, and a turn to M6 and M7. The check that follows the
+# route holds every wire to its track, since the router may still leave it to reach a pin.
 set_routing_layers -signal M6-M7
 foreach net [$block getNets] {
-  set layer [expr {[string match m6_* [$net getName]] ? "M6" : "M7"}]
-  hold_net_to_layers [$net getName] $layer-$layer
+  switch -glob [$net getName] {
+    m6_* { hold_net_to_layers [$net getName] M6-M6 }
+    m7_* { hold_net_to_layers [$net getName] M7-M7 }
+    default { hold_net_to_layers [$net getName] M6-M7 }
+  }
 }
 
 # ROUTE
@@ -41,7 +44,8 @@ route_trial $out
 # A chip's router ends a wire wherever the abstract lets it, but the trial's pins are fixed.
 # Where the router reports a wire that ends over the block in violation with the block, the
 # end nearer the violation moves one track pitch towards the wire's other end, and the wire
-# is routed again. Only what the abstract shows can move an end.
+# is routed again. Only what the abstract shows can move an end. Cross wires and turns have no
+# end over the block that could move, since a turn's corner stays on its crossing.
 proc block_conflicts {report} {
   set conflicts [dict create]
   set file [open $report]
@@ -72,7 +76,7 @@ for {set round 1} {$round <= $env(TRIAL_END_ROUNDS)} {incr round} {
   set moved 0
   dict for {name centres} [block_conflicts $out/route_drc.rpt] {
     set net [$block findNet $name]
-    if {$net eq "NULL" || [string match *_cross_* $name]} continue
+    if {$net eq "NULL" || ![regexp {_(ends|supply)_} $name]} continue
 
     # Pin a stands at the low end of the wire and b at the high end.
     lassign [lindex $centres 0] x y

@@ -100,11 +100,48 @@ def supply_wires(tracks, lengths, taken, supply):
     return wires
 
 
+
+def spread_step(count):
+    """A step near the golden section of count that is prime to it, so that multiples of it
+    visit each of count places once."""
+    step = max(1, round(count * (math.sqrt(5) - 1) / 2))
+    while math.gcd(step, count) != 1:
+        step += 1
+    return step
+
+
+def turn_wires(tracks, die_width, die_height, offset):
+    """Two turns on every reserved M6 track, one from the west edge and one from the east edge,
+    each changing to a reserved M7 track through a via at their crossing and running on to the
+    south edge from the lower half of the M6 tracks and to the north edge from the upper half.
+    West turns take M7 tracks of the west half and east turns those of the east half, at places
+    that a multiple of a golden step picks, so that each M7 track carries at most one south and
+    one north arm and the crossings spread over the whole block. Arms run from the first point
+    to the last, in the top's frame."""
+    m6 = [offset + y for y in tracks["M6"]]
+    m7 = [offset + x for x in tracks["M7"]]
+    half = len(m7) // 2
+    sides = (("west", m7[:half], 0), ("east", m7[len(m7) - half:], die_width))
+    lower = len(m6) // 2
+    wires = []
+    for part, rows, edge_y in (("south", m6[:lower], 0), ("north", m6[lower:], die_height)):
+        count = min(len(rows), half)
+        step = spread_step(half)
+        for rank in range(count):
+            y = rows[rank * len(rows) // count]
+            for side, columns, edge_x in sides:
+                shift = 0 if part == "south" else half // 2
+                x = columns[(rank * step + shift + (0 if side == "west" else half // 3)) % half]
+                name = f"m67_turns_{side}_{part}_{rank}"
+                wires.append((name, [("M6", y, edge_x, x), ("M7", x, y, edge_y)]))
+    return wires
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--lef", required=True, help="abstract of the block")
     parser.add_argument("--tracks", required=True, help="reserved tracks of the block, database units")
-    parser.add_argument("--kind", choices=["cross", "ends"], required=True)
+    parser.add_argument("--kind", choices=["cross", "ends", "turns"], required=True)
     parser.add_argument("--margin", type=float, default=3.2, help="um from the block to the die edge")
     parser.add_argument("--block-gds", help="the block's GDS, for the wires that end beside its supply shapes")
     parser.add_argument("--def-out", required=True)
@@ -125,13 +162,16 @@ def main():
     design = f"{macro}_trial_{args.kind}"
 
     # WIRES
-    # name, layer, centre across the track, along from and to, and where the pins stand
+    # name and arms in path order, each a layer, the centre across its track and the points
+    # along it where the arm starts and stops; pin a stands at the first point, pin b at the last
     wires = []
     if args.kind == "cross":
         for index, y in enumerate(tracks["M6"]):
-            wires.append((f"m6_cross_{index}", "M6", offset + y, 0, die_width, "edge"))
+            wires.append((f"m6_cross_{index}", [("M6", offset + y, 0, die_width)], "edge"))
         for index, x in enumerate(tracks["M7"]):
-            wires.append((f"m7_cross_{index}", "M7", offset + x, 0, die_height, "edge"))
+            wires.append((f"m7_cross_{index}", [("M7", offset + x, 0, die_height)], "edge"))
+    elif args.kind == "turns":
+        wires = [(name, arms, "turn") for name, arms in turn_wires(tracks, die_width, die_height, offset)]
     else:
         if not args.block_gds:
             raise SystemExit("the ends top needs --block-gds")
@@ -140,18 +180,20 @@ def main():
         placed = spread_wires(tracks, lengths, taken)
         placed += supply_wires(tracks, lengths, taken, supply_shapes(args.block_gds))
         for name, layer, across, low, high in placed:
-            wires.append((name, layer, offset + across, offset + FIRST + low * PITCH,
-                          offset + FIRST + high * PITCH, "inside"))
+            wires.append((name, [(layer, offset + across, offset + FIRST + low * PITCH,
+                                  offset + FIRST + high * PITCH)], "inside"))
 
     # PINS
     # Edge pins reach two pitches into the die. Pins over the block are one wire wide and
     # square, so that the routed wire alone makes the wire's end.
+    die_length = {"M6": die_width, "M7": die_height}
     pins = []
-    for name, layer, across, low, high, kind in wires:
-        for end, along in (("a", low), ("b", high)):
-            if kind == "edge":
-                start = -2 * PITCH if end == "b" else 0
-                along_low, along_high = start, start + 2 * PITCH
+    for name, arms, kind in wires:
+        for end, (layer, across, along) in (("a", arms[0][:3]), ("b", (arms[-1][0], arms[-1][1], arms[-1][3]))):
+            if along == 0:
+                along_low, along_high = 0, 2 * PITCH
+            elif along == die_length[layer]:
+                along_low, along_high = -2 * PITCH, 0
             else:
                 along_low, along_high = -HALF_WIDTH, HALF_WIDTH
             if layer == "M6":
@@ -184,23 +226,29 @@ def main():
     with open(args.wires_out, "w") as out:
         out.write(f"# design {design} die {die_width} {die_height} block {offset} {offset} "
                   f"{offset + block_width} {offset + block_height}\n")
-        for name, layer, across, low, high, kind in wires:
-            out.write(f"{name} {layer} {across} {low} {high} {kind}\n")
+        for name, arms, kind in wires:
+            for layer, across, start, stop in arms:
+                out.write(f"{name} {layer} {across} {min(start, stop)} {max(start, stop)} {kind}\n")
 
     # GUIDES
-    # One a wire, one wire wide on its own track from pin to pin, so that the router has no other way.
+    # One an arm, one wire wide on its own track from point to point, so that the router has no
+    # other way. The guides of a turn's two arms meet at the crossing, where the via must go.
     with open(args.guides_out, "w") as out:
-        for name, layer, across, low, high, kind in wires:
-            if layer == "M6":
-                box = (low - HALF_WIDTH, across - HALF_WIDTH, high + HALF_WIDTH, across + HALF_WIDTH)
-            else:
-                box = (across - HALF_WIDTH, low - HALF_WIDTH, across + HALF_WIDTH, high + HALF_WIDTH)
-            box = (max(box[0], 0), max(box[1], 0), min(box[2], die_width), min(box[3], die_height))
-            out.write(f"{name}\n(\n{box[0]} {box[1]} {box[2]} {box[3]} {layer}\n)\n")
+        for name, arms, kind in wires:
+            boxes = []
+            for layer, across, start, stop in arms:
+                low, high = sorted((start, stop))
+                if layer == "M6":
+                    box = (low - HALF_WIDTH, across - HALF_WIDTH, high + HALF_WIDTH, across + HALF_WIDTH)
+                else:
+                    box = (across - HALF_WIDTH, low - HALF_WIDTH, across + HALF_WIDTH, high + HALF_WIDTH)
+                box = (max(box[0], 0), max(box[1], 0), min(box[2], die_width), min(box[3], die_height))
+                boxes.append(f"{box[0]} {box[1]} {box[2]} {box[3]} {layer}\n")
+            out.write(f"{name}\n(\n{''.join(boxes)})\n")
 
     counts = ", ".join(f"{sum(1 for wire in wires if f'_{group}_' in wire[0])} {label}"
                        for group, label in (("cross", "across the block"), ("ends", "spread"),
-                                            ("supply", "beside supply shapes")))
+                                            ("supply", "beside supply shapes"), ("turns", "turning at a crossing")))
     print(f"trial top {design}: {len(wires)} wires ({counts})")
 
 
