@@ -326,21 +326,30 @@ and the merged DRC deck found chip wire ends beside the block's.
 abstract in a top 3.2 um larger on each side and routes:
 
 * a minimum-width wire along every reserved track across the block, 480 on M6 and 767 on
-  M7, and
+  M7,
 * 248 wires that end over the block (496 ends) on every eighth M6 and twelfth M7 reserved
   track, at positions from a fixed rule. Where the router finds an end beside a wire end
-  of the block, the end moves one pitch inward and is routed again.
+  of the block, the end moves one pitch inward and is routed again, and
+* 960 turns, two on every reserved M6 track, each from the die edge along its M6 track to a
+  reserved M7 track, through one V6 via at their crossing, and on to the die edge. The
+  crossings are spread over the whole outline by a fixed rule.
 
-Every wire must stay on its track without a via, the router must report no violation, and
-the kit's DRC deck on the top merged with the block's GDS must find no marker that the
-block alone does not have. On the released layout all 1,247 cross wires and all 248
-ending wires were routed on their tracks with no router violation and no new marker, and
-2 of the 496 ends moved one pitch (run release-1.0, record trial-01).
+Every wire must stay on its tracks with no via but a turn's at its crossing, the router must
+report no violation, and the kit's DRC deck on the top merged with the block's GDS must find
+no marker that the block alone does not have. On the released layout all 1,247 cross wires
+and all 248 ending wires were routed on their tracks with no router violation and no new
+marker, and 2 of the 496 ends moved one pitch (run release-1.0, record trial-01). All 960
+turns were routed with their via at the crossing, with no router violation and no new
+marker (record trial-02).
 
-What the trial did not cover: vias from a reserved track to another layer (the abstract
-carries no V6 or V7 cut of the block, so a via at a crossing of a reserved M6 and a
-reserved M7 track is untried), and M7 tip-to-tip spacing in the kit's deck, whose rule
-M7.S.3 grows shapes along the wrong axis, so that only the router judges it.
+The abstract carries no V6 cut of the block. A block via at the diagonal neighbour of a
+reserved crossing stands 45.25 nm corner to corner from a single 32 nm cut on the crossing,
+just over the deck's 45 nm, and 17 of the 960 turns had one. A chip via at a reserved
+crossing must therefore be the kit's single cut, centred on the crossing.
+
+What the trial did not cover: vias from a reserved M7 track to M8, cuts other than the
+single V6 via, and M7 tip-to-tip spacing in the kit's deck, whose rule M7.S.3 grows shapes
+along the wrong axis, so that only the router judges it.
 
 Timing margins at the ports
 ---------------------------
@@ -363,6 +372,9 @@ Open weaknesses
   change by at most 0.2% between multiframes (0.4% empties a one-slot channel).
 * Chip wire ends beside the block's own wire ends on the neighbouring tracks are avoided
   only by the chip's router, from the metal that the abstract shows.
+* A chip via at a reserved crossing keeps the deck's V6 spacing to the block's own vias by
+  0.25 nm only if it is the single cut centred on the crossing, and the abstract shows no
+  V6 cut.
 * The register files have typical views only, and the GDS holds no layout for them.
 * The three SPEF files are one extraction, since the kit has one set of RC rules.
 * The constraints source the sign-off command's helper by its installed path.

@@ -23,3 +23,5 @@ route-06,2026-12-20,32,routed and ECO,69795,+31.4,0.0,,+10.5 (flow),0,0,,scan_en
 signoff-04,2026-12-20,32,signed-off run on route-06,69795,+47.8,0.0,,+9.9,0,0,10957.5,SIGNOFF PASS: 28 passed; outline goal met; IR 1.54% VDD 1.40% VSS (estimate); power 100.8 mW (estimate); mutants 28/30 and 20/20
 trial-01,2026-12-20,32,integration trial,,,,,,,,,cross 1247/1247 on track and ends 248/248 with 0 router violations and 0 new deck markers on route-06; fails on route-05 and on the bloated abstract
 release-1.0,2026-12-20,32,release run on route-06,69795,+47.8,0.0,,+9.9,0,0,10957.5,SIGNOFF PASS with --release: 29 passed; hand-off checks and integration trial pass with bad cases failing; cut from c52d3a6
+loops-01,2026-12-20,32,wiring of route-06 read,69795,,,,,,0,,73 M1 loops on the route database and 72 on the ECO database; each is the router's V1 cut beside the clock gate's own V1 in an ICGx8DC CLK pin; no wiring fault
+trial-02,2026-12-20,32,integration trial,,,,,,,,,cross 1247/1247 ends 248/248 and turns 960/960 with their V6 via at the crossing; 0 router violations and 0 new deck markers on route-06; 721 s at 3 threads

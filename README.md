@@ -73,8 +73,10 @@ Open, none of them a failing check of the sign-off command:
   of the handshake's settle flag, for which no run was written.
 * Chip wires may end anywhere on a reserved track as far as the block's supply shapes go.
   Beside the block's own wire ends on the neighbouring tracks the chip's router must keep
-  its ends away, from the metal that the abstract shows. Vias from a reserved track, and
-  M7 tip-to-tip in the kit's deck, were not tried.
+  its ends away, from the metal that the abstract shows. Turns through a single V6 via
+  at a crossing of a reserved M6 and a reserved M7 track pass (trial-02), with 0.25 nm to
+  spare against a block via at a diagonal crossing. Vias to M8 and M7 tip-to-tip in the
+  kit's deck were not tried.
 * The route stage's wiring check counts 73 loops on M1 at clock leaf pins (72 after the ECO
   stage). Each lies inside the CLK pin of an ICGx8DC clock gate, where the router's V1 cut
   stands beside the cell's own V1 cut to the pin's M2 strap. That is no fault, and the
@@ -115,7 +117,7 @@ into the repository.
 | `make gds` | every stage from the RTL to the GDS, each rebuilt only when its inputs' content changes |
 | `make views` | the timing models at three corners, the LEF abstract with the reserved tracks open, the netlist, SPEF, constraints and GDS |
 | `make handoff` | the hand-off folder `build/handoff/` (see doc/integration.rst), and `make check-handoff` the checks of each view against the database |
-| `make integration-trial` | a small top that routes over the block's abstract along every reserved track and ends wires on them, checked by the router and the kit's DRC deck |
+| `make integration-trial` | small tops that route over the block's abstract along every reserved track, end wires on them and turn from M6 to M7 at their crossings, checked by the router and the kit's DRC deck |
 | `make port-report` | edge, layer, place and worst slack of every pin group at SS and FF in both modes |
 | `make picture` | the README's picture of the final layout |
 | `make synth-units` | the synthesis with every module kept, for cells by unit |
