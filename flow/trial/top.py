@@ -100,7 +100,6 @@ def supply_wires(tracks, lengths, taken, supply):
     return wires
 
 
-
 def spread_step(count):
     """A step near the golden section of count that is prime to it, so that multiples of it
     visit each of count places once."""
