@@ -5,6 +5,7 @@ LAYOUT_TOOL := laypnr
 EQUIVALENCE_TOOL := eqcheck
 
 run_synthesis = $(SYNTHESIS_TOOL) tools/synth.tcl
+run_eco_synthesis = $(SYNTHESIS_TOOL) tools/synth_eco.tcl
 run_layout = LAYOUT_HOOKS=$(LAYOUT_HOOKS_FILE) $(LAYOUT_TOOL) -exit $(1)
 
 # The layout tool's own report of a stage that wrote a database it cannot read back otherwise.
