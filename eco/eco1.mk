@@ -51,3 +51,27 @@ $(ECO1_SYNTH_OUT): $(ECO1_SYNTH_DIR)/inputs.sha256 $(ECO1_RTL_LIST)
 eco1-synth: $(ECO1_SYNTH_OUT)
 
 .PHONY: eco1-source eco1-synth
+
+# ECO LOGIC
+# The summary module of the patched copy with its load into read_held[4:1], synthesized alone
+# as one small netlist whose ports the layout stage ties to the 1.0 database by register name.
+ECO1_LOGIC := $(ECO1)_logic
+ECO1_LOGIC_DIR := $(ECO1_FLOW_DIR)/eco_logic
+ECO1_LOGIC_OUT := $(ECO1_LOGIC_DIR)/$(ECO1_LOGIC).v
+ECO1_LOGIC_RTL = $(ECO1_SRC)/rtl/odtu_pkg.sv $(ECO1_SRC)/rtl/odtu_status_summary.sv eco/$(ECO1_LOGIC).sv
+ECO1_PERIOD := 941
+
+$(ECO1_LOGIC_DIR)/inputs.sha256: $(ECO1_DIR)/source.sha256 eco/$(ECO1_LOGIC).sv tools/synth_eco.tcl FORCE
+	@mkdir -p $(@D)
+	@{ sha256sum $(filter-out FORCE,$^); echo 'N_CHAN=$(N_CHAN) PERIOD=$(ECO1_PERIOD) $(STD_LIB_FILES)'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(ECO1) logic: inputs changed"; fi
+
+$(ECO1_LOGIC_OUT): $(ECO1_LOGIC_DIR)/inputs.sha256 $(ECO1_RTL_LIST)
+	@rm -rf $(@D)/stages
+	RTL_FILES="$(ECO1_LOGIC_RTL)" SYNTH_TOP=$(ECO1_LOGIC) SYNTH_PERIOD=$(ECO1_PERIOD) SYNTH_DIR=$(@D) \
+	  $(run_eco_synthesis) > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
+	@grep -E '^(cells|registers|area) ' $(@D)/synth_results.txt
+
+eco1-logic: $(ECO1_LOGIC_OUT)
+
+.PHONY: eco1-logic
