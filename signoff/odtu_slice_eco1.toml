@@ -77,3 +77,28 @@ scheme = "qualified"
 from = ["u_regs.access_rdata", "u_regs.access_status", "u_cdc.ack_not_ready"]
 to = ["u_ring_node.frame"]
 reason = "the answer is held by the core until the next request, and the ring node takes it only on the synchronized acknowledge toggle"
+
+# ECO ON THE 1.0 LAYOUT
+# The change is combinational and adds no register, so scan and the clock tree stay as routed.
+[frozen]
+start = "build/flow/eco/odtu_slice.def"
+keep = ["ports", "placement", "clock_tree", "pins", "pin_order", "outline"]
+except = ["FILLER_*"]
+reason = "fillers are taken out only where the new cells of the summary logic are placed, and the gaps left are filled again"
+
+# The logic netlist has 403 cells, and repair may add a few buffers on top.
+[[goal]]
+figure = "cells_added"
+max = 420
+
+# Every start cell is locked while the new cells are placed.
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+# The logic netlist drives 403 new nets and adds loads to 1,240 nets of the 1.0 layout (1,235
+# register outputs, the reset leaf and the four old read_held data nets), 1,643 in all. The
+# rest, about a fifth more, is left for neighbouring nets that the router moves.
+[[goal]]
+figure = "nets_rerouted"
+max = 2000
