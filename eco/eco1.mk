@@ -75,3 +75,62 @@ $(ECO1_LOGIC_OUT): $(ECO1_LOGIC_DIR)/inputs.sha256 $(ECO1_RTL_LIST)
 eco1-logic: $(ECO1_LOGIC_OUT)
 
 .PHONY: eco1-logic
+
+# LAYOUT
+# The ECO logic placed and routed on the routed 1.0 database, every start cell locked. The stage
+# reruns only when the content of its inputs changes.
+ECO1_LAYOUT_DIR := $(ECO1_FLOW_DIR)/eco
+ECO1_LAYOUT_OUT := $(ECO1_LAYOUT_DIR)/$(DESIGN).odb
+ECO1_LAYOUT_INPUTS := $(ECO_OUT) $(FLOW_DIR)/eco/$(DESIGN).spef $(ECO1_LOGIC_OUT) eco/eco1_layout.tcl \
+  flow/read_corners.tcl flow/setup.tcl $(LAYOUT_HOOKS_FILE) $(SDC_FILES)
+
+$(ECO1_LAYOUT_DIR)/inputs.sha256: $(ECO1_LAYOUT_INPUTS) FORCE
+	@mkdir -p $(@D)
+	@{ sha256sum $(filter-out FORCE,$^); echo '$(CORNERS)'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(ECO1) layout: inputs changed"; fi
+
+$(ECO1_LAYOUT_OUT): $(ECO1_LAYOUT_DIR)/inputs.sha256
+	START_DIR=$(FLOW_DIR)/eco ECO1_LOGIC_NETLIST=$(ECO1_LOGIC_OUT) ECO1_LAYOUT_DIR=$(@D) \
+	  $(call run_layout,eco/eco1_layout.tcl) > $(@D)/eco1.log 2>&1 || { tail -20 $(@D)/eco1.log; exit 1; }
+	@grep -E '^eco1:' $(@D)/eco1.log
+	python3 eco/rerouted_nets.py --start $(FLOW_DIR)/eco/$(DESIGN).def --eco $(@D)/$(DESIGN).def \
+	  --out $(@D)/rerouted_nets.txt
+
+$(ECO1_LAYOUT_DIR)/$(DESIGN).def $(ECO1_LAYOUT_DIR)/$(DESIGN).v $(ECO1_LAYOUT_DIR)/$(DESIGN).spef: $(ECO1_LAYOUT_OUT) ;
+
+eco1-layout: $(ECO1_LAYOUT_OUT)
+
+.PHONY: eco1-layout
+
+# CHECKS ON THE ECO LAYOUT
+# The flow's routed timing, rule check and clock check, each on the ECO database in place of the
+# 1.0 one.
+ECO1_CHECK_DIR := $(ECO1_FLOW_DIR)/check
+
+eco1-routed-timing: $(ECO1_LAYOUT_OUT) flow/routed_timing.tcl $(SDC_FILES)
+	@rm -f $(ECO1_LAYOUT_DIR)/func.summary.txt $(ECO1_LAYOUT_DIR)/shift.summary.txt
+	for mode in func shift; do \
+	  MODE=$$mode SDC_FILE=constraints/$$mode.sdc ROUTE_DIR=$(ECO1_LAYOUT_DIR) \
+	    $(call run_layout,flow/routed_timing.tcl) > $(ECO1_LAYOUT_DIR)/$$mode.timing.log 2>&1 \
+	    || { tail -5 $(ECO1_LAYOUT_DIR)/$$mode.timing.log; exit 1; }; \
+	  if grep -E 'STA-[0-9]+.*(not found|does nothing)' $(ECO1_LAYOUT_DIR)/$$mode.timing.log; then \
+	    echo "$$mode: a constraint matches nothing"; rm -f $(ECO1_LAYOUT_DIR)/$$mode.summary.txt; exit 1; fi; \
+	  cat $(ECO1_LAYOUT_DIR)/$$mode.summary.txt; \
+	done
+
+eco1-check-rules: $(ECO1_LAYOUT_OUT)
+	python3 flow/check_rules.py --def $(ECO1_LAYOUT_DIR)/$(DESIGN).def --lef $(TECH_LEF) $(STD_LEF_FILES) $(MACRO_LEF_FILES)
+
+eco1_clock_check = CHECK_DEF=$(ECO1_LAYOUT_DIR)/$(DESIGN).def CORNER=$(1) CORNER_LIB_FILES="$(2)" CHECK_SPEF= \
+  CHECK_DIR=$(ECO1_CHECK_DIR) openroad -exit -no_init flow/check_clock.tcl > $(ECO1_CHECK_DIR)/clock_$(1).log 2>&1
+
+eco1-check-clock: $(ECO1_LAYOUT_OUT)
+	@mkdir -p $(ECO1_CHECK_DIR)
+	@status=0; \
+	$(call eco1_clock_check,slow,$(SLOW_LIB_FILES)) || status=1; \
+	$(call eco1_clock_check,typical,$(TYPICAL_LIB_FILES)) || status=1; \
+	$(call eco1_clock_check,fast,$(FAST_LIB_FILES)) || status=1; \
+	grep -hE '^(corner|insertion|skew|FAIL|ERROR)' $(ECO1_CHECK_DIR)/clock_slow.log $(ECO1_CHECK_DIR)/clock_typical.log \
+	  $(ECO1_CHECK_DIR)/clock_fast.log; exit $$status
+
+.PHONY: eco1-routed-timing eco1-check-rules eco1-check-clock
