@@ -15,24 +15,34 @@ layout_log_errors = grep -E '^(\[ERROR|Error:)' $(1)
 # The placed netlist, with scan stitched, against the RTL: scan outputs come off both sides and
 # scan_en and scan_mode are held low. The checker refuses inputs beside its working folder and
 # paths through links, so it runs in the real folder with its inputs one level below.
-EQ_DIR = $(FLOW_DIR)/equivalence
+# The folder, netlist, RTL and synthesis stages can be given on make's command line, so that
+# another configuration's netlist is proved against its own RTL.
+EQ_DIR ?= $(FLOW_DIR)/equivalence
 EQ_BUDGET_S ?= 3600
 
 EQ_NETLIST ?= $(FLOW_DIR)/place/$(DESIGN).v
+EQ_RTL_FILES ?= $(RTL_FILES)
+EQ_STAGES ?= $(FLOW_DIR)/synth/stages
 
 equivalence: $(EQ_NETLIST)
 	@rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/in
 	$(SYNTHESIS_TOOL) ref --top $(DESIGN) -G N_CHAN=$(N_CHAN) \
 	  $(foreach lib,$(STD_LIB_FILES) $(MACRO_LIB_FILES),--lib $(lib)) \
 	  $(foreach port,$(SCAN_OUTPUT_PORTS),--remove-port $(port)) \
-	  --findings $(EQ_DIR)/in/ref.findings -o $(EQ_DIR)/in/ref.v $(RTL_FILES) > $(EQ_DIR)/ref.log 2>&1
+	  --findings $(EQ_DIR)/in/ref.findings -o $(EQ_DIR)/in/ref.v $(EQ_RTL_FILES) > $(EQ_DIR)/ref.log 2>&1
 	python3 tools/netlist_without_ports.py $(EQ_NETLIST) $(EQ_DIR)/in/net.v $(SCAN_OUTPUT_PORTS)
-	python3 tools/eqcheck_job.py --design $(DESIGN) --stages $(FLOW_DIR)/synth/stages \
+	python3 tools/eqcheck_job.py --design $(DESIGN) --stages $(EQ_STAGES) \
 	  --libs "$(STD_LIB_FILES) $(MACRO_LIB_FILES)" --budget $(EQ_BUDGET_S) --threads $(THREADS) \
 	  --findings $(EQ_DIR)/in/ref.findings --out $(EQ_DIR)/job.yaml
 	cd $$(realpath $(EQ_DIR)) && $(EQUIVALENCE_TOOL) --config job.yaml > eqcheck.log 2>&1; \
 	  status=$$?; tail -5 eqcheck.log; \
 	  if [ $$status -ne 0 ]; then echo "equivalence: exit $$status, not proved"; exit 1; fi
+
+# ECO 1: the ECO layout's netlist against the patched copy of the RTL, with the hints of the
+# patched copy's resynthesis.
+eco1-equivalence: eco1-layout eco1-synth
+	+$(MAKE) --no-print-directory equivalence EQ_DIR=$(ECO1_FLOW_DIR)/equivalence EQ_NETLIST=$(ECO1_LAYOUT_DIR)/$(DESIGN).v \
+	  EQ_RTL_FILES="$$(cat $(ECO1_RTL_LIST))" EQ_STAGES=$(ECO1_SYNTH_DIR)/stages
 
 tool-versions:
 	@$(SYNTHESIS_TOOL) --version
@@ -40,7 +50,7 @@ tool-versions:
 	@$(EQUIVALENCE_TOOL) --version
 	@poppy --version
 
-.PHONY: equivalence tool-versions tool-check
+.PHONY: equivalence eco1-equivalence tool-versions tool-check
 
 # FOUR-STATE SIMULATION
 # $(call run_four_state,FILE_LIST,TOP,SEED) builds and runs a bench from an unknown power-up
