@@ -42,7 +42,7 @@ equivalence: $(EQ_NETLIST)
 # patched copy's resynthesis.
 eco1-equivalence: eco1-layout eco1-synth
 	+$(MAKE) --no-print-directory equivalence EQ_DIR=$(ECO1_FLOW_DIR)/equivalence EQ_NETLIST=$(ECO1_LAYOUT_DIR)/$(DESIGN).v \
-	  EQ_RTL_FILES="$$(cat $(ECO1_RTL_LIST))" EQ_STAGES=$(ECO1_SYNTH_DIR)/stages
+	  EQ_RTL_FILES="$(shell cat $(ECO1_RTL_LIST))" EQ_STAGES=$(ECO1_SYNTH_DIR)/stages
 
 tool-versions:
 	@$(SYNTHESIS_TOOL) --version
