@@ -80,11 +80,11 @@ reason = "the answer is held by the core until the next request, and the ring no
 
 # ECO ON THE 1.0 LAYOUT
 # The change is combinational and adds no register, so scan and the clock tree stay as routed.
+# The 1,630 fillers taken out under the new cells need no except entry, because the placement
+# comparison leaves filler cells out and fails an entry that matches no change.
 [frozen]
 start = "build/flow/eco/odtu_slice.def"
 keep = ["ports", "placement", "clock_tree", "pins", "pin_order", "outline"]
-except = ["FILLER_*"]
-reason = "fillers are taken out only where the new cells of the summary logic are placed, and the gaps left are filled again"
 
 # The logic netlist has 403 cells, and repair may add a few buffers on top.
 [[goal]]
