@@ -23,3 +23,5 @@ route-06,2026-12-20,32,routed and ECO,69795,+31.4,0.0,,+10.5 (flow),0,0,,scan_en
 signoff-04,2026-12-20,32,signed-off run on route-06,69795,+47.8,0.0,,+9.9,0,0,10957.5,SIGNOFF PASS: 28 passed; outline goal met; IR 1.54% VDD 1.40% VSS (estimate); power 100.8 mW (estimate); mutants 28/30 and 20/20
 trial-01,2026-12-20,32,integration trial,,,,,,,,,cross 1247/1247 on track and ends 248/248 with 0 router violations and 0 new deck markers on route-06; fails on route-05 and on the bloated abstract
 release-1.0,2026-12-20,32,release run on route-06,69795,+47.8,0.0,,+9.9,0,0,10957.5,SIGNOFF PASS with --release: 29 passed; hand-off checks and integration trial pass with bad cases failing; cut from c52d3a6
+eco1-01,2026-12-20,32,ECO 1 layout on release 1.0,70188,+18.3,0.0,+675.6,+10.5 (FF),1 at first global route then rerouted,0,10999.0,403 cells added (status summary); 1630 fillers out; 1719 nets rerouted (403 new; 1240 with new pins; 76 neighbours; 0 clock); clock check SS 293.5/46.4 TT 221.3/35.0 FF 180.3/28.7 ps; rules 0; equivalent to the patched RTL
+signoff-eco1-01,2026-12-20,32,sign-off --only frozen goals equiv routing placement on eco1-01,70188,,,,,0,0,10999.0,placement equiv routing pass; frozen pass after the filler except was dropped; goals cells_added 403 cells_moved 0 nets_rerouted 1719 met; bench goal not measured under --only
