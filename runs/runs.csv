@@ -25,3 +25,5 @@ trial-01,2026-12-20,32,integration trial,,,,,,,,,cross 1247/1247 on track and en
 release-1.0,2026-12-20,32,release run on route-06,69795,+47.8,0.0,,+9.9,0,0,10957.5,SIGNOFF PASS with --release: 29 passed; hand-off checks and integration trial pass with bad cases failing; cut from c52d3a6
 loops-01,2026-12-20,32,wiring of route-06 read,69795,,,,,,0,,73 M1 loops on the route database and 72 on the ECO database; each is the router's V1 cut beside the clock gate's own V1 in an ICGx8DC CLK pin; no wiring fault
 trial-02,2026-12-20,32,integration trial,,,,,,,,,cross 1247/1247 ends 248/248 and turns 960/960 with their V6 via at the crossing; 0 router violations and 0 new deck markers on route-06; 721 s at 3 threads
+eco1-01,2026-12-20,32,ECO 1 layout on release 1.0,70188,+18.3,0.0,+675.6,+10.5 (FF),1 at first global route then rerouted,0,10999.0,403 cells added (status summary); 1630 fillers out; 1719 nets rerouted (403 new; 1240 with new pins; 76 neighbours; 0 clock); clock check SS 293.5/46.4 TT 221.3/35.0 FF 180.3/28.7 ps; rules 0; equivalent to the patched RTL
+signoff-eco1-01,2026-12-20,32,sign-off --only frozen goals equiv routing placement on eco1-01,70188,,,,,0,0,10999.0,placement equiv routing pass; frozen pass after the filler except was dropped; goals cells_added 403 cells_moved 0 nets_rerouted 1719 met; bench goal not measured under --only
