@@ -220,3 +220,70 @@ worked through the design as it stood and given a directed test, a probe or a la
      - ``test=single,jc_layout`` with codewords from a second generator that shares no
        code with the first, including single-bit errors in the ΣC8D bits of JC1 and JC2
        and the CRC-9 bits of JC3 and JC6
+
+Review of ECO 1
+---------------
+
+The status summary of release 1.1 is made as an ECO on the routed layout of release 1.0.
+The change and its plan were read against the requirements and the released project, and
+five cases came out of that reading.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - The routed 1.0 database has a filler on every empty site, so every new cell takes
+       fillers out. A frozen placement that counts them as removed start cells fails, and a
+       goal on cells added fails on the fillers put back.
+     - serious
+     - Fillers are taken out only where a new cell stands and the others keep their names
+       and places. The goals count the summary's cells, not the fill. The sign-off
+       command's frozen check leaves fillers out of its comparison and refuses an ``except``
+       entry that matches nothing, so the frozen table holds no ``except``, and its comment
+       says why.
+     - The frozen check and the goals of ``odtu_slice_eco1`` in eco1-01 and release-1.1
+       (1,630 fillers out, 403 cells added, 0 start cells moved)
+   * - E2
+     - Every GDS, view, hand-off and own-check target, and the 1.0 sign-off configuration,
+       read ``build/flow/eco``. An ECO database written there makes 1.0's equivalence fail,
+       and one written elsewhere leaves the hand-off and the checks judging the 1.0 layout
+       as 1.1.
+     - serious
+     - Those targets read the database folder of the configuration that ``CONFIG`` names
+       and write into its own folder, with 1.0's folders as the defaults. The ECO writes
+       ``build/odtu_slice_eco1/flow/eco``.
+     - ``make signoff`` of both configurations from a clean checkout (release-1.1); the 1.0
+       DEF rebuilt from an empty build folder has the release build's checksum (eco1-01)
+   * - E3
+     - CI's function checks took 819 of its 821 s (ci-01). A second bench, coverage and
+       mutant set would take CI to about 1,570 s.
+     - serious
+     - CI runs every function check of the ECO configuration and only lock, design and
+       bench of the frozen 1.0 configuration, beside each other.
+     - A CI run of a fresh clone (ci-02)
+   * - E4
+     - The MSI alarm is set only when the PSI byte arrives, so after a write of 1 a summary
+       of the alarms alone reads clear while the slot stays in mismatch. An alignment loss
+       regained between two reads counts no channel event.
+     - minor
+     - Bit 1 takes the alarm or the mismatch state of a used slot. Bit 4 reads
+       ``ALIGN_LOSS`` not zero.
+     - ``test=summary`` on the ECO configuration, with ``GLOBAL_STATUS`` compared with the
+       model on every read; ``make eco1-bench-bad`` fails a copy whose bit 1 leaves out the
+       mismatch state
+   * - E5
+     - The router moves neighbouring wires and the clock trunk, so a goal on nets rerouted
+       cannot be fixed in advance, and insertion, skew and the M6 and M7 clock rule may
+       move.
+     - minor
+     - Untouched nets are held as routed during the ECO's detailed route, except signal
+       nets with low metal beside a new cell. The goal allows about a fifth more nets than
+       the change touches. The clock and rule checks run on the ECO database.
+     - eco1-01 (1,719 nets rerouted, no clock net); ``check-clock`` and ``check-rules`` of
+       ``odtu_slice_eco1`` in release-1.1
