@@ -537,7 +537,9 @@ channel numbers of ``N_CHAN`` and above also answer with status 2.
    * - 0x001
      - ``GLOBAL_STATUS``
      - RO
-     - 0 aligned; 31:16 T, the last multiframe period in cycles (saturates at 0xFFFF)
+     - 0 aligned; 1 MSI attention; 2 GMP attention; 3 channel events; 4 alignment losses;
+       31:16 T, the last multiframe period in cycles (saturates at 0xFFFF). Bits 4:1 from
+       release 1.1, see below
    * - 0x002
      - ``ALIGN_LOSS``
      - RC
@@ -608,6 +610,46 @@ Writes that are ignored:
 
 An ignored write sets ``CFG_ERROR`` and is still answered with status 0.
 
+Status summary
+~~~~~~~~~~~~~~
+
+From release 1.1, bits 4:1 of ``GLOBAL_STATUS`` tell the ring master in one read whether
+any other register needs its attention. Release 1.0 reads zero in bits 15:1. A bit holds no
+state of its own. It is set while its condition holds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bit
+     - Set while
+   * - 1
+     - a used slot has its MSI alarm bit or its mismatch state set (``SLOT_STATUS`` bit 9
+       or 8)
+   * - 2
+     - an enabled channel is not GMP-synchronized (``CHAN_STATUS`` bit 2 low)
+   * - 3
+     - the ``CHAN_EVENTS`` register of a channel is not zero
+   * - 4
+     - ``ALIGN_LOSS`` is not zero
+
+Bit 1 takes in the mismatch state because a write of 1 clears the alarm while the mismatch
+lasts, and the alarm is set again only when the slot's PSI byte next arrives. Bit 4 is
+needed beside bit 0 because an alignment loss that is regained between two reads counts
+no channel event. A slot that is not used counts for nothing, whatever its alarm bit holds.
+
+A read returns every field of ``GLOBAL_STATUS`` from the state of one ``core_clk`` cycle,
+the cycle in which the core performs the read. The summary bits are not registered: they
+come from the same cycle as bit 0 and T, and they agree with ``SLOT_CFG``, ``SLOT_STATUS``,
+``CHAN_CFG``, ``CHAN_STATUS``, ``CHAN_EVENTS`` and ``ALIGN_LOSS`` as a read in that cycle
+would return them. Since the ring carries one request at a time, a read sees the effect of
+every access answered before it. For example, a read that follows the write of 1 to the
+last alarm, with no mismatch left, finds bit 1 clear unless a new alarm came in between.
+
+A bit is cleared only by removing its cause: the alarm is written with 1 and a matching MSI
+arrives (or the slot is no longer used), the channel synchronizes or is disabled,
+``CHAN_EVENTS`` or ``ALIGN_LOSS`` is written. A write to ``GLOBAL_STATUS`` changes nothing
+and does not set ``CFG_ERROR``. It is answered with status 0 and the data written.
+
 Requests that meet
 ------------------
 
@@ -633,6 +675,10 @@ Requests that meet
        results.
    * - A ring read of a register that the core updates in the same cycle
      - The order is free: the read returns the value before or after the update.
+   * - A ring read of ``GLOBAL_STATUS`` in the cycle in which a cause of a summary bit
+       changes
+     - The order is free, as for any read, but every field comes from one cycle. The
+       summary bits never lag their causes by a cycle.
    * - A ring access during a core reset
      - Answered with status 1, nothing accessed.
    * - A frame arriving while the node holds another
@@ -653,13 +699,16 @@ Core reset alone
   ``tx_valid`` stays low, ``rx_*`` is ignored, and requests for this slice are answered
   as not ready. A word present in cycles 1 to 3 after ``core_rst_n`` rises is
   ignored, a word in cycle 4 or later is taken in, and alignment is acquired at the next
-  ``rx_somf``.
+  ``rx_somf``. Every cause of the status summary is cleared, so the first read of
+  ``GLOBAL_STATUS`` after the reset returns zero in bits 4:1. Bit 2 sets again as soon
+  as a channel is enabled.
 
 Ring reset alone
   Clears the ring node only. ``ring_out_valid`` stays low and ``ring_in*`` is ignored.
   Traffic and configuration go on. A frame whose first byte comes in cycles 1 to 3
   after ``ring_rst_n`` rises is ignored, and one whose first byte comes in cycle 4 or
-  later is taken in.
+  later is taken in. The status summary is core state and keeps its value, so a read of
+  ``GLOBAL_STATUS`` in cycle 4 returns what it would have returned without the reset.
 
 Test mode
 ---------
