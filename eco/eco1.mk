@@ -51,3 +51,23 @@ $(ECO1_SYNTH_OUT): $(ECO1_SYNTH_DIR)/inputs.sha256 $(ECO1_RTL_LIST)
 eco1-synth: $(ECO1_SYNTH_OUT)
 
 .PHONY: eco1-source eco1-synth
+
+# BAD CASE
+# The patched bench must fail on a copy whose summary takes the MSI alarm without the mismatch
+# state, which reads clear once the alarm is written with 1 while the mismatch lasts.
+ECO1_BAD_DIR := $(ECO1_DIR)/bad
+ECO1_BAD_PATCH := tests/cases/eco1_summary_alarm_without_mismatch.patch
+
+eco1-bench-bad: $(ECO1_DESIGN)
+	@rm -rf $(ECO1_BAD_DIR) && mkdir -p $(ECO1_BAD_DIR)
+	cp -r $(ECO1_SRC)/rtl $(ECO1_BAD_DIR)/
+	patch -s -p1 --fuzz=0 -d $(ECO1_BAD_DIR) < $(ECO1_BAD_PATCH)
+	@{ sed 's|^$(ECO1_SRC)/|$(ECO1_BAD_DIR)/|' $(ECO1_RTL_LIST); \
+	  printf '%s\n' $(ECO1_SRC)/tb/models/*.sv tests/models/asap7_clock_gate.sv $(ECO1_SRC)/tb/odtu_model.sv \
+	  $(ECO1_SRC)/tb/odtu_slice_tb.sv +test=summary; } > $(ECO1_BAD_DIR)/files.f
+	@if $(call run_four_state,$(ECO1_BAD_DIR)/files.f,odtu_slice_tb,1) > $(ECO1_BAD_DIR)/bench.log 2>&1; then \
+	  echo "the bench passed a summary that leaves out the mismatch state"; exit 1; fi
+	@grep -E '^(MISMATCH|NOTE the GLOBAL_STATUS)' $(ECO1_BAD_DIR)/bench.log | head -4
+	@grep -q '^MISMATCH summary .*status summary' $(ECO1_BAD_DIR)/bench.log && grep -q '^BENCH FAIL' $(ECO1_BAD_DIR)/bench.log
+
+.PHONY: eco1-bench-bad
