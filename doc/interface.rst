@@ -636,6 +636,8 @@ Bit 1 takes in the mismatch state because a write of 1 clears the alarm while th
 lasts, and the alarm is set again only when the slot's PSI byte next arrives. Bit 4 is
 needed beside bit 0 because an alignment loss that is regained between two reads counts
 no channel event. A slot that is not used counts for nothing, whatever its alarm bit holds.
+A channel enabled with no slots never synchronizes, so it holds bit 2 set while it stays
+enabled.
 
 A read returns every field of ``GLOBAL_STATUS`` from the state of one ``core_clk`` cycle,
 the cycle in which the core performs the read. The summary bits are not registered: they
