@@ -27,3 +27,4 @@ loops-01,2026-12-20,32,wiring of route-06 read,69795,,,,,,0,,73 M1 loops on the 
 trial-02,2026-12-20,32,integration trial,,,,,,,,,cross 1247/1247 ends 248/248 and turns 960/960 with their V6 via at the crossing; 0 router violations and 0 new deck markers on route-06; 721 s at 3 threads
 eco1-01,2026-12-20,32,ECO 1 layout on release 1.0,70188,+18.3,0.0,+675.6,+10.5 (FF),1 at first global route then rerouted,0,10999.0,403 cells added (status summary); 1630 fillers out; 1719 nets rerouted (403 new; 1240 with new pins; 76 neighbours; 0 clock); clock check SS 293.5/46.4 TT 221.3/35.0 FF 180.3/28.7 ps; rules 0; equivalent to the patched RTL
 signoff-eco1-01,2026-12-20,32,sign-off --only frozen goals equiv routing placement on eco1-01,70188,,,,,0,0,10999.0,placement equiv routing pass; frozen pass after the filler except was dropped; goals cells_added 403 cells_moved 0 nets_rerouted 1719 met; bench goal not measured under --only
+signoff-05,2026-12-20,32,signed-off run on eco1-01,70188,+33.6,0.0,,+9.0,0,0,10999.0,SIGNOFF PASS odtu_slice_eco1: 29 passed; frozen 403 added 0 moved 1719 rerouted; IR 1.54% VDD 1.40% VSS (estimate); power 100.8 mW (estimate); own checks and trial on the ECO abstract pass; figures recorded

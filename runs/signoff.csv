@@ -14,3 +14,18 @@ odtu_slice,setup_slack_ns,0.047839
 odtu_slice,synth_cells,59247
 odtu_slice,timed_endpoints,58048
 odtu_slice,wire_length_um,582150
+odtu_slice_eco1,bench_cycles,56426
+odtu_slice_eco1,bench_slot_words_per_cycle,2
+odtu_slice_eco1,cell_area_um2,10999
+odtu_slice_eco1,core_area_um2,23292.3
+odtu_slice_eco1,die_area_um2,24147.4
+odtu_slice_eco1,excepted_endpoints,22960
+odtu_slice_eco1,exceptions,11
+odtu_slice_eco1,hold_slack_ns,0.008983
+odtu_slice_eco1,max_delays_ns,0.941
+odtu_slice_eco1,period_ns,0.941
+odtu_slice_eco1,power_mw,100.843
+odtu_slice_eco1,setup_slack_ns,0.033603
+odtu_slice_eco1,synth_cells,59975
+odtu_slice_eco1,timed_endpoints,58048
+odtu_slice_eco1,wire_length_um,586907
