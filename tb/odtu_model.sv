@@ -61,6 +61,7 @@ package odtu_model;
   localparam int JC_CRC9_BIT   = 5;   // one CRC-9 bit of JC6 inverted with its parity kept
   localparam int JC_PARITY_BIT = 6;   // parity bit of JC5 inverted
   localparam int JC_BAD_CHANGE = 7;   // good CRC-6, II set, inversion pattern of no row
+  localparam int JC_SPLIT      = 8;   // bad CRC-6, JC1 and JC2 each valid for a different row
 
   // C1 is bit 9
   function automatic logic [9:0] change_mask(int change);
@@ -186,6 +187,16 @@ package odtu_model;
         sigma = {jc.jc4[6:0], jc.jc1[7:6], jc.jc5[6:0], jc.jc2[7:6]};
         out = jc_pack(cm_prev[9:0] ^ 10'b00_0000_0011, 2'b10, sigma);
       end
+      JC_SPLIT: begin
+        logic [9:0] high;
+        logic [9:0] low;
+        high = cm_prev[9:0] ^ change_mask(CHANGE_INC1);
+        low  = cm_prev[9:0] ^ change_mask(CHANGE_DEC1);
+        out.jc1[5:0] = high[9:4];
+        out.jc2[5:0] = {low[3:0], change_flags(CHANGE_DEC1)};
+        if (crc6({out.jc1[5:0], out.jc2[5:0]}) == out.jc3[5:0])
+          out.jc3[0] = ~out.jc3[0];
+      end
       default: ;
     endcase
     return out;
@@ -303,6 +314,26 @@ package odtu_model;
     w2 = 2 * longint'(cm) * longint'(ts) + longint'(cnd);
     k  = (64'd1 << 40) / period;
     return (w2 * k) >>> 17;
+  endfunction
+
+  // Rate word of a channel that goes on, with its integrator
+  localparam longint INTEG_LIMIT = 64'd1 << 22;
+  localparam longint RATE_MAX    = (64'd1 << 25) - 1;
+
+  function automatic longint loop_rate(longint feed, longint integ, longint error, int kp, int ki,
+                                       output longint integ_next);
+    longint rate;
+    integ_next = integ + error * (64'sd1 << ki);
+    if (integ_next > INTEG_LIMIT)
+      integ_next = INTEG_LIMIT;
+    if (integ_next < -INTEG_LIMIT)
+      integ_next = -INTEG_LIMIT;
+    rate = feed + integ_next + error * (64'sd1 << kp);
+    if (rate < 0)
+      rate = 0;
+    if (rate > RATE_MAX)
+      rate = RATE_MAX;
+    return rate;
   endfunction
 
   // GMP SINK
@@ -430,6 +461,8 @@ package odtu_model;
     int          state;
     int          start_mf;
     int          cm_use;
+    bit          integ_known;          // loop integrator followed since the last start
+    longint      integ;
 
     int          cm_src[MAX_MF];
     int          change_src[MAX_MF];  // encoding forced for the JC sent in a multiframe, -1 automatic
@@ -449,6 +482,8 @@ package odtu_model;
       state    = STATE_DISABLED;
       start_mf = -1;
       cm_use   = 0;
+      integ_known = 0;
+      integ    = 0;
       sink     = new();
       expect_overflow  = 0;
       expect_underflow = 0;
