@@ -64,14 +64,14 @@
       "+test=workload",
       "+test=burst",
       "+test=wide77",
-      "+test=wide100",
+      "+test=wide100,loop",
       "+test=single,jc_layout",
       "+test=config,empty_channel",
       "+test=squelch,fill_limit",
       "+test=align",
-      "+test=core_reset",
+      "+test=core_reset,reset_values",
       "+test=ring_reset,ring_reset_short",
-      "+test=reset_race,reset_phase",
+      "+test=reset_race,reset_phase,reset_toggle",
       "+test=full_rate,density_step"
     ]
   },

@@ -63,6 +63,7 @@ module odtu_slice_tb;
   longint cycle;
   int     n_chan;
   int     fail_count;
+  longint first_fail_cycle;
   string  group_order[$];
   int     group_checks[string];
   int     group_fails[string];
@@ -76,6 +77,8 @@ module odtu_slice_tb;
     end
     group_checks[group]++;
     if (!ok) begin
+      if (fail_count == 0)
+        first_fail_cycle = cycle;
       group_fails[group]++;
       fail_count++;
       if (group_fails[group] <= 12)
@@ -153,6 +156,7 @@ module odtu_slice_tb;
   int          cfg_slot_chan [N_SLOT];
   bit          cfg_slot_used [N_SLOT];
   logic [7:0]  cfg_slot_msi [N_SLOT];
+  int          cfg_slot_next [N_SLOT];
   logic [7:0]  rx_msi [N_SLOT];
   bit          msi_mismatch [N_SLOT];
   bit          msi_alarm [N_SLOT];
@@ -166,6 +170,19 @@ module odtu_slice_tb;
   longint      start_rate [MAX_CHAN];
   int          start_rate_mf [MAX_CHAN];
   logic [31:0] loop_cfg;
+
+  // Loop updates awaiting their read of CHAN_RATE
+  bit          rate_due [MAX_CHAN];
+  longint      rate_from [MAX_CHAN];
+  longint      rate_feed [MAX_CHAN];
+  int          rate_kp [MAX_CHAN];
+  int          rate_ki [MAX_CHAN];
+  longint      lag_lo [MAX_CHAN];
+  longint      lag_hi [MAX_CHAN];
+  longint      lag_until;
+  int          loop_checks;
+  int          loop_errors_seen;
+  longint      loop_integ_max;
 
   // OUTPUT CHECKER STATE
   bit          chk_strict [MAX_CHAN];
@@ -484,10 +501,12 @@ module odtu_slice_tb;
     aligned_prev_start = bench_aligned;
 
     for (int c = 0; c < MAX_CHAN; c++) begin
+      bit was_active;
       gen_base[c][mf % MAX_MF] = gen_words[c];
       ch = chans[c];
       if (ch == null || !ch.enabled)
         continue;
+      was_active = ch.state == STATE_ACTIVE;
       if (ch.state == STATE_ACTIVE && !ch.sink.synced) begin
         ch.expect_gmp_loss++;
         squelch(c);
@@ -508,6 +527,59 @@ module odtu_slice_tb;
               $sformatf("channel %0d would run multiframe %0d on Cm %0d, source maps %0d",
                         c, mf, ch.cm_use, ch.cm_src[mf % MAX_MF]));
       end
+      loop_boundary(c, was_active, mf);
+    end
+  endfunction
+
+  // A channel that goes on is due a rate read with its fill error. A rate that was due and
+  // never read leaves the integrator unknown until the channel starts again.
+  function automatic void loop_boundary(int c, bit was_active, int mf);
+    odtu_chan ch;
+    ch = chans[c];
+    if (rate_due[c])
+      ch.integ_known = 1'b0;
+    rate_due[c] = 1'b0;
+    if (ch.state == STATE_ACTIVE && ch.start_mf == mf) begin
+      ch.integ       = 0;
+      ch.integ_known = 1'b1;
+    end else if (ch.state == STATE_ACTIVE && was_active) begin
+      if (ch.integ_known) begin
+        rate_due[c]  = 1'b1;
+        rate_from[c] = cycle;
+        rate_feed[c] = feed_forward(ch.cm_use, ch.ts, ch.sink.cnd, last_period);
+        rate_kp[c]   = int'(loop_cfg[3:0]);
+        rate_ki[c]   = int'(loop_cfg[11:8]);
+        lag_lo[c]    = LATE;
+        lag_hi[c]    = -1;
+        lag_until    = cycle + 120;
+      end
+    end else begin
+      ch.integ       = 0;
+      ch.integ_known = 1'b1;
+    end
+  endfunction
+
+  // Words written since the channel's start and not yet seen at tx
+  function automatic longint words_held(int c);
+    odtu_chan ch;
+    longint   written;
+    ch = chans[c];
+    written = gen_words[c] - gen_base[c][ch.start_mf % MAX_MF];
+    return written - (chk_restart_mf[c] == ch.start_mf ? chk_out[c] : 0);
+  endfunction
+
+  function automatic void sample_lags();
+    longint held;
+    if (cycle > lag_until)
+      return;
+    for (int c = 0; c < MAX_CHAN; c++) begin
+      if (!rate_due[c] || cycle > rate_from[c] + 120)
+        continue;
+      held = words_held(c);
+      if (held < lag_lo[c])
+        lag_lo[c] = held;
+      if (held > lag_hi[c])
+        lag_hi[c] = held;
     end
   endfunction
 
@@ -709,14 +781,21 @@ module odtu_slice_tb;
     chk_total[chan]++;
   endfunction
 
+  // Two words in one cycle come from two banks
   function automatic void note_pair();
     int chan0;
     int chan1;
     int pos;
+    int pos1;
     chan0 = int'(tx_chan[5:0]);
     chan1 = int'(tx_chan[11:6]);
     pos   = int'(tx_data[77:72]);
-    if (chan0 == chan1 || chans[chan0] == null || pos >= chans[chan0].ts)
+    pos1  = int'(tx_data[128 + 77 : 128 + 72]);
+    if (chans[chan0] == null || chans[chan1] == null || pos >= chans[chan0].ts || pos1 >= chans[chan1].ts)
+      return;
+    check(chans[chan0].slots[pos] % 4 != chans[chan1].slots[pos1] % 4, "pairs",
+          $sformatf("words of slots %0d and %0d from one bank", chans[chan0].slots[pos], chans[chan1].slots[pos1]));
+    if (chan0 == chan1)
       return;
     pair_seen[chans[chan0].slots[pos] % 4][chan1] = 1'b1;
   endfunction
@@ -744,10 +823,16 @@ module odtu_slice_tb;
                                                       tx_valid, cycle, core_quiet_from - RESET_EDGES));
   endfunction
 
+  // A failing run ends soon after its first mismatch, so that mutants that fail cost little.
+  always @(negedge core_clk)
+    if (fail_count > 0 && cycle > first_fail_cycle + 2000)
+      finish_run();
+
   always @(negedge core_clk) begin
     if (bench_started) begin
       check_outputs();
       drive_stream();
+      sample_lags();
       if (window_on)
         window_cycles++;
       if (core_reset_settle > 0)
@@ -915,6 +1000,7 @@ module odtu_slice_tb;
       cfg_slot_chan[slot] = chan;
       cfg_slot_used[slot] = 1'b1;
       cfg_slot_msi[slot]  = msi_of(chan);
+      cfg_slot_next[slot] = next;
     end
   endtask
 
@@ -983,6 +1069,56 @@ module odtu_slice_tb;
     check(start_rate_mf[chan] == gen_mf && longint'(data[24:0]) == start_rate[chan], group,
           $sformatf("channel %0d rate %0d in mf %0d, model %0d from mf %0d (T %0d)", chan, data[24:0], gen_mf,
                     start_rate[chan], start_rate_mf[chan], last_period));
+  endtask
+
+  // Each rate due is read once the loop has written it. The fill that the loop read lies
+  // between the words held at tx less those under way, and the words held, over its update
+  // window, and the rate must match the model for exactly one fill error in that range.
+  task automatic check_loop_rates(string group);
+    logic [31:0] data;
+    odtu_chan    ch;
+    longint      rate;
+    longint      integ_next;
+    longint      integ_found;
+    longint      error_found;
+    int          fits;
+    for (int c = 0; c < MAX_CHAN; c++) begin
+      if (!rate_due[c])
+        continue;
+      ch = chans[c];
+      while (cycle < rate_from[c] + 150)
+        @(negedge core_clk);
+      reg_read(REG_CHAN_RATE + 12'(c), data);
+      if (!rate_due[c] || ch.state != STATE_ACTIVE)
+        continue;
+      rate_due[c] = 1'b0;
+      fits = 0;
+      for (longint fill = lag_lo[c] - 24; fill <= lag_hi[c] + 1; fill++) begin
+        if (fill < 0)
+          continue;
+        rate = loop_rate(rate_feed[c], ch.integ, fill - 6 * ch.ts, rate_kp[c], rate_ki[c], integ_next);
+        if (rate == longint'(data[24:0])) begin
+          if (fits == 0 || integ_next != integ_found) begin
+            fits++;
+            integ_found = integ_next;
+            error_found = fill - 6 * ch.ts;
+          end
+        end
+      end
+      check(fits > 0 && data[31:25] == 0, group,
+            $sformatf("channel %0d rate %0d, model %0d + I %0d with KP %0d KI %0d for a fill of %0d to %0d", c,
+                      data, rate_feed[c], ch.integ, rate_kp[c], rate_ki[c], lag_lo[c] - 24, lag_hi[c] + 1));
+      loop_checks++;
+      if (fits == 1) begin
+        ch.integ = integ_found;
+        if (error_found != 0)
+          loop_errors_seen++;
+        if ((ch.integ < 0 ? -ch.integ : ch.integ) > loop_integ_max)
+          loop_integ_max = ch.integ < 0 ? -ch.integ : ch.integ;
+      end else begin
+        ch.integ_known = 1'b0;
+      end
+    end
   endtask
 
   task automatic check_events(int chan, string group);
@@ -1098,6 +1234,35 @@ module odtu_slice_tb;
     check_slot_jc(slot, group);
   endtask
 
+  // Global registers, and every register of the test's channels and their slots, against the model
+  task automatic check_model_end(string group, bit with_jc);
+    logic [31:0] expected;
+    check_global(group);
+    expect_reg(REG_ALIGN_LOSS, align_losses, 32'hFFFF_FFFF, group, "ALIGN_LOSS");
+    expect_reg(REG_LOOP_CFG, loop_cfg, 32'hFFFF_FFFF, group, "LOOP_CFG");
+    expect_reg(REG_CFG_ERROR, 0, 32'hFFFF_FFFF, group, "CFG_ERROR");
+    for (int c = 0; c < n_chan; c++) begin
+      if (chans[c] == null || chans[c].ts == 0)
+        continue;
+      check_chan_model(c, group);
+      expect_reg(REG_CHAN_CFG + 12'(c), chan_cfg_word(c, chans[c].enabled), 32'hFFFF_FFFF, group,
+                 $sformatf("CHAN_CFG %0d", c));
+    end
+    for (int s = 0; s < N_SLOT; s++) begin
+      if (!cfg_slot_used[s])
+        continue;
+      expected = {1'b1, 7'b0, cfg_slot_msi[s], 2'b00, 6'(cfg_slot_next[s]), 2'b00, 6'(cfg_slot_chan[s])};
+      expect_reg(REG_SLOT_CFG + 12'(s), expected, 32'hFFFF_FFFF, group, $sformatf("SLOT_CFG %0d", s));
+      if (with_jc) begin
+        check_slot_model(s, group);
+      end else begin
+        wait_clear_of(s / 2);
+        expect_reg(REG_SLOT_STATUS + 12'(s), {22'b0, msi_alarm[s], msi_mismatch[s], rx_msi[s]}, 32'hFFFF_FFFF,
+                   group, $sformatf("SLOT_STATUS %0d", s));
+      end
+    end
+  endtask
+
   // Each channel c in nums with no slots yet gets one free slot, taken in a scattered order
   task automatic add_spread_channels(ref int nums[$], input int stride, input int offset);
     int free_slots [$];
@@ -1122,18 +1287,20 @@ module odtu_slice_tb;
   task automatic setup_staggered(int nums[$]);
     int order [$];
     int pair;
+    int base;
     order = nums;
     order.sort() with (chans[item].last_slot());
     foreach (order[i])
       if (chans[order[i]].last_slot() / 2 < 3)
         setup_channel(order[i]);
     stream_start();
+    base = gen_mf;
     foreach (order[i]) begin
       pair = chans[order[i]].last_slot() / 2;
       if (pair < 3)
         continue;
       setup_channel(order[i]);
-      check(gen_mf == 0 && gen_frame < pair, "bench", $sformatf("channel %0d enabled after its JC", order[i]));
+      check(gen_mf == base && gen_frame < pair, "bench", $sformatf("channel %0d enabled after its JC", order[i]));
     end
   endtask
 
@@ -1153,6 +1320,7 @@ module odtu_slice_tb;
       cfg_slot_used[s] = 1'b0;
       cfg_slot_chan[s] = 0;
       cfg_slot_msi[s]  = 8'h00;
+      cfg_slot_next[s] = 0;
       rx_msi[s]        = 8'h00;
       msi_mismatch[s]  = 1'b0;
       msi_alarm[s]     = 1'b0;
@@ -1168,6 +1336,8 @@ module odtu_slice_tb;
       end
       chk_restart(c, cycle);
     end
+    for (int c = 0; c < MAX_CHAN; c++)
+      rate_due[c] = 1'b0;
     bench_aligned      = 1'b0;
     acquire_pending    = 1'b1;
     aligned_prev_start = 1'b0;
@@ -1211,6 +1381,9 @@ module odtu_slice_tb;
     core_quiet_from = LATE;
     core_quiet_to = 0;
     fill_sampling = 1'b0;
+    loop_checks   = 0;
+    loop_errors_seen = 0;
+    loop_integ_max = 0;
     for (int i = 0; i < 2; i++)
       frame_jc[i] = '0;
     for (int m = 0; m < MAX_MF; m++)
@@ -1242,6 +1415,7 @@ module odtu_slice_tb;
     inj_sof_frame = 0;
     inj_sof_kind  = 0;
     regain_mf     = -1;
+    lag_until     = 0;
     last_period   = 0;
     window_on     = 1'b0;
     window_clean  = 1'b1;
@@ -1263,6 +1437,7 @@ module odtu_slice_tb;
       gen_words[c]      = 0;
       start_rate[c]     = 0;
       start_rate_mf[c]  = -1;
+      rate_due[c]       = 1'b0;
       chk_strict[c]     = 1'b0;
       chk_tolerant[c]   = 1'b0;
       chk_fixed[c]      = 1'b0;
@@ -1444,6 +1619,7 @@ module odtu_slice_tb;
     end
     wait_frame(2, 12);
     window_on = 1'b0;
+    check_loop_rates("loop");
 
     events_clean = 1'b1;
     foreach (nums[i]) begin
@@ -1457,6 +1633,7 @@ module odtu_slice_tb;
     $display("NOTE workload window of %0d cycles from mf 1 frame 3 to mf 2 frame 12", window_cycles);
     figure_rate("slot_words_per_cycle", window_clean && events_clean && fail_count == 0 ? 2 * window_valid : 0,
                 window_cycles);
+    check_model_end("workload_end", 1'b0);
   endtask
 
   // GMP cases at about 77% valid cycles in bursts
@@ -1520,6 +1697,7 @@ module odtu_slice_tb;
     wait_frame(2, 0);
     wait_cycles(300);
     check_start_rate(11, "rate");
+    check_loop_rates("loop");
     foreach (lost[i])
       check_chan_status(lost[i], 1, "status");
 
@@ -1533,6 +1711,7 @@ module odtu_slice_tb;
       check_chan_cnd(nums[i], "cnd");
     end
     check(gen_mf == 3 && gen_frame < 4, "bench", "GMP read-out ran into the next JC");
+    check_loop_rates("loop");
 
     wait_frame(3, 5);
     foreach (nums[i]) begin
@@ -1558,39 +1737,42 @@ module odtu_slice_tb;
     check_events(4, "align");
   endtask
 
-  // One LO ODU on all 40 slots
+  // One LO ODU on all 40 slots, on channel 26 at 77% of cycles and on channel 5 at every cycle
   task automatic test_wide(int mode);
     int list [$];
+    int chan;
+    chan = mode == VALID_BURST ? 26 : 5;
     valid_mode = mode;
     gap_junk   = mode == VALID_BURST;
     for (int s = 0; s < 40; s++)
       list.push_back(s);
-    add_channel(5, list, 952, 17);
-    set_cm(5, 2, mode == VALID_BURST ? 250 : 476);
-    setup_channel(5);
+    add_channel(chan, list, 952, 17);
+    set_cm(chan, 2, mode == VALID_BURST ? 250 : 476);
+    setup_channel(chan);
     stream_start();
 
     wait_frame(1, 0);
     wait_cycles(300);
-    check_start_rate(5, "rate");
+    check_start_rate(chan, "rate");
     if (mode == VALID_FULL) begin
       wait_frame(1, 2);
       check_all_slot_jc("slot_jc");
     end
     wait_frame(1, 10);
-    check_chan_status(5, 3, "status");
-    check_lag(5, "wide");
+    check_chan_status(chan, 3, "status");
+    check_lag(chan, "wide");
     wait_frame(2, 1);
-    check_chan_cm(5, "cm");
+    check_loop_rates("loop");
+    check_chan_cm(chan, "cm");
     if (mode == VALID_FULL) begin
       wait_frame(2, 2);
       check_all_slot_jc("slot_jc");
     end
     wait_frame(2, 12);
-    check_chan_status(5, 3, "status");
-    check_running(5, 1, "wide");
-    check_events(5, "events");
-    check_gmp_errors(5, "gmp");
+    check_chan_status(chan, 3, "status");
+    check_running(chan, 1, "wide");
+    check_events(chan, "events");
+    check_gmp_errors(chan, "gmp");
   endtask
 
   // One single-slot channel alone, with the register and ring checks around it
@@ -2031,6 +2213,257 @@ module odtu_slice_tb;
       check_events(nums[i], "overflow");
     end
     check(gen_mf == base + 2, "bench", "overflow read-out ran into the next multiframe");
+  endtask
+
+  // Twelve channels, most of them on channel numbers from 16 and slots from 16 up, whose Cm
+  // moves in every multiframe by each increment and decrement pattern, sent clean, with a bad
+  // CRC-6 and with either octet broken. KP and KI change in every multiframe and the input
+  // density steps, so the loop runs on a fill error. Four channels stop on their own and start
+  // again while the channel 16 apart runs on: two on a wrong MSI (one of them still filling), one
+  // on octets that disagree and one still filling on a lost synchronization.
+  task automatic test_loop();
+    int nums [12]  = '{4, 9, 12, 15, 17, 20, 21, 25, 28, 30, 31, 23};
+    int cms [12]   = '{901, 777, 650, 503, 833, 611, 945, 700, 459, 380, 905, 4};
+    int steps [12] = '{1, 3, 2, 5, 3, 0, 4, 1, 1, 5, 2, 1};
+    int kps [3]    = '{10, 7, 5};
+    int kis [3]    = '{5, 9, 2};
+    int gaps [4]   = '{0, 20, 0, 35};
+    int changes [4] = '{CHANGE_INC1, CHANGE_DEC1, CHANGE_INC2, CHANGE_DEC2};
+    int errors [4]  = '{JC_CLEAN, JC_CRC6_BIT, JC_JC1_BIT, JC_JC2_BIT};
+    bit sent [16];
+    int base;
+    int combo;
+    int cm_next;
+    add_channel(4,  '{3}, cms[0], steps[0]);
+    add_channel(9,  '{5, 16}, cms[1], steps[1]);
+    add_channel(12, '{0, 1}, cms[2], steps[2]);
+    add_channel(15, '{10, 11, 13}, cms[3], steps[3]);
+    add_channel(17, '{18, 19}, cms[4], steps[4]);
+    add_channel(20, '{33}, cms[5], steps[5]);
+    add_channel(21, '{24, 29, 34}, cms[6], steps[6]);
+    add_channel(25, '{22, 27}, cms[7], steps[7]);
+    add_channel(28, '{37}, cms[8], steps[8]);
+    add_channel(30, '{25, 26, 28}, cms[9], steps[9]);
+    add_channel(31, '{36, 38, 39}, cms[10], steps[10]);
+    add_channel(23, '{30}, cms[11], steps[11]);
+    mfas_mode  = 1;
+    valid_mode = VALID_SPREAD;
+    gap_junk   = 1'b1;
+    foreach (nums[i])
+      setup_channel(nums[i]);
+    stream_start();
+    base = gen_mf;
+    foreach (gaps[k])
+      mf_gaps[(base + k) % MAX_MF] = gaps[k];
+
+    // Each of the sixteen patterns in every multiframe's JC somewhere
+    for (int m = 1; m <= 3; m++) begin
+      for (int i = 0; i < 11; i++) begin
+        combo   = (i + 6 * (m - 1)) % 16;
+        cm_next = chans[nums[i]].cm_src[(base + m) % MAX_MF] + change_delta(changes[combo % 4]);
+        set_cm(nums[i], base + m + 1, cm_next);
+        chans[nums[i]].jc_error[(base + m) % MAX_MF] = errors[combo / 4];
+        if (!(nums[i] == 25 && m < 3))
+          sent[combo] = 1'b1;
+      end
+    end
+    foreach (sent[k])
+      check(sent[k], "bench", $sformatf("pattern %0d of the table never sent", k));
+    // Octets that disagree, then a new value that synchronizes again
+    chans[25].jc_error[(base + 1) % MAX_MF]   = JC_SPLIT;
+    chans[25].change_src[(base + 2) % MAX_MF] = CHANGE_NEW;
+    chans[25].jc_error[(base + 2) % MAX_MF]   = JC_CLEAN;
+    // Lost while filling, found again with no change
+    chans[23].jc_error[(base + 1) % MAX_MF] = JC_BOTH_BITS;
+
+    // Wrong MSI on slot 0 as channel 12 fills
+    wait_frame(base, 19);
+    msi_override[0] = msi_of(12) ^ 8'h24;
+    wait_frame(base + 1, 0);
+    wait_cycles(300);
+    foreach (nums[i])
+      check_start_rate(nums[i], "rate");
+    wait_frame(base + 1, 1);
+    msi_override[0] = -1;
+
+    for (int m = base + 1; m <= base + 4; m++) begin
+      if (m > base + 1) begin
+        wait_frame(m, 0);
+        wait_cycles(300);
+        check_loop_rates("loop");
+        foreach (nums[i])
+          if (start_rate_mf[nums[i]] == m)
+            check_start_rate(nums[i], "rate");
+        foreach (nums[i])
+          check_chan_model(nums[i], "loop_regs");
+      end
+      if (m < base + 4) begin
+        wait_frame(m, 10);
+        loop_cfg = {20'b0, 4'(kis[m - base - 1]), 4'b0, 4'(kps[m - base - 1])};
+        reg_write(REG_LOOP_CFG, loop_cfg);
+      end
+      // Wrong MSI on slot 33 of channel 20 as it runs
+      if (m == base + 1) begin
+        wait_frame(m, 15);
+        msi_override[33] = msi_of(20) ^ 8'h01;
+        wait_frame(m, 17);
+        msi_override[33] = -1;
+      end
+    end
+
+    check(loop_checks >= 20 && loop_errors_seen >= 5, "bench",
+          $sformatf("%0d rate checks, %0d on a fill error", loop_checks, loop_errors_seen));
+    $display("NOTE loop: %0d rate checks, %0d with a fill error, integrator up to %0d", loop_checks, loop_errors_seen,
+             loop_integ_max);
+    foreach (nums[i])
+      if (nums[i] != 23)
+        check_running(nums[i], chk_restart_mf[nums[i]], "loop_run");
+    check(chk_restarts[20] == 2 && chk_restarts[25] == 2 && chk_restarts[12] == 2 && chk_restarts[4] == 1
+          && chk_restarts[9] == 1 && chk_restarts[28] == 1, "loop_run",
+          $sformatf("starts: channel 20 %0d, 25 %0d, 12 %0d, 4 %0d, 9 %0d, 28 %0d", chk_restarts[20], chk_restarts[25],
+                    chk_restarts[12], chk_restarts[4], chk_restarts[9], chk_restarts[28]));
+    check_model_end("loop_end", 1'b1);
+  endtask
+
+  // Every channel on its own slots, started and then stopped by a wrong MSI on each slot, with
+  // CRC errors, an ignored write and an alignment loss, so that nearly every register holds a
+  // value. A core reset with the stream held must bring every register back to its reset value.
+  task automatic test_reset_values();
+    int          nums [$];
+    int          slot;
+    int          base;
+    logic [31:0] data;
+    slot = 0;
+    for (int c = 0; c < n_chan && slot < N_SLOT; c++) begin
+      if (c < N_SLOT - n_chan)
+        add_channel(c, '{slot, slot + 1}, 300 + 19 * c, 1 + c % 3);
+      else
+        add_channel(c, '{slot}, 300 + 19 * c, c % 2);
+      slot += chans[c].ts;
+      nums.push_back(c);
+    end
+    mfas_mode = 1;
+    loop_cfg = 32'h0000_0A05;
+    reg_write(REG_LOOP_CFG, loop_cfg);
+    setup_staggered(nums);
+    base = gen_mf;
+    foreach (nums[i]) begin
+      if (nums[i] % 4 == 1)
+        chans[nums[i]].jc_error[(base + 1) % MAX_MF] = JC_CRC6_BIT;
+      if (nums[i] % 4 == 2)
+        chans[nums[i]].jc_error[(base + 1) % MAX_MF] = JC_PARITY_BIT;
+    end
+
+    wait_frame(base + 1, 0);
+    for (int s = 0; s < N_SLOT; s++)
+      msi_override[s] = msi_of(src_chan[s]) ^ 8'h08;
+    wait_cycles(300);
+    foreach (nums[i])
+      check_start_rate(nums[i], "rate");
+
+    // Table writes of enabled channels are ignored
+    for (int s = 0; s < N_SLOT; s++)
+      reg_write(REG_SLOT_CFG + 12'(s), {1'b1, 7'b0, 8'hA5, 2'b00, 6'(s), 2'b00, 6'((cfg_slot_chan[s] + 1) % n_chan)});
+    foreach (nums[i])
+      reg_write(REG_CHAN_CFG + 12'(nums[i]), chan_cfg_word(nums[i], 1'b1) ^ 32'h0001_0101);
+    expect_reg(REG_CFG_ERROR, 1, 32'hFFFF_FFFF, "cfg_error", "CFG_ERROR after table writes");
+    for (int s = 0; s < N_SLOT; s++)
+      expect_reg(REG_SLOT_CFG + 12'(s), {1'b1, 7'b0, cfg_slot_msi[s], 2'b00, 6'(cfg_slot_next[s]), 2'b00, 6'(cfg_slot_chan[s])},
+                 32'hFFFF_FFFF, "cfg_error", $sformatf("SLOT_CFG %0d after an ignored write", s));
+    foreach (nums[i])
+      expect_reg(REG_CHAN_CFG + 12'(nums[i]), chan_cfg_word(nums[i], 1'b1), 32'hFFFF_FFFF, "cfg_error",
+                 $sformatf("CHAN_CFG %0d after an ignored write", nums[i]));
+    check(gen_mf == base + 1 && gen_frame < 19, "bench", "table writes ran into the last frame");
+    inj_omfi_mf    = base + 1;
+    inj_omfi_frame = 19;
+    inj_omfi_lane  = 1;
+    wait_frame(base + 2, 0);
+    gen_on = 1'b0;
+    core_reset(20);
+    wait_cycles(40);
+    expect_reg(REG_ID, ID_BASE + 32'(n_chan), 32'hFFFF_FFFF, "reset_values", "ID");
+    expect_reg(REG_GLOBAL_STATUS, 0, 32'hFFFF_FFFF, "reset_values", "GLOBAL_STATUS");
+    expect_reg(REG_ALIGN_LOSS, 0, 32'hFFFF_FFFF, "reset_values", "ALIGN_LOSS");
+    expect_reg(REG_LOOP_CFG, LOOP_CFG_RESET, 32'hFFFF_FFFF, "reset_values", "LOOP_CFG");
+    expect_reg(REG_CFG_ERROR, 0, 32'hFFFF_FFFF, "reset_values", "CFG_ERROR");
+    for (int s = 0; s < N_SLOT; s++)
+      for (int r = 0; r < 4; r++)
+        expect_reg(REG_SLOT_CFG + 12'(64 * r + s), 0, 32'hFFFF_FFFF, "reset_values",
+                   $sformatf("slot register 0x%03h", REG_SLOT_CFG + 12'(64 * r + s)));
+    for (int c = 0; c < n_chan; c++)
+      for (int r = 0; r < 7; r++)
+        expect_reg(REG_CHAN_CFG + 12'(64 * r + c), 0, 32'hFFFF_FFFF, "reset_values",
+                   $sformatf("channel register 0x%03h", REG_CHAN_CFG + 12'(64 * r + c)));
+  endtask
+
+  // A reset pulse on either side swept in steps below a core cycle across the moment at which
+  // the node opens a write, so that the request toggle flips as the reset begins. A core reset
+  // may drop the write, and then it is answered as not ready and leaves no trace. A ring reset
+  // may drop it or let it through once, never twice: the write enables an empty channel, and a
+  // second one would be ignored and set CFG_ERROR.
+  task automatic test_reset_toggle();
+    logic [31:0] value;
+    logic [31:0] data;
+    logic [31:0] first_data;
+    int          first_status;
+    int          status;
+    int          tries;
+    int          done;
+    int          chan;
+    done = 0;
+    for (int step = 0; step < 40; step++) begin
+      value = {20'b0, 4'(step % 8), 4'b0, 4'(step)};
+      reg_write(REG_LOOP_CFG, value);
+      repeat (2) @(negedge ring_clk);
+      fork
+        ring_access(1'b1, REG_LOOP_CFG, value ^ 32'h0000_0800, first_status, first_data);
+        begin
+          repeat (6) @(posedge ring_clk);
+          #(step * period_ns / 2.0 + 0.05);
+          core_pulse(0.1);
+        end
+      join
+      reg_access(1'b0, REG_LOOP_CFG, '0, status, data, tries);
+      if (first_status == RING_NOT_READY)
+        check(status == RING_DONE && data == LOOP_CFG_RESET, "reset_toggle",
+              $sformatf("core reset at step %0d: write answered not ready, LOOP_CFG %h", step, data));
+      else
+        check(first_status == RING_DONE && status == RING_DONE && (data == (value ^ 32'h0000_0800) || data == LOOP_CFG_RESET),
+              "reset_toggle", $sformatf("core reset at step %0d: write answered %0d, LOOP_CFG %h", step, first_status, data));
+      repeat (20) @(negedge ring_clk);
+      check(ring_rx_q.size() == 0, "reset_toggle", $sformatf("core reset at step %0d: a second response", step));
+      ring_rx_q.delete();
+      done += first_status == RING_DONE;
+    end
+    $display("NOTE core resets across a write: %0d of 40 writes answered done", done);
+
+    done = 0;
+    for (int step = 0; step < 28; step++) begin
+      chan = step % n_chan;
+      reg_write(REG_CHAN_CFG + 12'(chan), 32'h0);
+      repeat (2) @(negedge ring_clk);
+      fork
+        ring_send(ring_request(1'b1, 0, REG_CHAN_CFG + 12'(chan), 32'h8000_0000));
+        begin
+          repeat (6 + step / 4) @(posedge ring_clk);
+          #((step % 4) * period_ns / 4.0 + 0.05);
+          ring_pulse(0.25);
+        end
+      join
+      repeat (3) @(posedge ring_clk);
+      repeat (30) @(negedge ring_clk);
+      ring_rx_q.delete();
+      reg_read(REG_CHAN_CFG + 12'(chan), data);
+      check(data == 32'h8000_0000 || data == 32'h0, "reset_toggle",
+            $sformatf("ring reset at step %0d: CHAN_CFG %0d reads %h", step, chan, data));
+      done += data != 0;
+      if (data == 0)
+        reg_write(REG_CHAN_CFG + 12'(chan), 32'h8000_0000);
+      expect_reg(REG_CFG_ERROR, 0, 32'hFFFF_FFFF, "reset_toggle",
+                 $sformatf("CFG_ERROR after a ring reset at step %0d", step));
+      reg_write(REG_CFG_ERROR, 1);
+    end
+    $display("NOTE ring resets across a write: %0d of 28 writes taken", done);
   endtask
 
   // Every channel enabled with no slots (ts = 0) before the slice is aligned stays waiting
@@ -2562,10 +2995,12 @@ module odtu_slice_tb;
       // First byte in cycle 4 after ring_rst_n rises, the first cycle after the reset ends
       repeat (3) @(posedge ring_clk);
       ring_rx_q.delete();
-      ring_access(1'b0, REG_CHAN_CFG + 12'(chan), '0, status, data);
-      check(status == RING_DONE && data == chan_cfg_word(chan, 1'b1), "ring_reset_short",
-            $sformatf("%.2f ns reset %.2f ns after an edge: first access status %0d, CHAN_CFG %h", widths[k], offsets[k],
-                      status, data));
+      ring_access(1'b0, REG_SLOT_CFG + 12'(slots[k]), '0, status, data);
+      check(status == RING_DONE && data == {1'b1, 7'b0, msi_of(chan), 2'b00, 6'(slots[k]), 2'b00, 6'(chan)},
+            "ring_reset_short", $sformatf("%.2f ns reset %.2f ns after an edge: first access status %0d, SLOT_CFG %h",
+                                          widths[k], offsets[k], status, data));
+      expect_reg(REG_CHAN_CFG + 12'(chan), chan_cfg_word(chan, 1'b1), 32'hFFFF_FFFF, "ring_reset_short",
+                 $sformatf("CHAN_CFG %0d after a %.2f ns reset", chan, widths[k]));
       repeat (30) @(negedge ring_clk);
       if (probe_count > 0)
         check(probe_accesses - accesses == probe_requests - requests && probe_requests - requests == 1, "core_access",
@@ -2665,6 +3100,7 @@ module odtu_slice_tb;
     join_none
     for (int m = base + 2; m <= base + 4; m++) begin
       wait_frame(m, 10);
+      check_loop_rates("loop");
       check_global("full_rate");
     end
     wait_frame(base + 5, 3);
@@ -2723,6 +3159,7 @@ module odtu_slice_tb;
     join_none
     for (int m = first; m < first + 4; m++) begin
       wait_frame(m, 10);
+      check_loop_rates("loop");
       check_global("density_step");
     end
     wait_frame(first + 4, 3);
@@ -2848,6 +3285,9 @@ module odtu_slice_tb;
         "jc_layout":        test_jc_layout();
         "fill_limit":       test_fill_limit();
         "empty_channel":    test_empty_channel();
+        "loop":             test_loop();
+        "reset_values":     test_reset_values();
+        "reset_toggle":     test_reset_toggle();
         default:            check(0, "bench", {"unknown test ", tests[i]});
       endcase
     end
