@@ -467,6 +467,7 @@ package odtu_model;
     int          cm_src[MAX_MF];
     int          change_src[MAX_MF];  // encoding forced for the JC sent in a multiframe, -1 automatic
     int          jc_error[MAX_MF];
+    bit          sigma_bad[MAX_MF];    // one CRC-9 bit inverted on top, parity kept
     logic [17:0] sigma_src[MAX_MF];
 
     gmp_sink     sink;
@@ -493,6 +494,7 @@ package odtu_model;
         cm_src[m]     = cm;
         change_src[m] = -1;
         jc_error[m]   = JC_CLEAN;
+        sigma_bad[m]  = 1'b0;
         sigma_src[m]  = 18'(1000 * num + m * sigma_step);
       end
     endfunction
@@ -528,7 +530,10 @@ package odtu_model;
       n      = (mf + 1) % MAX_MF;
       change = change_src[m] >= 0 ? change_src[m] : change_for(cm_src[m], cm_src[n]);
       jc     = jc_encode(cm_src[m], change, cm_src[n], sigma_src[m]);
-      return jc_corrupt(jc, jc_error[m], cm_src[m]);
+      jc     = jc_corrupt(jc, jc_error[m], cm_src[m]);
+      if (sigma_bad[m])
+        jc = jc_corrupt(jc, JC_CRC9_BIT, cm_src[m]);
+      return jc;
     endfunction
 
     function void enable();

@@ -2216,21 +2216,21 @@ module odtu_slice_tb;
   endtask
 
   // Twelve channels, most of them on channel numbers from 16 and slots from 16 up, whose Cm
-  // moves in every multiframe by each increment and decrement pattern, sent clean, with a bad
-  // CRC-6 and with either octet broken. KP and KI change in every multiframe and the input
+  // moves in every multiframe by each row of the change table but the last, sent clean, with
+  // a bad CRC-6 and with either octet broken, and with CRC-9 failures between small steps. KP and KI change in every multiframe and the input
   // density steps, so the loop runs on a fill error. Four channels stop on their own and start
   // again while the channel 16 apart runs on: two on a wrong MSI (one of them still filling), one
   // on octets that disagree and one still filling on a lost synchronization.
   task automatic test_loop();
     int nums [12]  = '{4, 9, 12, 15, 17, 20, 21, 25, 28, 30, 31, 23};
     int cms [12]   = '{901, 777, 650, 503, 833, 611, 945, 700, 459, 380, 905, 4};
-    int steps [12] = '{1, 3, 2, 5, 3, 0, 4, 1, 1, 5, 2, 1};
+    int steps [12] = '{1, 1, 2, 5, 3, 0, 1, 1, 1, 5, 2, 1};
     int kps [3]    = '{10, 7, 5};
     int kis [3]    = '{5, 9, 2};
     int gaps [4]   = '{0, 20, 0, 35};
-    int changes [4] = '{CHANGE_INC1, CHANGE_DEC1, CHANGE_INC2, CHANGE_DEC2};
+    int changes [5] = '{CHANGE_NONE, CHANGE_INC1, CHANGE_DEC1, CHANGE_INC2, CHANGE_DEC2};
     int errors [4]  = '{JC_CLEAN, JC_CRC6_BIT, JC_JC1_BIT, JC_JC2_BIT};
-    bit sent [16];
+    bit sent [20];
     int base;
     int combo;
     int cm_next;
@@ -2256,13 +2256,13 @@ module odtu_slice_tb;
     foreach (gaps[k])
       mf_gaps[(base + k) % MAX_MF] = gaps[k];
 
-    // Each of the sixteen patterns in every multiframe's JC somewhere
+    // Each of the twenty patterns in every multiframe's JC somewhere
     for (int m = 1; m <= 3; m++) begin
       for (int i = 0; i < 11; i++) begin
-        combo   = (i + 6 * (m - 1)) % 16;
-        cm_next = chans[nums[i]].cm_src[(base + m) % MAX_MF] + change_delta(changes[combo % 4]);
+        combo   = (i + 7 * (m - 1)) % 20;
+        cm_next = chans[nums[i]].cm_src[(base + m) % MAX_MF] + change_delta(changes[combo % 5]);
         set_cm(nums[i], base + m + 1, cm_next);
-        chans[nums[i]].jc_error[(base + m) % MAX_MF] = errors[combo / 4];
+        chans[nums[i]].jc_error[(base + m) % MAX_MF] = errors[combo / 5];
         if (!(nums[i] == 25 && m < 3))
           sent[combo] = 1'b1;
       end
@@ -2275,6 +2275,11 @@ module odtu_slice_tb;
     chans[25].jc_error[(base + 2) % MAX_MF]   = JC_CLEAN;
     // Lost while filling, found again with no change
     chans[23].jc_error[(base + 1) % MAX_MF] = JC_BOTH_BITS;
+    // A CRC-9 failure leaves no CnD in the multiframe after it, though the step over both
+    // multiframes is below 2 x ts
+    chans[9].sigma_bad[(base + 1) % MAX_MF]  = 1'b1;
+    chans[21].sigma_bad[(base + 2) % MAX_MF] = 1'b1;
+    chans[31].sigma_bad[(base + 2) % MAX_MF] = 1'b1;
 
     // Wrong MSI on slot 0 as channel 12 fills
     wait_frame(base, 19);
