@@ -43,7 +43,7 @@ rest on their typical-only view and are estimates.
 | Throughput of the workload | 2.0 slot words a cycle | 2.0 | signoff-04 |
 | Coverage | 90% of lines and branches | 99.2% and 97.8% | signoff-04 |
 | Power on the workload | | 100.8 mW (estimate, typical-only macro view) | signoff-04 |
-| Mutants | 85% of 30, 70% of 20 in control | 28 of 30, 20 of 20 | signoff-04 |
+| Mutants | 85% of 30, 70% of 20 in control | default draw 28 of 30, 20 of 20; seed 7 24 of 30, 14 of 20 (18 and 13 with the 1.0 bench) | signoff-04, mutants-01 |
 | Limit misses reaching the ECO stage | | 0 (128 in route-05) | route-06 |
 | CI time, fresh clone | 20 minutes | 821 s | ci-01 |
 
@@ -68,9 +68,12 @@ Open, none of them a failing check of the sign-off command:
 
 * The loop corrects each channel's fill once a multiframe, so the multiframe period may
   change by at most 0.2% between multiframes (0.4% empties a one-slot channel).
-* Two mutants survive: a saturating status counter that differs only after 254 underflows
-  of one channel, a multiframe apart (4.9 M cycles, beyond any bench run), and the reset term
-  of the handshake's settle flag, for which no run was written.
+* On the default draw two mutants survive: a saturating status counter that differs only
+  after 254 underflows of one channel, a multiframe apart (4.9 M cycles, beyond any bench
+  run), and the reset term of the handshake's settle flag, whose two outcomes the
+  specification both allows. On seed 7 the bench catches 24 of 30, below the bar of 85%.
+  The two-word refill of one channel number, the slot flush of one slot and the
+  handshake's absorb term are among the survivors (mutants-01).
 * Chip wires may end anywhere on a reserved track as far as the block's supply shapes go.
   Beside the block's own wire ends on the neighbouring tracks the chip's router must keep
   its ends away, from the metal that the abstract shows. Vias from a reserved track, and
