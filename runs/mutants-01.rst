@@ -83,8 +83,10 @@ Seed 7 and the default draw were used while writing the tests. From the reports:
   default, new bench: PASS  mutants      2 of 2 items passed, 1290 s
 
 The seed 7 check took 1,778 s at 5 jobs on the new bench against 1,693 s on the 1.0
-bench, and the default draw 1,290 s. The bench's runs took 72 s in all against 63 s
-(``--only bench``, the last with one run that was later dropped). Seed 7's mutated
+bench, and the default draw 1,290 s. ``--only bench,coverage`` on commit 7e7db28 passed,
+with the runs at 60 s in all against 63 s for the 1.0 bench, on a machine at a load of 12
+to 14. The fairer measure is simulated time, 1.26 M core cycles over the twelve runs
+against 1.02 M (24% more). Coverage stays at 99.2% of lines and 97.8% of branches. Seed 7's mutated
 netlist, built with the bench of commit 7e7db28, fails the loop run with mutant 24
 (``was_accepted`` stuck at 1) and mutant 100 (the JC1 match of +1 stuck at 1), and passes
 without a mutant. That would make seed 7 26 of 30 (87%) and 15 of 20 (75%), but no

@@ -23,4 +23,4 @@ route-06,2026-12-20,32,routed and ECO,69795,+31.4,0.0,,+10.5 (flow),0,0,,scan_en
 signoff-04,2026-12-20,32,signed-off run on route-06,69795,+47.8,0.0,,+9.9,0,0,10957.5,SIGNOFF PASS: 28 passed; outline goal met; IR 1.54% VDD 1.40% VSS (estimate); power 100.8 mW (estimate); mutants 28/30 and 20/20
 trial-01,2026-12-20,32,integration trial,,,,,,,,,cross 1247/1247 on track and ends 248/248 with 0 router violations and 0 new deck markers on route-06; fails on route-05 and on the bloated abstract
 release-1.0,2026-12-20,32,release run on route-06,69795,+47.8,0.0,,+9.9,0,0,10957.5,SIGNOFF PASS with --release: 29 passed; hand-off checks and integration trial pass with bad cases failing; cut from c52d3a6
-mutants-01,2026-12-20,32,mutant draws on the RTL of release 1.0,,,,,,,,,default draw 28/30 and 20/20; seed 7 18/30 13/20 on the 1.0 bench to 24/30 14/20 on the new bench; bench runs 63 s to 72 s
+mutants-01,2026-12-20,32,mutant draws on the RTL of release 1.0,,,,,,,,,default draw 28/30 and 20/20; seed 7 18/30 13/20 on the 1.0 bench to 24/30 14/20 on the new bench; bench 1.02 M to 1.26 M cycles (63 s to 60 s at load 12); coverage 99.2% and 97.8%
