@@ -33,7 +33,7 @@ channel that goes on and looks for the one fill error, within the words that the
 holds for the channel over the update window, for which the model's rate matches. That
 error then moves the model's integrator. Workload, burst, both wide runs, full rate and
 the density steps read the rate this way. A new loop run (with wide100) has twelve
-channels, nine of them from 16 up and most on slots above 16. It changes KP and KI, the Cm
+channels, eight of them from 16 up and most on slots above 16. It changes KP and KI, the Cm
 and the input density in every multiframe, and sends the sixteen patterns of +1, -1, +2 and
 -2 (each clean, with a bad CRC-6 and with either octet broken) to running channels.
 Commit 7e7db28 adds the no-change row with a bad CRC-6 and with either octet broken, and
