@@ -1,19 +1,18 @@
-diff -ruN a/design.json b/design.json
 --- a/design.json
 +++ b/design.json
-@@ -72,7 +72,7 @@
+@@ -71,7 +71,7 @@
        "+test=align",
-       "+test=core_reset",
+       "+test=core_reset,reset_values",
        "+test=ring_reset,ring_reset_short",
--      "+test=reset_race,reset_phase",
-+      "+test=reset_race,reset_phase,summary",
+-      "+test=reset_race,reset_phase,reset_toggle",
++      "+test=reset_race,reset_phase,reset_toggle,summary",
        "+test=full_rate,density_step"
      ]
    },
 diff -ruN a/tb/odtu_model.sv b/tb/odtu_model.sv
 --- a/tb/odtu_model.sv
 +++ b/tb/odtu_model.sv
-@@ -541,4 +541,26 @@
+@@ -581,4 +581,26 @@
      endfunction
    endclass
  
@@ -43,7 +42,7 @@ diff -ruN a/tb/odtu_model.sv b/tb/odtu_model.sv
 diff -ruN a/tb/odtu_slice_tb.sv b/tb/odtu_slice_tb.sv
 --- a/tb/odtu_slice_tb.sv
 +++ b/tb/odtu_slice_tb.sv
-@@ -1009,6 +1009,8 @@
+@@ -1145,6 +1145,8 @@
      logic [31:0] data;
      reg_read(REG_GLOBAL_STATUS, data);
      check(data[0] == bench_aligned, group, $sformatf("aligned %0d, expected %0d", data[0], bench_aligned));
@@ -52,7 +51,7 @@ diff -ruN a/tb/odtu_slice_tb.sv b/tb/odtu_slice_tb.sv
      if (bench_aligned && period_valid)
        check(longint'(data[31:16]) == (last_period > 65535 ? 65535 : last_period), group,
              $sformatf("period %0d, expected %0d", data[31:16], last_period));
-@@ -2808,6 +2810,156 @@
+@@ -3250,6 +3252,156 @@
      end
    endtask
  
@@ -209,11 +208,11 @@ diff -ruN a/tb/odtu_slice_tb.sv b/tb/odtu_slice_tb.sv
    initial begin : main
      string tests [$];
      int    from;
-@@ -2848,6 +3000,7 @@
+@@ -3290,6 +3442,7 @@
          "jc_layout":        test_jc_layout();
          "fill_limit":       test_fill_limit();
          "empty_channel":    test_empty_channel();
 +        "summary":          test_summary();
-         default:            check(0, "bench", {"unknown test ", tests[i]});
-       endcase
-     end
+         "loop":             test_loop();
+         "reset_values":     test_reset_values();
+         "reset_toggle":     test_reset_toggle();
