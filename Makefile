@@ -51,8 +51,9 @@ ci: tool-check
 # Release 1.1's configuration takes every function check, and its patched copy must still
 # apply with no fuzz. Release 1.0's RTL and bench are frozen, so it keeps lock, design and bench
 # here, and its coverage and mutant figures stand in its release run and in make signoff.
-CI_FROZEN_CORES := 3
-CI_RELEASE_CORES := $(shell echo $$(( $(CI_FUNCTION_CORES) - $(CI_FROZEN_CORES) )))
+# The frozen bench ends within a few minutes, so the release configuration keeps every function core.
+CI_FROZEN_CORES := 2
+CI_RELEASE_CORES := $(CI_FUNCTION_CORES)
 
 ci-function:
 	+@$(MAKE) --no-print-directory -k -j 2 --output-sync=target ci-function-release ci-function-frozen
