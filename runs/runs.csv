@@ -29,3 +29,4 @@ eco1-01,2026-12-20,32,ECO 1 layout on release 1.0,70188,+18.3,0.0,+675.6,+10.5 (
 signoff-eco1-01,2026-12-20,32,sign-off --only frozen goals equiv routing placement on eco1-01,70188,,,,,0,0,10999.0,placement equiv routing pass; frozen pass after the filler except was dropped; goals cells_added 403 cells_moved 0 nets_rerouted 1719 met; bench goal not measured under --only
 signoff-05,2026-12-20,32,signed-off run on eco1-01,70188,+33.6,0.0,,+9.0,0,0,10999.0,SIGNOFF PASS odtu_slice_eco1: 29 passed; frozen 403 added 0 moved 1719 rerouted; IR 1.54% VDD 1.40% VSS (estimate); power 100.8 mW (estimate); own checks and trial on the ECO abstract pass; figures recorded
 mutants-01,2026-12-20,32,mutant draws on the RTL of release 1.0,,,,,,,,,default draw 28/30 and 20/20; seed 7 18/30 13/20 on the 1.0 bench to 24/30 14/20 on the new bench; bench 1.02 M to 1.26 M cycles (63 s to 60 s at load 12); coverage 99.2% and 97.8%
+drc-01,2026-12-20,32,sign-off DRC on five draws of eco1-01,70188,,,,,,0,,default and seeds 7 11 13 17 each PASS with 0 violations; 165 of 260 windows covered together
