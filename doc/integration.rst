@@ -6,12 +6,39 @@ notes give what the chip needs to place, connect, time, power and test it. Figur
 run that made them. Figures that touch the register-file macros rest on their typical-only
 view and are estimates.
 
+Release 1.1
+-----------
+
+Release 1.1 adds four read-only summary bits to ``GLOBAL_STATUS`` (register 0x001, bits 4:1):
+an MSI alarm or mismatch on a used slot, an enabled channel that is not GMP-synchronized, a
+channel event count that is not zero, and an alignment loss count that is not zero. The ring
+master can then find out with one read whether any other register needs its attention. The
+bits come from the same cycle as the rest of the register, a core reset clears every cause,
+and a write to ``GLOBAL_STATUS`` changes nothing. *Interface of odtu_slice*, section "Status
+summary", gives the full definition. Release 1.0 reads zero in these bits, so software that
+ignores them works on both releases.
+
+The change was made as an ECO on the routed layout of release 1.0. Its 403 cells were placed
+in the gaps beside the registers they read, and no cell of release 1.0 moved, so the outline,
+the pins and their order, the placement of every 1.0 cell, the clock tree, the scan chains,
+the supply pins and the constraints are those of release 1.0. Insertion delay and skew are
+unchanged within 0.1 ps (eco1-01).
+
+The chip team must take anew every file of the hand-off set, since each is written from the
+database: the GDS and the netlist (403 more cells and 1,719 rerouted nets), the abstract (the
+block's M6 and M7 metal beside the reserved tracks moved in a few places), the Liberty views,
+the SPEF and the rule report. The constraint files are unchanged. The worst internal setup
+path moved from +47.8 to +33.6 ps at SS (signoff-05), and no port path was touched.
+
 Hand-off set
 ------------
 
-``make handoff`` gathers the views of the final database (the ECO stage's, in
-``build/flow/eco``) in one folder, ``build/handoff/``. The views themselves are written by
-``make views``, on which it depends. None of these files is committed.
+``make handoff`` gathers the views of the current release's final database in one folder.
+For release 1.1 that is the ECO's database in ``build/odtu_slice_eco1/flow/eco``, and the
+folder is ``build/odtu_slice_eco1/handoff/``. ``make handoff CONFIG=odtu_slice`` still writes
+release 1.0's set from ``build/flow/eco`` into ``build/handoff/``. The views themselves are
+written by ``make views`` for the same configuration, on which it depends. None of these
+files is committed.
 
 .. list-table::
    :header-rows: 1
@@ -382,7 +409,7 @@ Open weaknesses
   the CLK pin of an ICGx8DC clock gate, where the router's V1 cut stands beside the cell's
   own V1 cut to the pin's M2 strap, so the net is one node and nothing is open or shorted
   (run loops-01). The router's DRC and the sign-off routing check pass.
-* Two mutants survive the bench: a status counter that differs only after 254 underflows
-  of one channel, and the reset term of the handshake's settle flag.
+* The bench misses some mutants on draws other than the sign-off command's default one
+  (run mutants-01), so its figures on the default draw overstate its strength.
 * The crossing entry for the scan-mode reset bypass is taken on its reason and is not
   verified by the sign-off command.
