@@ -78,9 +78,10 @@ early: $(PLACE_OUT)
 
 # SIGN-OFF
 # Both configurations from the RTL to the GDS, the ECO stages included, each with its views and
-# hand-off folder, then its own checks and the sign-off command. One configuration runs after
-# the other, since a whole sign-off run takes most of the machine. Its failures are the next work.
-SIGNOFF_CONFIGS := $(DESIGN) $(RELEASE_CONFIG)
+# hand-off folder, then its own checks and the sign-off command, the current release first. One
+# configuration runs after the other, since a whole sign-off run takes most of the machine. Its
+# failures are the next work.
+SIGNOFF_CONFIGS := $(RELEASE_CONFIG) $(DESIGN)
 OWN_CHECKS := check-rules check-rules-bad check-clock check-clock-bad scan-flush scan-flush-bad \
   xprop xprop-bad reset-probes reset-probes-bad check-handoff check-handoff-bad integration-trial integration-trial-bad
 OWN_CHECKS_odtu_slice := check-layout check-layout-bad $(OWN_CHECKS)
@@ -88,7 +89,7 @@ OWN_CHECKS_odtu_slice_eco1 := $(OWN_CHECKS) eco1-bench-bad
 
 # The own checks run beside the sign-off command, which is given most of the cores, and their
 # log is printed when both have ended.
-SIGNOFF_JOBS := 10
+SIGNOFF_JOBS := 12
 SIGNOFF_DIR := $(OUT_DIR)/signoff
 
 signoff:

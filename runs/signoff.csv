@@ -1,5 +1,5 @@
 name,figure,value
-odtu_slice,bench_cycles,56426
+odtu_slice,bench_cycles,82520
 odtu_slice,bench_slot_words_per_cycle,2
 odtu_slice,cell_area_um2,10957.5
 odtu_slice,core_area_um2,23292.3
@@ -9,12 +9,12 @@ odtu_slice,exceptions,11
 odtu_slice,hold_slack_ns,0.009932
 odtu_slice,max_delays_ns,0.941
 odtu_slice,period_ns,0.941
-odtu_slice,power_mw,100.834
+odtu_slice,power_mw,101.356
 odtu_slice,setup_slack_ns,0.047839
 odtu_slice,synth_cells,59247
 odtu_slice,timed_endpoints,58048
 odtu_slice,wire_length_um,582150
-odtu_slice_eco1,bench_cycles,56426
+odtu_slice_eco1,bench_cycles,82520
 odtu_slice_eco1,bench_slot_words_per_cycle,2
 odtu_slice_eco1,cell_area_um2,10999
 odtu_slice_eco1,core_area_um2,23292.3
