@@ -146,11 +146,53 @@ Default draw, new bench: the same two as on the 1.0 bench.
   both, and a ring reset clears the synchronizer in the same cycle as the toggle, so no
   output differs.
 
+Final bench on further draws
+----------------------------
+
+Once the tests were final (commit 28622af, the bench of 7e7db28 with the summary patch left
+out), seed 7 was drawn again and seed 23, on which no test was written, for the first time.
+Both ran at three jobs, niced, beside the release run. From the reports::
+
+  seed 7:  fail all: 83.333 % (at least 85), 25 of 30 caught (1 others proved equivalent)
+           control 80 % (at least 70), 16 of 20 caught
+  seed 23: fail all: 73.333 % (at least 85), 22 of 30 caught (3 others proved equivalent)
+           control 85 % (at least 70), 17 of 20 caught (1 others proved equivalent)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - Used while writing tests
+     - All
+     - Control
+   * - default
+     - yes
+     - 28 of 30 (93.3%), pass
+     - 20 of 20 (100%), pass
+   * - seed 7
+     - yes
+     - 25 of 30 (83.3%), fail
+     - 16 of 20 (80%), pass
+   * - seed 23
+     - no
+     - 22 of 30 (73.3%), fail
+     - 17 of 20 (85%), pass
+
+Seed 7 moved from 24 to 25 of 30 and from 14 to 16 of 20 in control. ``was_accepted`` and
+the JC1 match of +1 no longer survive, as the hand check foresaw. Seed 23's survivors add classes that the earlier draws did not show: the pair test of
+the queue's next banks (``has_pair_next``), the credit threshold of three in the scheduler,
+a saturating increment of an event counter, one bit of the phase accumulator's sum held at
+1 while the channel is not running, a fill level's top bit, the GMP sink's expected Cm
+loaded outside the READ state, the accepted ΣC8D update of one channel, and a clock gate
+fed from another gate's clock. The bench therefore does not hold the overall bar on draws
+other than the default, and the scheduler's two-word paths and the GMP context updates are
+the places where it is weakest.
+
 Not run
 -------
 
-Two more seeds chosen while writing, the final draw on a seed that no test was written
-against, and a sign-off mutant run of commit 7e7db28 were not run in the time given. The
+Seeds 29 and 101 were started on the final bench after seed 23 and are recorded below if
+they ended. A default-draw mutant run of the final bench is part of the release run. The
 bars therefore hold on the default draw only as measured, and seed 7 still fails its
 overall bar (80%) in the last sign-off run. The two-word refill, the event-loss term, the
 pending-credit bit, the slot flush bit and the handshake's ``absorb`` remain open as above,

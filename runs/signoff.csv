@@ -24,7 +24,7 @@ odtu_slice_eco1,exceptions,11
 odtu_slice_eco1,hold_slack_ns,0.008983
 odtu_slice_eco1,max_delays_ns,0.941
 odtu_slice_eco1,period_ns,0.941
-odtu_slice_eco1,power_mw,100.843
+odtu_slice_eco1,power_mw,101.365
 odtu_slice_eco1,setup_slack_ns,0.033603
 odtu_slice_eco1,synth_cells,59975
 odtu_slice_eco1,timed_endpoints,58048
