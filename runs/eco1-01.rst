@@ -146,6 +146,34 @@ Step times
    * - Sign-off, frozen and goals again
      - 4 min 31 s
 
+After the stage
+---------------
+
+The whole sign-off of the ECO configuration (signoff-05) then ran on the same layout: one
+``make signoff-config CONFIG=odtu_slice_eco1`` call built the patched copy, its resynthesis,
+the ECO logic and stage, the GDS, views and hand-off folder from the routed 1.0 database and
+gave SIGNOFF PASS with the own checks passing beside it, 75 minutes in all. Its figures
+against release 1.0's (signoff-04):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - signoff-04
+     - signoff-05
+   * - Setup at SS (ps)
+     - +47.8
+     - +33.6
+   * - Hold at FF (ps)
+     - +9.9
+     - +9.0
+   * - IR drop VDD, VSS (estimate)
+     - 1.54%, 1.40%
+     - 1.54%, 1.40%
+
+The GDS, views, hand-off checks and the integration trial listed as not run below were run
+there on the ECO database, and passed.
+
 Open and unchecked
 ------------------
 
