@@ -191,8 +191,9 @@ the places where it is weakest.
 Not run
 -------
 
-Seeds 29 and 101 were started on the final bench after seed 23 and are recorded below if
-they ended. A default-draw mutant run of the final bench is part of the release run. The
+Seeds 29 and 101 were started on the final bench after seed 23 and stopped unfinished, to
+leave the machine to the release run. A default-draw mutant run of the final bench is part of
+the release run. The
 bars therefore hold on the default draw only as measured, and seed 7 still fails its
 overall bar (80%) in the last sign-off run. The two-word refill, the event-loss term, the
 pending-credit bit, the slot flush bit and the handshake's ``absorb`` remain open as above,
