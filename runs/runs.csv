@@ -31,3 +31,4 @@ signoff-05,2026-12-20,32,signed-off run on eco1-01,70188,+33.6,0.0,,+9.0,0,0,109
 mutants-01,2026-12-20,32,mutant draws on the RTL of release 1.0,,,,,,,,,default draw 28/30 and 20/20; seed 7 18/30 13/20 on the 1.0 bench to 24/30 14/20 on the new bench; bench 1.02 M to 1.26 M cycles (63 s to 60 s at load 12); coverage 99.2% and 97.8%
 drc-01,2026-12-20,32,sign-off DRC on five draws of eco1-01,70188,,,,,,0,,default and seeds 7 11 13 17 each PASS with 0 violations; 165 of 260 windows covered together
 mutants-02,2026-12-20,32,mutant draws of the final bench on the RTL of release 1.0,,,,,,,,,seed 7 25\/30 (fail) 16\/20; seed 23 (no test written against it) 22\/30 (fail) 17\/20
+ci-02,2026-12-20,32,CI,,,,,,,,,fresh-clone CI with both configurations passed in 3875 s niced beside the release run (load 20 to 30); idle time not measured
