@@ -3007,8 +3007,9 @@ module odtu_slice_tb;
       expect_reg(REG_CHAN_CFG + 12'(chan), chan_cfg_word(chan, 1'b1), 32'hFFFF_FFFF, "ring_reset_short",
                  $sformatf("CHAN_CFG %0d after a %.2f ns reset", chan, widths[k]));
       repeat (30) @(negedge ring_clk);
+      // Two requests since the snapshot: the first read and the CHAN_CFG read back.
       if (probe_count > 0)
-        check(probe_accesses - accesses == probe_requests - requests && probe_requests - requests == 1, "core_access",
+        check(probe_accesses - accesses == probe_requests - requests && probe_requests - requests == 2, "core_access",
               $sformatf("%.2f ns reset %.2f ns after an edge: %0d core accesses for %0d ring requests", widths[k],
                         offsets[k], probe_accesses - accesses, probe_requests - requests));
       expect_reg(REG_CFG_ERROR, 0, 32'hFFFF_FFFF, "ring_reset_short",
