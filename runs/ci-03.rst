@@ -2,10 +2,10 @@ ci-03: CI with two configurations, second measurement
 =====================================================
 
 ``bash .ci/run`` in a fresh clone of commit b77b60f with an empty HOME and ``CI=true``,
-started at normal priority once the release run had finished its release 1.1 half. It passed
-(exit 0) in 1,413 s (23 min 33 s). For the first 8 minutes the machine held only the tail of
-the release run's IR check, and from then on release 1.0's half of the release run at 12 jobs
-beside it, at a load of 12 to 25, so this is still not an idle-machine figure.
+started at normal priority while the release run's release 1.1 half was in its last power
+and IR checks, which run on one core. It passed (exit 0) in 1,413 s (23 min 33 s). After
+about 8 minutes release 1.0's half of the release run started at 12 jobs beside it, at a load
+of 12 to 25, so this is still not an idle-machine figure.
 
 .. list-table::
    :header-rows: 1
