@@ -266,7 +266,7 @@ five cases came out of that reading.
      - serious
      - CI runs every function check of the ECO configuration and only lock, design and
        bench of the frozen 1.0 configuration, beside each other.
-     - A CI run of a fresh clone (ci-02)
+     - Fresh-clone CI runs (ci-02, ci-03)
    * - E4
      - The MSI alarm is set only when the PSI byte arrives, so after a write of 1 a summary
        of the alarms alone reads clear while the slot stays in mismatch. An alignment loss

@@ -1,12 +1,115 @@
-Release 1.0 of odtu_slice
-=========================
+Releases of odtu_slice
+======================
+
+Release 1.1
+-----------
+
+Release 1.1 adds four read-only summary bits to ``GLOBAL_STATUS`` (*Interface of
+odtu_slice*, section "Status summary"). It was made as an ECO on the routed layout of
+release 1.0, and is cut from commit 28622af. The chip team builds it from that commit with
+``make signoff`` and takes the folder that ``make handoff`` writes,
+``build/odtu_slice_eco1/handoff/``, with the same files as release 1.0's set.
+
+What changed
+~~~~~~~~~~~~
+
+* The RTL, bench and model changes are the patches in ``eco/``, which make applies to a copy
+  of ``rtl/``, ``tb/`` and ``design.json``. The released files are those of release 1.0.
+* The ECO logic (403 cells) was synthesized alone from the patched copy and placed in the
+  gaps beside the registers it reads. No 1.0 cell moved, 1,630 fillers were taken out under
+  the new cells, and 1,719 nets were rerouted with the others held as routed, no clock net
+  among them (eco1-01).
+* The sign-off configuration ``odtu_slice_eco1`` includes the locked limits of its name,
+  compares the layout with the routed 1.0 DEF in a ``[frozen]`` table, and holds the ECO's
+  goals on cells added (at most 420), cells moved (0) and nets rerouted (at most 2,000).
+* The bench compares the loop's rate word, every GMP pattern, channels 16 to 31, the reset
+  values of every register and the summary bits with the model (mutants-01). It grew from
+  56,426 to 82,520 cycles in the workload run, so the recorded bench and power figures of
+  both configurations were renewed.
+
+Verdict
+~~~~~~~
+
+The release run release-1.1 is one ``make signoff SIGNOFF_ARGS=--release`` call in a fresh
+clone of commit 28622af. ``odtu_slice_eco1`` gave SIGNOFF PASS under the release bars, 30
+checks passed and antenna, rebuilt, levels and faults not applicable, with its frozen
+comparison and every goal met. Its own checks passed, the hand-off checks and the
+integration trial on the ECO's abstract among them, except the reset probes, which failed on
+a count of the bench's own (two requests where it expected one). Commit 6429848 mends that
+count, and the reset probes then passed on both configurations. Release 1.1 is cut from
+28622af for the database and from 6429848 for the bench's probe count, which no sign-off
+check reads. In the same run ``odtu_slice`` gave SIGNOFF PASS under the release bars, 29 checks
+passed, on a database with release 1.0's DEF checksum and the stronger bench, and its own
+checks passed but for the same probe count. The run took 135 minutes (release-1.1).
+
+Targets against the release figures
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Figures from release-1.1 and, where it gives none, from the run named.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Specification
+     - Release figure
+   * - Core clock at SS with 5% OCV, both modes at every corner
+     - 941 ps
+     - setup +33.6 ps, hold +9.0 ps
+   * - Core clock insertion delay and skew
+     - at most 350 ps and 80 ps
+     - 293.5 ps and 46.4 ps at SS (221.3 and 35.0 at TT, 180.3 and 28.7 at FF)
+   * - Outline
+     - 1.6:1, die area at most 24,147.4 um²
+     - 196.56 x 122.85 um, 24,147 um², unchanged from 1.0
+   * - ECO goals
+     - cells added at most 420, moved 0, nets rerouted at most 2,000
+     - 403, 0 and 1,719
+   * - Cells
+     - at most 100,000
+     - 59,975 synthesized, 70,188 placed
+   * - Manufacturability rules (clock layers, padding, reserved tracks)
+     - 0 violations each
+     - 0, 0 and 0
+   * - Static IR drop, each rail
+     - at most 2.5%
+     - 1.55% on VDD, 1.40% on VSS (estimate)
+   * - Throughput of the workload
+     - 2.0 slot words a cycle
+     - 2.0
+   * - Coverage, lines and branches
+     - at least 90%
+     - 99.2% and 98.1%
+   * - Mutants on the default draw, all and control
+     - 85% and 70%
+     - 28 of 30 and 20 of 20
+   * - Power on the workload at TT
+     -
+     - 101.4 mW (estimate)
+   * - DRC on five draws of the deck's windows
+     - clean
+     - 0 violations, 165 of 260 windows (drc-01)
+
+Open and unchecked
+~~~~~~~~~~~~~~~~~~
+
+* The bench misses the mutant bars on some draws: 24 of 30 on seed 7 (mutants-01).
+* The sign-off DRC deck ran on 165 of the 260 windows over five draws of the 1.1 layout
+  (drc-01).
+* Two ECO wires lie inside the double spacing of a clock net's non-default rule, which the
+  router and sign-off judge at the normal spacing (eco1-01).
+* Everything listed open for release 1.0 below still stands, except the vias from reserved
+  tracks, which the integration trial now turns through at their crossings.
+
+Release 1.0
+-----------
 
 Release 1.0 is the block as signed off in signoff-04 and in the release run release-1.0,
 cut from commit c52d3a6. The chip team builds it from that commit with
 ``make signoff`` and takes the folder that ``make handoff`` writes.
 
 Hand-off set
-------------
+~~~~~~~~~~~~
 
 ``build/handoff/`` holds the GDS, the LEF abstract with the reserved M6 and M7 tracks open,
 the final netlist, Liberty at SS, TT and FF, SPEF for each corner, the constraints of both
@@ -15,7 +118,7 @@ modes with the files they source, the rule-check report and the checksums of all
 builds it, and gives the ports, clocks, resets, scan chains, power and routing rules.
 
 Verdict
--------
+~~~~~~~
 
 ``signoff run signoff/odtu_slice.toml --release`` gave SIGNOFF PASS: 29 checks passed, the
 figures within the record of signoff-04, nothing open in ``signoff/pending``, and frozen,
@@ -26,7 +129,7 @@ failing (run release-1.0). The figures below come from signoff-04 and release-1.
 read the same layout.
 
 Targets against the release figures
------------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -69,7 +172,7 @@ Targets against the release figures
      - 100.8 mW (estimate)
 
 Open and unchecked
-------------------
+~~~~~~~~~~~~~~~~~~
 
 * The register files have typical views only, so timing through them, power and IR drop
   are estimates, and the GDS holds no layout for them.

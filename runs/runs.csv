@@ -33,3 +33,4 @@ drc-01,2026-12-20,32,sign-off DRC on five draws of eco1-01,70188,,,,,,0,,default
 mutants-02,2026-12-20,32,mutant draws of the final bench on the RTL of release 1.0,,,,,,,,,seed 7 25\/30 (fail) 16\/20; seed 23 (no test written against it) 22\/30 (fail) 17\/20
 ci-02,2026-12-20,32,CI,,,,,,,,,fresh-clone CI with both configurations passed in 3875 s niced beside the release run (load 20 to 30); idle time not measured
 ci-03,2026-12-20,32,CI,,,,,,,,,fresh-clone CI with both configurations passed in 1413 s beside release 1.0's half of the release run (load 12 to 25); mutants of release 1.1 the critical path
+release-1.1,2026-12-20,32,release run of both configurations,70188,+33.6,0.0,,+9.0,0,0,10999.0,SIGNOFF PASS odtu_slice_eco1 (30) and odtu_slice (29) with --release from a clean checkout of 28622af in 135 min; own checks pass but the reset probes on a bench count mended in 6429848

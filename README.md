@@ -7,83 +7,101 @@ them to the ODU switch at a smooth rate set by a desynchronizer loop. Configurat
 status travel over an 8-bit register ring. It is one hardened block in ASAP7 at
 1.0625 GHz, with about 60,000 standard cells and ten two-port register-file macros.
 
-![Final layout of odtu_slice: register-file macros outlined in black, standard cells in grey, clock trunk and H-tree on M6 (blue) and M7 (pink)](doc/odtu_slice_clock.png)
+![Final layout of odtu_slice, release 1.1: register-file macros outlined in black, standard cells in grey, clock trunk and H-tree on M6 (blue) and M7 (pink)](doc/odtu_slice_clock.png)
 
-The picture is the final database of signoff-04 with only the clock trunk and H-tree
-wired (`make picture`); the fully routed picture is `doc/odtu_slice_layout.png`.
+The picture is the final database of release 1.1 with only the clock trunk and H-tree
+wired (`make picture CONFIG=odtu_slice_eco1`); the fully routed picture is
+`doc/odtu_slice_layout.png`.
 
-**Release 1.0**, cut from commit c52d3a6 (doc/release.rst). Its figures come from
-signoff-04, the whole sign-off run from an empty build folder, and from release-1.0, the
-release run on the same layout: **SIGNOFF PASS** in both modes at every corner with the
-outline goal, 29 checks passed under the release bars and the rest not applicable. The
-project's own checks, the hand-off checks and the integration trial all pass, and
-`signoff/pending` is empty.
+**Release 1.1**, cut from commit 28622af with the bench's probe count of 6429848 (doc/release.rst), adds four summary bits to
+`GLOBAL_STATUS` and is made as an ECO on the routed layout of release 1.0: 403 cells in the
+gaps beside their registers, no 1.0 cell moved, the pins, clock tree and scan chains as they
+were. Its figures come from signoff-05, the first whole sign-off of the ECO configuration,
+from eco1-01, the ECO stage, and from release-1.1, the release run of both configurations
+from a clean checkout. In release-1.1 the ECO configuration `odtu_slice_eco1` gave
+**SIGNOFF PASS** under the release bars, 30 checks passed and the rest not applicable, with
+its frozen comparison and goals met. Its own checks, the hand-off checks and the integration
+trial on the ECO's abstract passed, except the reset probes, which failed on a count of the
+bench's own and pass since commit 6429848 mends it. In the same run release 1.0's
+configuration `odtu_slice` gave **SIGNOFF PASS** under the release bars (29 checks) with the
+stronger bench, and its own checks passed but for the same count. `signoff/pending` is
+empty.
+
+Release 1.0 (commit c52d3a6) stays buildable: `make gds` rebuilds its database with the
+release build's DEF checksum 45dbb4bf, from an empty build folder and in the release run.
 
 ## Targets and results
 
 Figures come from the run named beside each. Figures that touch the register-file macros
 rest on their typical-only view and are estimates.
 
-| Target | Specification | Result | Run |
+| Target | Specification | Release 1.1 | Run |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, 5% OCV, 28 ps uncertainty | 941 ps | setup +47.8 ps, hold +9.9 ps, both modes at every corner | signoff-04 |
-| Routed func WNS at SS, flow timer after the ECO stage | 0 ps or better | +31.4 ps | route-06 |
-| Hold, flow timer after the ECO stage | 0 ps or better | +10.5 ps | route-06 |
-| Scan shift in both domains | 10 ns | met (sign-off slack check) | signoff-04 |
-| Core clock insertion delay | at most 350 ps | 293.4 ps at SS, 221.2 at TT, 180.3 at FF | signoff-04 (own check) |
-| Core clock skew, macro clock pins included | at most 80 ps | 46.4 ps at SS, 35.0 at TT, 28.7 at FF | signoff-04 (own check) |
-| Cells, planned about 60,000 after synthesis (first estimate 50,000), ceiling 100,000 | N_CHAN from 32 to 40 | 59,257 synthesized at N_CHAN = 32 (70,367 at 40), 69,795 after the ECO stage; breakdown by unit in synth-04 | synth-01, synth-03, synth-04, route-06 |
-| Outline | 1.6:1 at 50%, die area at most 24,147.4 um² | core 193.86 x 120.15 um, die 196.56 x 122.85 um (24,147 um²), 49.4% of the synthesized area | signoff-04 |
-| SLVT share | at most 35% of cells | 8.9% at placement | signoff-04 (own check) |
-| Clock nets on M6 and M7 up to the last cluster buffers | 0 violations | 0 in 195 tree nets | signoff-04 (own check) |
-| One site of padding on cells with five or more signal pins | 0 violations | 0 | signoff-04 (own check) |
-| One track in four on M6 and M7 free, with spacing table, end of line and supply shapes on grid | 0 violations | 0 in 1,247 groups | signoff-04 (own check) |
-| Router markers, DRC deck, LVS | clean | 0 markers, DRC pass, LVS pass | route-06, signoff-04 |
-| Static IR drop, each rail | at most 2.5% | 1.54% on VDD, 1.40% on VSS (estimate) | signoff-04 |
-| Throughput of the workload | 2.0 slot words a cycle | 2.0 | signoff-04 |
-| Coverage | 90% of lines and branches | 99.2% and 97.8% | signoff-04 |
-| Power on the workload | | 100.8 mW (estimate, typical-only macro view) | signoff-04 |
-| Mutants | 85% of 30, 70% of 20 in control | default draw 28 of 30, 20 of 20; seed 7 24 of 30, 14 of 20 (18 and 13 with the 1.0 bench) | signoff-04, mutants-01 |
-| Limit misses reaching the ECO stage | | 0 (128 in route-05) | route-06 |
-| CI time, fresh clone | 20 minutes | 821 s | ci-01 |
+| Core clock at SS, 0.63 V, 100 C, 5% OCV, 28 ps uncertainty | 941 ps | setup +33.6 ps, hold +9.0 ps, both modes at every corner (1.0: +47.8 and +9.9) | release-1.1 |
+| Routed func WNS at SS and hold at FF, flow timer after the ECO | 0 ps or better | +18.3 ps and +10.5 ps (1.0: +31.4 and +10.5) | eco1-01 |
+| Scan shift in both domains | 10 ns | met (sign-off slack check) | signoff-05 |
+| Core clock insertion delay | at most 350 ps | 293.5 ps at SS, 221.3 at TT, 180.3 at FF | release-1.1 (own check) |
+| Core clock skew, macro clock pins included | at most 80 ps | 46.4 ps at SS, 35.0 at TT, 28.7 at FF | release-1.1 (own check) |
+| Cells, planned about 60,000 after synthesis (first estimate 50,000), ceiling 100,000 | N_CHAN from 32 to 40 | 59,975 synthesized at N_CHAN = 32, 70,188 placed (69,795 in 1.0, 403 added by the ECO); breakdown by unit in synth-04 | signoff-05, eco1-01, synth-04 |
+| Outline | 1.6:1 at 50%, die area at most 24,147.4 um² | core 193.86 x 120.15 um, die 196.56 x 122.85 um (24,147 um²), unchanged from 1.0 | release-1.1 |
+| ECO goals on the frozen 1.0 layout | cells added at most 420, cells moved 0, nets rerouted at most 2,000 | 403, 0 and 1,719, no clock net rerouted; placement, clock tree, pins, pin order and outline unchanged | release-1.1, eco1-01 |
+| SLVT share | at most 35% of cells | 8.9% at placement, no SLVT cell added by the ECO | signoff-04, eco1-01 |
+| Clock nets on M6 and M7 up to the last cluster buffers | 0 violations | 0 in 195 tree nets | release-1.1 (own check) |
+| One site of padding on cells with five or more signal pins | 0 violations | 0 in 34,062 padded cells | release-1.1 (own check) |
+| One track in four on M6 and M7 free, with spacing table, end of line and supply shapes on grid | 0 violations | 0 in 1,247 groups | release-1.1 (own check) |
+| Router markers, DRC deck, LVS | clean | 0 markers; DRC pass on the default draw and on seeds 7, 11, 13 and 17 (165 of 260 windows); LVS pass | eco1-01, signoff-05, drc-01 |
+| Static IR drop, each rail | at most 2.5% | 1.55% on VDD, 1.40% on VSS (estimate) | release-1.1 |
+| Throughput of the workload | 2.0 slot words a cycle | 2.0 | release-1.1 |
+| Coverage | 90% of lines and branches | 99.2% and 98.1% | release-1.1 |
+| Power on the workload | | 101.4 mW (estimate, typical-only macro view) | release-1.1 |
+| Mutants, default draw | 85% of 30, 70% of 20 in control | 28 of 30, 20 of 20 on the ECO configuration | release-1.1 |
+| Mutants, other draws of the 1.0 RTL, final bench | the same bars on any draw | seed 7: 25 of 30 (fail) and 16 of 20 (18 and 13 with the 1.0 bench); seed 23, against which no test was written: 22 of 30 (fail) and 17 of 20 | mutants-01 |
+| CI time, fresh clone | 20 minutes | passed in 1,413 s beside half of the release run (over the aim); not measured on an idle machine | ci-03, ci-02 |
 
 ## Closed and open
 
 Closed:
 
-* The specification, plan, two design reviews (R1 to R19), integration notes and the
-  full-size RTL with its testbench and reference model. All bench runs pass on the RTL and
-  on both netlists, and the four-state reset check and the reset probes pass.
-* Synthesis, floorplan, power grid, scan (16 chains), placement, clock tree with the scan
-  enable and reset trees, routing, ECO stage, GDS, views and the hand-off folder, each
-  stage rebuilt only when its inputs change.
-* Every check of the sign-off command on the final layout, in both modes at every corner,
-  with the outline goal.
-* The project's own checks: floorplan and scan targets, the three manufacturability
-  rules (the reserved tracks with end of line and the supply grid), clock insertion and
-  skew at every corner, scan flush through every chain, the four-state reset check, the
-  reset probes and the hand-off checks. Each is seen to fail on a bad input.
+* The specification, plan, design reviews (R1 to R19 and E1 to E5 of the ECO), integration
+  notes and the full-size RTL with its testbench and reference model. The register map of
+  release 1.1 is in doc/interface.rst.
+* Release 1.1 as an ECO: the RTL, bench and model changes are patches in `eco/` that make
+  applies to a copy, the stage runs on the routed 1.0 database, and the configuration
+  `odtu_slice_eco1` holds the locked limits, a `[frozen]` table and the ECO's own goals. The
+  ECO netlist is proved equal to the resynthesized patched RTL.
+* Every check of the sign-off command on the final layout of each configuration, in both
+  modes at every corner, with the outline goal and the ECO goals.
+* The project's own checks on each configuration's database: the three manufacturability
+  rules, clock insertion and skew at every corner, scan flush through every chain, the
+  four-state reset check, the reset probes, the hand-off checks, the integration trial
+  (cross, ends and turns through a V6 via on the ECO's abstract) and the summary's bad
+  case. Each is seen to fail on a bad input.
 
 Open, none of them a failing check of the sign-off command:
 
+* The bench does not hold the overall mutant bar on every draw: 25 of 30 on seed 7 and 22
+  of 30 on seed 23, against 85% (control passes on both). The survivors are listed with
+  their causes in mutants-01: the read scheduler's two-word paths, the GMP context updates
+  of single channels, the alignment-loss term of a channel's events, a pending count of
+  64, a slot flush of one slot, the handshake's absorb term and others. On the default draw the saturating status counter (254 underflows, 4.9 M
+  cycles) and the settle flag's reset term survive.
 * The loop corrects each channel's fill once a multiframe, so the multiframe period may
   change by at most 0.2% between multiframes (0.4% empties a one-slot channel).
-* On the default draw two mutants survive: a saturating status counter that differs only
-  after 254 underflows of one channel, a multiframe apart (4.9 M cycles, beyond any bench
-  run), and the reset term of the handshake's settle flag, whose two outcomes the
-  specification both allows. On seed 7 the bench catches 24 of 30, below the bar of 85%.
-  The two-word refill of one channel number, the slot flush of one slot and the
-  handshake's absorb term are among the survivors (mutants-01).
 * Chip wires may end anywhere on a reserved track as far as the block's supply shapes go.
   Beside the block's own wire ends on the neighbouring tracks the chip's router must keep
   its ends away, from the metal that the abstract shows. Turns through a single V6 via
-  at a crossing of a reserved M6 and a reserved M7 track pass (trial-02), with 0.25 nm to
-  spare against a block via at a diagonal crossing. Vias to M8 and M7 tip-to-tip in the
-  kit's deck were not tried.
+  at a crossing of a reserved M6 and a reserved M7 track pass (trial-02, and on the ECO's
+  abstract in signoff-05), with 0.25 nm to spare against a block via at a diagonal
+  crossing. Vias to M8 and M7 tip-to-tip in the kit's deck were not tried.
 * The route stage's wiring check counts 73 loops on M1 at clock leaf pins (72 after the ECO
-  stage). Each lies inside the CLK pin of an ICGx8DC clock gate, where the router's V1 cut
+  stages). Each lies inside the CLK pin of an ICGx8DC clock gate, where the router's V1 cut
   stands beside the cell's own V1 cut to the pin's M2 strap. That is no fault, and the
   router's DRC and the sign-off routing check pass (loops-01).
+* Two wires of the ECO lie inside the double spacing of a clock net's non-default rule
+  (the first beside `clknet_0_ring_clk`), since the held clock wires keep only the normal
+  spacing in the ECO's route. The sign-off routing and DRC checks pass (eco1-01).
+* The sign-off DRC deck ran on 165 of the die's 260 windows over five draws; the other 95
+  were not checked by it.
 * The crossing entry for the scan-mode reset bypass is taken on its reason, and our own
   equivalence job removes the scan outputs (the sign-off command's equivalence check
   covers them).
@@ -98,6 +116,7 @@ Flat timing across a hierarchy does not apply: the slice is one level.
 | `tb/` | self-checking testbench, reference model and macro models |
 | `constraints/` | constraints of the `func` and `shift` modes |
 | `flow/` | floorplan, power grid, scan, placement, clock tree, routing, ECO, views and checks |
+| `eco/` | ECO 1 of release 1.1: the RTL and bench patches, the logic netlist's source, the stage on the routed 1.0 database and its make rules |
 | `tools/` | synthesis, layout, simulation and equivalence tool calls, and which tool runs each step |
 | `signoff/` | sign-off configuration, locked limits and open items |
 | `doc/` | plan, interface, integration notes, design review |
@@ -114,14 +133,21 @@ into the repository.
 
 ## Commands
 
+The GDS, views, hand-off, picture and check targets work on the database of one sign-off
+configuration: `CONFIG=odtu_slice` (release 1.0, the default, database `build/flow/eco`)
+or `CONFIG=odtu_slice_eco1` (release 1.1, database `build/odtu_slice_eco1/flow/eco`), each
+into its own folder.
+
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: the sign-off command's lock, design, bench, coverage and mutant checks, the flow through placement with both modes timed, the floorplan and scan check and its bad case, the equivalence proof, the sign-off command's equivalence and structure checks on the placed netlist, and the early sign-off run |
-| `make gds` | every stage from the RTL to the GDS, each rebuilt only when its inputs' content changes |
+| `make ci` | the test command: every function check of the release 1.1 configuration (lock, design, bench, coverage, mutants) on the patched copy, which must apply with no fuzz, and lock, design and bench of release 1.0; the flow through placement with both modes timed, the floorplan and scan check and its bad case, the equivalence proof, the sign-off command's equivalence and structure checks on the placed netlist, and the early sign-off run. Release 1.0's coverage and mutant figures stand in its release run and in `make signoff` |
+| `make gds` | every stage from the RTL to the GDS of release 1.0, each rebuilt only when its inputs' content changes |
+| `make eco1-source`, `eco1-synth`, `eco1-logic`, `eco1-layout` | the patched copy, its resynthesis, the ECO logic alone and the ECO stage on the routed 1.0 database (eco/eco1.mk) |
+| `make gds CONFIG=odtu_slice_eco1` | the same for release 1.1, through the ECO stage |
 | `make views` | the timing models at three corners, the LEF abstract with the reserved tracks open, the netlist, SPEF, constraints and GDS |
-| `make handoff` | the hand-off folder `build/handoff/` (see doc/integration.rst), and `make check-handoff` the checks of each view against the database |
+| `make handoff` | the hand-off folder of release 1.1, `build/odtu_slice_eco1/handoff/` (`CONFIG=odtu_slice` gives 1.0's in `build/handoff/`, see doc/integration.rst), and `make check-handoff` the checks of each view against the database |
 | `make integration-trial` | small tops that route over the block's abstract along every reserved track, end wires on them and turn from M6 to M7 at their crossings, checked by the router and the kit's DRC deck |
 | `make port-report` | edge, layer, place and worst slack of every pin group at SS and FF in both modes |
 | `make picture` | the README's picture of the final layout |
 | `make synth-units` | the synthesis with every module kept, for cells by unit |
-| `make signoff` | the GDS, views and hand-off folder, the project's own checks with their bad cases and the port report, beside the whole sign-off run |
+| `make signoff` | for release 1.1 and then release 1.0: the GDS, views and hand-off folder, the project's own checks with their bad cases and the port report, beside the whole sign-off run; `SIGNOFF_ARGS=--release` applies the release bars |
