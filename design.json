@@ -66,7 +66,7 @@
       "+test=wide77",
       "+test=wide100,loop",
       "+test=single,jc_layout",
-      "+test=config,empty_channel",
+      "+test=config,empty_channel,channels",
       "+test=squelch,fill_limit",
       "+test=align",
       "+test=core_reset,reset_values",

@@ -62,6 +62,8 @@ package odtu_model;
   localparam int JC_PARITY_BIT = 6;   // parity bit of JC5 inverted
   localparam int JC_BAD_CHANGE = 7;   // good CRC-6, II set, inversion pattern of no row
   localparam int JC_SPLIT      = 8;   // bad CRC-6, JC1 and JC2 each valid for a different row
+  localparam int JC_JC1_AT     = 16;  // 16 + b: bit b of JC1 inverted (b from 0 to 5)
+  localparam int JC_JC2_AT     = 24;  // 24 + b: bit b of JC2 inverted (b from 0 to 5)
 
   // C1 is bit 9
   function automatic logic [9:0] change_mask(int change);
@@ -197,7 +199,12 @@ package odtu_model;
         if (crc6({out.jc1[5:0], out.jc2[5:0]}) == out.jc3[5:0])
           out.jc3[0] = ~out.jc3[0];
       end
-      default: ;
+      default: begin
+        if (kind >= JC_JC1_AT && kind < JC_JC1_AT + 6)
+          out.jc1[kind - JC_JC1_AT] = ~out.jc1[kind - JC_JC1_AT];
+        if (kind >= JC_JC2_AT && kind < JC_JC2_AT + 6)
+          out.jc2[kind - JC_JC2_AT] = ~out.jc2[kind - JC_JC2_AT];
+      end
     endcase
     return out;
   endfunction

@@ -1572,6 +1572,144 @@ module odtu_slice_tb;
     $finish;
   end
 
+
+  // Every channel number on its own slots with its own JC sequence. The stops come one slot
+  // pair at a time (wrong MSI) and as one half of the channels at a multiframe start (GMP
+  // synchronization lost), while the other channels run on. Context reads and counter
+  // clears of one channel must leave every other channel as it was.
+  task automatic clear_chan_counters(int chan);
+    wait_clear_of(chans[chan].last_slot() / 2);
+    reg_write(REG_CHAN_EVENTS + 12'(chan), 32'hFFFF_FFFF);
+    chans[chan].expect_overflow  = 0;
+    chans[chan].expect_underflow = 0;
+    chans[chan].expect_msi       = 0;
+    chans[chan].expect_gmp_loss  = 0;
+    reg_write(REG_CHAN_GMP_ERR + 12'(chan), 32'hFFFF_FFFF);
+    chans[chan].sink.crc6_errors = 0;
+    chans[chan].sink.crc9_errors = 0;
+  endtask
+
+  task automatic check_chan_sync(int chan, string group);
+    logic [31:0] data;
+    reg_read(REG_CHAN_STATUS + 12'(chan), data);
+    check(data[2] == (chans[chan].enabled && chans[chan].sink.synced), group,
+          $sformatf("channel %0d GMP sync %0d, model %0d", chan, data[2], chans[chan].sink.synced));
+  endtask
+
+  function automatic void set_half_msi(int nums[$], bit upper, bit wrong);
+    foreach (nums[i])
+      if ((nums[i] >= 16) == upper)
+        foreach (chans[nums[i]].slots[k])
+          msi_override[chans[nums[i]].slots[k]] = wrong ? int'(msi_of(nums[i]) ^ 8'hFF) : -1;
+  endfunction
+
+  task automatic read_half_msi(bit upper);
+    for (int slot = 0; slot < N_SLOT; slot++)
+      if ((src_chan[slot] >= 16) == upper)
+        expect_reg(REG_SLOT_STATUS + 12'(slot), {22'b0, msi_alarm[slot], msi_mismatch[slot], rx_msi[slot]},
+                   32'hFFFF_FFFF, "msi_bits", $sformatf("SLOT_STATUS %0d", slot));
+  endtask
+
+  task automatic test_channels();
+    int nums [$];
+    int list [$];
+    int changes [5] = '{CHANGE_NONE, CHANGE_INC1, CHANGE_DEC1, CHANGE_INC2, CHANGE_DEC2};
+    int base;
+    int cm_next;
+    int combo;
+    int upper;
+    for (int c = 0; c < n_chan; c++) begin
+      list.delete();
+      if (c < 8) begin
+        list.push_back((26 * c + 7) % 40);
+        list.push_back((26 * c + 20) % 40);
+      end else begin
+        list.push_back((13 * c + 111) % 40);
+      end
+      add_channel(c, list, 300 + (c * 211) % 640, c % 4);
+      nums.push_back(c);
+    end
+    foreach (src_chan[s])
+      check(src_chan[s] >= 0, "bench", $sformatf("slot %0d left without a channel", s));
+    mfas_mode = 1;
+    setup_staggered(nums);
+    base = gen_mf;
+
+    // JC sequences: every change with every single bit error of either octet over five
+    // multiframes, and CRC-9 failures in turn.
+    // The lower half loses synchronization in base + 1 and the upper half in base + 2, each
+    // while the other half runs, and each finds it again with an unchanged Cm.
+    for (int m = 1; m <= 5; m++) begin
+      foreach (nums[i]) begin
+        upper   = nums[i] >= 16;
+        combo   = 3 * i + (m == 1 ? 0 : m - 3);
+        cm_next = chans[nums[i]].cm_src[(base + m) % MAX_MF] + change_delta(changes[combo % 5]);
+        if (m == 1 + upper || m == 2 + upper) begin
+          cm_next = chans[nums[i]].cm_src[(base + m) % MAX_MF];
+          chans[nums[i]].jc_error[(base + m) % MAX_MF] = m == 1 + upper ? JC_BOTH_BITS : JC_CLEAN;
+        end else begin
+          if (combo < 60)
+            chans[nums[i]].jc_error[(base + m) % MAX_MF] = ((combo / 5) % 2 == 0 ? JC_JC1_AT : JC_JC2_AT) + combo / 10;
+          else
+            chans[nums[i]].jc_error[(base + m) % MAX_MF] = combo % 2 == 0 ? JC_CLEAN : JC_CRC6_BIT;
+        end
+        set_cm(nums[i], base + m + 1, cm_next);
+        chans[nums[i]].sigma_bad[(base + m) % MAX_MF] = (i + m) % 3 == 0;
+      end
+    end
+
+    wait_frame(base + 1, 0);
+    wait_cycles(300);
+    foreach (nums[i])
+      check_start_rate(nums[i], "rate");
+
+    // Context reads of every channel, each followed by its Cm and synchronization
+    foreach (nums[i]) begin
+      wait_clear_of(chans[nums[i]].last_slot() / 2);
+      check_chan_cnd(nums[i], "context");
+      check_chan_cm(nums[i], "context");
+      check_chan_sync(nums[i], "context");
+    end
+
+    // A wrong MSI on every slot of the lower half in base + 3 and of the upper half in base + 4,
+    // so the channels stop one slot pair after another. Each wrong MSI is read back before its
+    // slot's PSI comes again, so every bit of every slot is seen at 0 and at 1.
+    wait_frame(base + 3, 0);
+    set_half_msi(nums, 0, 1'b1);
+    wait_frame(base + 4, 0);
+    set_half_msi(nums, 0, 1'b0);
+    set_half_msi(nums, 1, 1'b1);
+    read_half_msi(0);
+
+    // Counters of one channel cleared while the others keep theirs
+    clear_chan_counters(31);
+    foreach (nums[i]) begin
+      check_events(nums[i], "clear");
+      check_chan_cnd(nums[i], "clear");
+      check_chan_cm(nums[i], "clear");
+    end
+    wait_frame(base + 5, 0);
+    set_half_msi(nums, 1, 1'b0);
+    read_half_msi(1);
+    foreach (nums[i])
+      if (start_rate_mf[nums[i]] == base + 5)
+        check_start_rate(nums[i], "rate");
+    check_loop_rates("loop");
+
+    clear_chan_counters(0);
+    check_events(31, "clear");
+    check_gmp_errors(31, "clear");
+    foreach (nums[i]) begin
+      check(chans[nums[i]].expect_msi == (nums[i] != 0)
+            && chans[nums[i]].expect_gmp_loss == (nums[i] != 31 && nums[i] != 0), "bench",
+            $sformatf("channel %0d: %0d MSI stops and %0d synchronization losses", nums[i], chans[nums[i]].expect_msi,
+                      chans[nums[i]].expect_gmp_loss));
+      if (nums[i] < 16)
+        check_running(nums[i], base + 5, "channels");
+    end
+    check_model_end("channels_end", 1'b0);
+  endtask
+
   // TESTS
   function automatic void set_cm(int chan, int from_mf, int cm);
     for (int m = from_mf; m < MAX_MF; m++)
@@ -3294,6 +3432,7 @@ module odtu_slice_tb;
         "loop":             test_loop();
         "reset_values":     test_reset_values();
         "reset_toggle":     test_reset_toggle();
+        "channels":         test_channels();
         default:            check(0, "bench", {"unknown test ", tests[i]});
       endcase
     end
