@@ -70,7 +70,7 @@
       "+test=squelch,fill_limit",
       "+test=align",
       "+test=core_reset,reset_values",
-      "+test=ring_reset,ring_reset_short",
+      "+test=ring_reset,ring_reset_short,pairs",
       "+test=reset_race,reset_phase,reset_toggle",
       "+test=full_rate,density_step"
     ]

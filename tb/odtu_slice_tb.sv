@@ -203,6 +203,8 @@ module odtu_slice_tb;
   longint      chk_min_gap [MAX_CHAN];
   longint      words_out;
   bit          pair_seen [4][MAX_CHAN];  // word 1 of a channel behind word 0 from a bank
+  int          pair_same [MAX_CHAN];     // both words of one channel in one cycle
+  int          pair_high [MAX_CHAN];     // the same, with a slot from 32 up
   int          core_reset_settle;
   longint      reset_cycle;
 
@@ -795,8 +797,12 @@ module odtu_slice_tb;
       return;
     check(chans[chan0].slots[pos] % 4 != chans[chan1].slots[pos1] % 4, "pairs",
           $sformatf("words of slots %0d and %0d from one bank", chans[chan0].slots[pos], chans[chan1].slots[pos1]));
-    if (chan0 == chan1)
+    if (chan0 == chan1) begin
+      pair_same[chan0]++;
+      if (chans[chan0].slots[pos] >= 32 || chans[chan0].slots[pos1] >= 32)
+        pair_high[chan0]++;
       return;
+    end
     pair_seen[chans[chan0].slots[pos] % 4][chan1] = 1'b1;
   endfunction
 
@@ -1234,19 +1240,25 @@ module odtu_slice_tb;
     check_slot_jc(slot, group);
   endtask
 
-  // Global registers, and every register of the test's channels and their slots, against the model
-  task automatic check_model_end(string group, bit with_jc);
+  // Status and configuration of one channel against the model
+  task automatic check_chan_end(int chan, string group);
+    check_chan_model(chan, group);
+    expect_reg(REG_CHAN_CFG + 12'(chan), chan_cfg_word(chan, chans[chan].enabled), 32'hFFFF_FFFF, group,
+               $sformatf("CHAN_CFG %0d", chan));
+  endtask
+
+  // Global registers, and every register of the test's channels and their slots, against the
+  // model. A test that has checked its channels on the way can leave them out.
+  task automatic check_model_end(string group, bit with_jc, bit with_chans = 1'b1);
     logic [31:0] expected;
     check_global(group);
     expect_reg(REG_ALIGN_LOSS, align_losses, 32'hFFFF_FFFF, group, "ALIGN_LOSS");
     expect_reg(REG_LOOP_CFG, loop_cfg, 32'hFFFF_FFFF, group, "LOOP_CFG");
     expect_reg(REG_CFG_ERROR, 0, 32'hFFFF_FFFF, group, "CFG_ERROR");
-    for (int c = 0; c < n_chan; c++) begin
+    for (int c = 0; c < n_chan && with_chans; c++) begin
       if (chans[c] == null || chans[c].ts == 0)
         continue;
-      check_chan_model(c, group);
-      expect_reg(REG_CHAN_CFG + 12'(c), chan_cfg_word(c, chans[c].enabled), 32'hFFFF_FFFF, group,
-                 $sformatf("CHAN_CFG %0d", c));
+      check_chan_end(c, group);
     end
     for (int s = 0; s < N_SLOT; s++) begin
       if (!cfg_slot_used[s])
@@ -1458,6 +1470,8 @@ module odtu_slice_tb;
       fill_max[c]       = -1;
       for (int b = 0; b < 4; b++)
         pair_seen[b][c] = 1'b0;
+      pair_same[c]  = 0;
+      pair_high[c]  = 0;
       for (int m = 0; m < MAX_MF; m++)
         gen_base[c][m] = 0;
     end
@@ -3251,6 +3265,135 @@ module odtu_slice_tb;
     end
   endtask
 
+  // List mixed in an order set by key
+  function automatic void shuffle(ref int list[$], input int key);
+    logic [63:0] mixed;
+    int          pick;
+    int          held;
+    for (int i = list.size() - 1; i > 0; i--) begin
+      mixed = mix64(64'(key) * 64'd1024 + 64'(i));
+      pick  = int'(mixed % 64'(i + 1));
+      held  = list[i];
+      list[i] = list[pick];
+      list[pick] = held;
+    end
+  endfunction
+
+  // Slots of one group of channels, each a slot from 32 up and four below. A layout is kept when
+  // every channel has its slot from 32 up between two slots of other banks and at least three
+  // of its five steps between banks, so that pairs can form all round the channel.
+  function automatic bit pair_layout(int group_size, int key, ref int layout[$]);
+    int high [$];
+    int low [$];
+    int list [$];
+    int splits;
+    layout.delete();
+    for (int s = 32; s < N_SLOT; s++)
+      high.push_back(s);
+    for (int s = 0; s < 32; s++)
+      low.push_back(s);
+    shuffle(high, 2 * key);
+    shuffle(low, 2 * key + 1);
+    for (int k = 0; k < group_size; k++) begin
+      list = low[4 * k : 4 * k + 3];
+      list.sort();
+      list.push_back(high[k]);
+      splits = 0;
+      for (int i = 0; i < 5; i++)
+        splits += list[i] % 4 != list[(i + 1) % 5] % 4;
+      if (splits < 3 || list[4] % 4 == list[3] % 4 || list[4] % 4 == list[0] % 4)
+        return 1'b0;
+      layout = {layout, list};
+    end
+    return 1'b1;
+  endfunction
+
+  // Every channel number with both words of a cycle. Four groups of eight channels take all 40
+  // slots in turn, one multiframe each, with Cm from 952 down in steps of 3 so that their
+  // credits drift apart. The slots are then read at nearly two words a cycle, and a channel
+  // that waits gets its next two words together. The JC of each channel comes on its slot from
+  // 32 up, late enough for the next group to be set up in the multiframe before it runs.
+  task automatic test_pairs();
+    int groups [4][$];
+    int layout [$];
+    int key;
+    int tries;
+    int least;
+    int base;
+    int chan;
+    int m;
+    key = 0;
+    void'($value$plusargs("pairs_key=%d", key));
+    for (int c = 0; c < 32; c++)
+      groups[c % 4].push_back(c);
+    check(n_chan == 32, "bench", $sformatf("%0d channels, the groups cover 32", n_chan));
+
+    // MFAS 42 to 61 carries no MSI, so slots can change channel with no mismatch
+    mfas_mode  = 2;
+    mfas_mf    = 0;
+    mfas_frame = 0;
+    mfas_shift = 40;
+    stream_start();
+    base = gen_mf;
+
+    for (int g = 0; g <= 4; g++) begin
+      m = base + g;
+
+      // Group g - 1 running
+      if (g > 0) begin
+        wait_frame(m, 0);
+        wait_cycles(300);
+        foreach (groups[g - 1][k])
+          check_start_rate(groups[g - 1][k], "rate");
+        if (g > 1)
+          foreach (groups[g - 2][k])
+            check_chan_end(groups[g - 2][k], "pairs_off");
+        wait_frame(m, 6);
+        foreach (groups[g - 1][k]) begin
+          chan = groups[g - 1][k];
+          check_running(chan, m, "pairs_run");
+          check_chan_status(chan, 3, "pairs_run");
+          check_events(chan, "pairs_run");
+          $display("NOTE pairs: channel %0d on slots %p, %0d two-word grants, %0d with its slot from 32 up", chan,
+                   chans[chan].slots, pair_same[chan], pair_high[chan]);
+        end
+        if (g == 4)
+          break;
+        foreach (groups[g - 1][k])
+          disable_channel(groups[g - 1][k]);
+      end
+
+      // Group g set up
+      tries = 0;
+      while (!pair_layout(groups[g].size(), ((4 * key + g) << 16) + tries, layout) && tries < 1000)
+        tries++;
+      if (tries == 1000) begin
+        check(0, "bench", $sformatf("no slot layout for group %0d", g));
+        return;
+      end
+      foreach (groups[g][k])
+        add_channel(groups[g][k], layout[5 * k : 5 * k + 4], 952 - 3 * ((k + g) % 8), groups[g][k] % 3);
+      groups[g].sort() with (chans[item].last_slot());
+      foreach (groups[g][k]) begin
+        setup_channel(groups[g][k]);
+        check(gen_mf == m && gen_frame < chans[groups[g][k]].last_slot() / 2, "bench",
+              $sformatf("channel %0d enabled after its JC", groups[g][k]));
+      end
+    end
+
+    least = NEVER;
+    for (int c = 0; c < 32; c++) begin
+      check(pair_same[c] > 0, "pairs", $sformatf("channel %0d never had two words in one cycle", c));
+      check(pair_high[c] > 0, "pairs", $sformatf("channel %0d never had two words in one cycle from slot 32 up", c));
+      if (pair_same[c] < least)
+        least = pair_same[c];
+    end
+    $display("NOTE pairs: at least %0d two-word grants a channel", least);
+    foreach (groups[3][k])
+      check_chan_end(groups[3][k], "pairs_end");
+    check_model_end("pairs_end", 1'b0, 1'b0);
+  endtask
+
   initial begin : main
     string tests [$];
     int    from;
@@ -3294,6 +3437,7 @@ module odtu_slice_tb;
         "loop":             test_loop();
         "reset_values":     test_reset_values();
         "reset_toggle":     test_reset_toggle();
+        "pairs":            test_pairs();
         default:            check(0, "bench", {"unknown test ", tests[i]});
       endcase
     end
