@@ -1,9 +1,9 @@
 --- a/design.json
 +++ b/design.json
-@@ -71,7 +71,7 @@
+@@ -72,7 +72,7 @@
        "+test=align",
        "+test=core_reset,reset_values",
-       "+test=ring_reset,ring_reset_short",
+       "+test=ring_reset,ring_reset_short,pairs",
 -      "+test=reset_race,reset_phase,reset_toggle",
 +      "+test=reset_race,reset_phase,reset_toggle,summary",
        "+test=full_rate,density_step"
@@ -12,7 +12,7 @@
 diff -ruN a/tb/odtu_model.sv b/tb/odtu_model.sv
 --- a/tb/odtu_model.sv
 +++ b/tb/odtu_model.sv
-@@ -581,4 +581,26 @@
+@@ -588,4 +588,26 @@
      endfunction
    endclass
  
@@ -42,7 +42,7 @@ diff -ruN a/tb/odtu_model.sv b/tb/odtu_model.sv
 diff -ruN a/tb/odtu_slice_tb.sv b/tb/odtu_slice_tb.sv
 --- a/tb/odtu_slice_tb.sv
 +++ b/tb/odtu_slice_tb.sv
-@@ -1145,6 +1145,8 @@
+@@ -1151,6 +1151,8 @@
      logic [31:0] data;
      reg_read(REG_GLOBAL_STATUS, data);
      check(data[0] == bench_aligned, group, $sformatf("aligned %0d, expected %0d", data[0], bench_aligned));
@@ -51,8 +51,8 @@ diff -ruN a/tb/odtu_slice_tb.sv b/tb/odtu_slice_tb.sv
      if (bench_aligned && period_valid)
        check(longint'(data[31:16]) == (last_period > 65535 ? 65535 : last_period), group,
              $sformatf("period %0d, expected %0d", data[31:16], last_period));
-@@ -3250,6 +3252,156 @@
-     end
+@@ -3532,6 +3534,156 @@
+     check_model_end("pairs_end", 1'b0, 1'b0);
    endtask
  
 +  // STATUS SUMMARY
@@ -208,7 +208,7 @@ diff -ruN a/tb/odtu_slice_tb.sv b/tb/odtu_slice_tb.sv
    initial begin : main
      string tests [$];
      int    from;
-@@ -3290,6 +3442,7 @@
+@@ -3572,6 +3724,7 @@
          "jc_layout":        test_jc_layout();
          "fill_limit":       test_fill_limit();
          "empty_channel":    test_empty_channel();
