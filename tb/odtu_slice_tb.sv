@@ -1587,17 +1587,21 @@ module odtu_slice_tb;
   end
 
 
-  // Every channel number on its own slots with its own JC sequence. The stops come one slot
-  // pair at a time (wrong MSI) and as one half of the channels at a multiframe start (GMP
-  // synchronization lost), while the other channels run on. Context reads and counter
-  // clears of one channel must leave every other channel as it was.
-  task automatic clear_chan_counters(int chan);
-    wait_clear_of(chans[chan].last_slot() / 2);
+  // Every channel number on its own slots with its own JC sequence, and a C8D sum step below
+  // 2 x ts so that each has a CnD. The stops come one slot pair at a time (wrong MSI) and as
+  // one half of the channels at a multiframe start (GMP synchronization lost), while the other
+  // channels run on. Context accesses and counter clears of one channel must leave its own
+  // state and every other channel as they were.
+  task automatic clear_chan_events(int chan);
     reg_write(REG_CHAN_EVENTS + 12'(chan), 32'hFFFF_FFFF);
     chans[chan].expect_overflow  = 0;
     chans[chan].expect_underflow = 0;
     chans[chan].expect_msi       = 0;
     chans[chan].expect_gmp_loss  = 0;
+  endtask
+
+  task automatic clear_gmp_errors(int chan);
+    wait_clear_of(chans[chan].last_slot() / 2);
     reg_write(REG_CHAN_GMP_ERR + 12'(chan), 32'hFFFF_FFFF);
     chans[chan].sink.crc6_errors = 0;
     chans[chan].sink.crc9_errors = 0;
@@ -1640,7 +1644,7 @@ module odtu_slice_tb;
       end else begin
         list.push_back((13 * c + 111) % 40);
       end
-      add_channel(c, list, 300 + (c * 211) % 640, c % 4);
+      add_channel(c, list, 300 + (c * 211) % 640, c < 8 ? 1 + c % 3 : 1);
       nums.push_back(c);
     end
     foreach (src_chan[s])
@@ -1677,9 +1681,10 @@ module odtu_slice_tb;
     foreach (nums[i])
       check_start_rate(nums[i], "rate");
 
-    // Context reads of every channel, each followed by its Cm and synchronization
+    // Error counts of every channel cleared, then its context, Cm and synchronization read back
     foreach (nums[i]) begin
-      wait_clear_of(chans[nums[i]].last_slot() / 2);
+      clear_gmp_errors(nums[i]);
+      check_gmp_errors(nums[i], "context");
       check_chan_cnd(nums[i], "context");
       check_chan_cm(nums[i], "context");
       check_chan_sync(nums[i], "context");
@@ -1696,7 +1701,7 @@ module odtu_slice_tb;
     read_half_msi(0);
 
     // Counters of one channel cleared while the others keep theirs
-    clear_chan_counters(31);
+    clear_chan_events(31);
     foreach (nums[i]) begin
       check_events(nums[i], "clear");
       check_chan_cnd(nums[i], "clear");
@@ -1710,9 +1715,8 @@ module odtu_slice_tb;
         check_start_rate(nums[i], "rate");
     check_loop_rates("loop");
 
-    clear_chan_counters(0);
+    clear_chan_events(0);
     check_events(31, "clear");
-    check_gmp_errors(31, "clear");
     foreach (nums[i]) begin
       check(chans[nums[i]].expect_msi == (nums[i] != 0)
             && chans[nums[i]].expect_gmp_loss == (nums[i] != 31 && nums[i] != 0), "bench",
