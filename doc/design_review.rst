@@ -24,7 +24,8 @@ plusargs.
      - Each channel holds its next two slots and banks in flops and may take two words a
        cycle from different banks.
      - ``test=wide100`` and ``test=wide77`` (one channel on 40 slots at 100% and at 77%
-       valid, order checked, no loss)
+       valid, order checked, no loss); ``test=pairs`` (two words of one channel in one
+       cycle for every channel number, from a slot of 32 up too)
    * - R2
      - The pick in one cycle read pending counts and slot pointers that the grant of the
        next cycle changed. A channel on the 20 slots of lane 0 at 100% valid was picked
@@ -50,8 +51,10 @@ plusargs.
        whole channel, and overflow, underflow, MSI mismatch and alignment recovery
        squelch and flush all the channel's slots.
      - ``test=config`` (enable in mid-multiframe, disable, reconfiguration, MSI mismatch on
-       one slot of three), ``test=squelch`` (forced underflow, overflow and MSI mismatch on
-       all 32 channels), ``test=align`` (loss and recovery of alignment, order after it)
+       one slot of three), ``test=squelch`` (forced underflow and overflow on all 32
+       channels), ``test=channels`` (MSI mismatch on every slot and synchronization lost on
+       every channel, one half at a time while the other half runs), ``test=align`` (loss
+       and recovery of alignment, order after it)
    * - R5
      - A CRC failure on an increment left Cm one low, and the next good increment then
        gave the wrong value. The first increment after an enable was applied to the old
@@ -80,7 +83,7 @@ plusargs.
        synchronized request, and the ring node drops a request open across a core reset.
      - ``test=core_reset`` and ``test=reset_race,reset_phase`` (one-cycle core resets at many phases of
        ``ring_clk`` against reads and writes, no write repeated and none taken when answered
-       not ready); ``test=ring_reset,ring_reset_short`` (ring reset alone in mid-traffic, a request in the
+       not ready); ``test=ring_reset,ring_reset_short,pairs`` (ring reset alone in mid-traffic, a request in the
        first cycle allowed after it)
    * - R8
      - Rounds were numbered from 0 while G.709 numbers entities from 1. For an ODU1 on
@@ -196,7 +199,7 @@ worked through the design as it stood and given a directed test, a probe or a la
      - Already in the design: the core's copy comes from the ring side's synchronized
        reset, which holds until after the toggle has cleared, and the core reloads its
        last-seen toggle for two more cycles.
-     - ``test=ring_reset,ring_reset_short`` (pulses of 0.2 to 9 ns after a completed write,
+     - ``test=ring_reset,ring_reset_short,pairs`` (pulses of 0.2 to 9 ns after a completed write,
        no access without a request, an access in the first allowed cycle)
    * - R18
      - Via stacks from the rails and macro stripes to M8 and M9 need metal on M6 and M7,

@@ -1,6 +1,56 @@
 Releases of odtu_slice
 ======================
 
+Release 1.2
+-----------
+
+Release 1.2 changes the bench and nothing else. It is cut from commit 7b59b28. The RTL, the
+ECO patches' design changes, the flow and both databases are those of release 1.1, and
+``make signoff`` and ``make handoff`` build the same hand-off set.
+
+What changed
+~~~~~~~~~~~~
+
+* ``test=channels`` puts every channel number on its own slots with its own JC sequence,
+  every change with a one-bit error in each position of either octet, stops half the
+  channels by a lost synchronization and by a wrong MSI on every slot while the other half
+  runs, reads each wrong MSI back, and clears error counts and events beside other
+  channels (mutants-03).
+* ``test=pairs`` gives every channel number two words in one cycle, with slots from 32 up,
+  in four groups of eight channels at full load.
+* The model's source takes a one-bit error at any position of JC1 or JC2. The ECO's bench
+  patch was regenerated on the new bench with the same changed lines.
+* The two tests join existing runs, so the bench keeps twelve runs. They add 233,499 cycles
+  (1,257,019 to 1,490,518). The workload run is unchanged, and with it the recorded bench
+  and power figures.
+
+Verdict
+~~~~~~~
+
+The release run release-1.2 is one ``make signoff SIGNOFF_ARGS=--release`` call in a fresh
+clone of commit 7b59b28. Both databases came out with the DEF checksums of release 1.1.
+``odtu_slice_eco1`` gave SIGNOFF PASS under the release bars with 30 checks passed, and
+``odtu_slice`` with 29, and every own check of both passed with its bad case failing. The
+run took 167 minutes and ended with exit status 0. Coverage is 99.5% of lines and 98.6% of
+branches on both configurations, and every other figure is that of release 1.1.
+
+Mutant draws
+~~~~~~~~~~~~
+
+On the RTL of release 1.0 the new bench catches 26, 25, 24 and 27 of 30 on seeds 7, 23, 29
+and 101, which were used while writing the tests, and 27 of 30 on seed 43, measured once.
+The overall bar of 85% fails on seeds 23 and 29, and control passes on every draw
+(mutants-03). On the default draw it catches 28 of 30 and 20 of 20 on
+both configurations (release-1.2).
+
+Open and unchecked
+~~~~~~~~~~~~~~~~~~
+
+* The bench misses the overall mutant bar on seeds 23 and 29. The survivors and the next
+  test for each are in mutants-03.
+* Everything listed open for release 1.1 below still stands, except the bench's figures on
+  other draws, which mutants-03 replaces.
+
 Release 1.1
 -----------
 

@@ -13,6 +13,14 @@ The picture is the final database of release 1.1 with only the clock trunk and H
 wired (`make picture CONFIG=odtu_slice_eco1`); the fully routed picture is
 `doc/odtu_slice_layout.png`.
 
+**Release 1.2**, cut from commit 7b59b28, is release 1.1 with a stronger bench: two
+tests give every channel number two words in one cycle, its own JC sequence, stops by a
+wrong MSI and by a lost synchronization, and counter clears beside other channels
+(runs/mutants-03.rst). The RTL, the ECO and both databases are those of release 1.1. In the
+release run release-1.2, from a clean checkout, both configurations gave **SIGNOFF PASS**
+under the release bars (30 and 29 checks) and every own check passed. The bench holds the
+mutant bars on the default draw and on three of five other draws, not on seeds 23 and 29.
+
 **Release 1.1**, cut from commit 28622af with the bench's probe count of 6429848 (doc/release.rst), adds four summary bits to
 `GLOBAL_STATUS` and is made as an ECO on the routed layout of release 1.0: 403 cells in the
 gaps beside their registers, no 1.0 cell moved, the pins, clock tree and scan chains as they
@@ -52,10 +60,10 @@ rest on their typical-only view and are estimates.
 | Router markers, DRC deck, LVS | clean | 0 markers; DRC pass on the default draw and on seeds 7, 11, 13 and 17 (165 of 260 windows); LVS pass | eco1-01, signoff-05, drc-01 |
 | Static IR drop, each rail | at most 2.5% | 1.55% on VDD, 1.40% on VSS (estimate) | release-1.1 |
 | Throughput of the workload | 2.0 slot words a cycle | 2.0 | release-1.1 |
-| Coverage | 90% of lines and branches | 99.2% and 98.1% | release-1.1 |
+| Coverage | 90% of lines and branches | 99.5% and 98.6% | release-1.2 |
 | Power on the workload | | 101.4 mW (estimate, typical-only macro view) | release-1.1 |
-| Mutants, default draw | 85% of 30, 70% of 20 in control | 28 of 30, 20 of 20 on the ECO configuration | release-1.1 |
-| Mutants, other draws of the 1.0 RTL, final bench | the same bars on any draw | seed 7: 25 of 30 (fail) and 16 of 20 (18 and 13 with the 1.0 bench); seed 23, against which no test was written: 22 of 30 (fail) and 17 of 20 | mutants-01 |
+| Mutants, default draw, bench of release 1.2 | 85% of 30, 70% of 20 in control | 28 of 30, 20 of 20 on both configurations | release-1.2 |
+| Mutants, other draws of the 1.0 RTL, bench of release 1.2 | the same bars on any draw | seed 7: 26 of 30 and 17 of 20; seed 23: 25 of 30 (fail) and 18 of 20; seed 29: 24 of 30 (fail) and 19 of 20; seed 101: 27 of 30 and 17 of 20; seed 43, against which no test was written: 27 of 30 and 16 of 20 (release 1.1's bench: 25, 22, 23 and 26 of 30 on seeds 7, 23, 29 and 101) | mutants-03 |
 | CI time, fresh clone | 20 minutes | passed in 1,413 s beside half of the release run (over the aim); not measured on an idle machine | ci-03, ci-02 |
 
 ## Closed and open
@@ -79,12 +87,19 @@ Closed:
 
 Open, none of them a failing check of the sign-off command:
 
-* The bench does not hold the overall mutant bar on every draw: 25 of 30 on seed 7 and 22
-  of 30 on seed 23, against 85% (control passes on both). The survivors are listed with
-  their causes in mutants-01: the read scheduler's two-word paths, the GMP context updates
-  of single channels, the alignment-loss term of a channel's events, a pending count of
-  64, a slot flush of one slot, the handshake's absorb term and others. On the default draw the saturating status counter (254 underflows, 4.9 M
-  cycles) and the settle flag's reset term survive.
+* The bench does not hold the overall mutant bar on every draw: 25 of 30 on seed 23 and
+  24 of 30 on seed 29, against 85%, while seeds 7, 101 and 43 (the last measured once,
+  with no test written against it) pass both bars. The survivors are listed with their
+  causes in mutants-03: the alignment-loss term of a channel's events (which the
+  specification leaves open), the phase accumulator's start value (which the model does
+  not time), clock gates fed from an inverted clock input (undecided), a pending count of
+  64, a slot flush that needs the upper half of the channels to stop while the lower half
+  runs, the sink's update on an error-count clear taken too early in the channels test,
+  and others. Those that a test can reach have their next test named there. On the
+  default draw the saturating status counter (254 underflows, 4.9 M cycles) and the
+  settle flag's reset term survive.
+* The bench's twelve runs take 1.49 M cycles, 18.6% more than release 1.1's, which makes
+  the gate simulations and mutant checks slower by about as much.
 * The loop corrects each channel's fill once a multiframe, so the multiframe period may
   change by at most 0.2% between multiframes (0.4% empties a one-slot channel).
 * Chip wires may end anywhere on a reserved track as far as the block's supply shapes go.
