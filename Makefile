@@ -31,7 +31,7 @@ all: timing
 # make would start its recipe once for each summary file. A job in the background ignores an
 # interrupt, so the function checks are stopped by hand when CI is.
 CI_DIR := build/ci
-CI_FUNCTION_CORES := 13
+CI_FUNCTION_CORES := 11
 CI_LAYOUT_THREADS := 4
 
 ci: tool-check
