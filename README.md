@@ -64,7 +64,7 @@ rest on their typical-only view and are estimates.
 | Power on the workload | | 101.4 mW (estimate, typical-only macro view) | release-1.1 |
 | Mutants, default draw, bench of release 1.2 | 85% of 30, 70% of 20 in control | 28 of 30, 20 of 20 on both configurations | release-1.2 |
 | Mutants, other draws of the 1.0 RTL, bench of release 1.2 | the same bars on any draw | seed 7: 26 of 30 and 17 of 20; seed 23: 25 of 30 (fail) and 18 of 20; seed 29: 24 of 30 (fail) and 19 of 20; seed 101: 27 of 30 and 17 of 20; seed 43, against which no test was written: 27 of 30 and 16 of 20 (release 1.1's bench: 25, 22, 23 and 26 of 30 on seeds 7, 23, 29 and 101) | mutants-03 |
-| CI time, fresh clone | 20 minutes | passed in 1,413 s beside half of the release run (over the aim); not measured on an idle machine | ci-03, ci-02 |
+| CI time, fresh clone | 20 minutes | passed in 1,224 s on an idle machine with the bench of release 1.2 (over the aim by 24 s) | ci-04 |
 
 ## Closed and open
 
@@ -99,7 +99,9 @@ Open, none of them a failing check of the sign-off command:
   default draw the saturating status counter (254 underflows, 4.9 M cycles) and the
   settle flag's reset term survive.
 * The bench's twelve runs take 1.49 M cycles, 18.6% more than release 1.1's, which makes
-  the gate simulations and mutant checks slower by about as much.
+  the gate simulations and mutant checks slower by about as much. CI passed in 1,224 s on
+  an idle machine, 24 s over its 20-minute aim, with the release configuration's mutant
+  check the critical path (ci-04).
 * The loop corrects each channel's fill once a multiframe, so the multiframe period may
   change by at most 0.2% between multiframes (0.4% empties a one-slot channel).
 * Chip wires may end anywhere on a reserved track as far as the block's supply shapes go.
