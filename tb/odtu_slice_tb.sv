@@ -1628,6 +1628,38 @@ module odtu_slice_tb;
                    32'hFFFF_FFFF, "msi_bits", $sformatf("SLOT_STATUS %0d", slot));
   endtask
 
+  // GMP error counts of one half cleared, each in the multiframe of a JC that changed its Cm and
+  // after that JC's decode, with its context, Cm, CnD and synchronization read back
+  task automatic clear_half_after_jc(int nums[$], bit upper, int mf);
+    int order [$];
+    foreach (nums[i])
+      if ((nums[i] >= 16) == upper)
+        order.push_back(nums[i]);
+    order.sort() with (chans[item].last_slot());
+    foreach (order[i]) begin
+      wait_frame(mf, chans[order[i]].last_slot() / 2 + 2);
+      clear_gmp_errors(order[i]);
+      check_gmp_errors(order[i], "context");
+      check_chan_cnd(order[i], "context");
+      check_chan_cm(order[i], "context");
+      check_chan_sync(order[i], "context");
+    end
+  endtask
+
+  // Events of every channel of one parity of its number cleared, then every channel read. A
+  // channel number differs from each number one bit away in parity, so a clear taken by a
+  // neighbour shows on a channel that keeps its counts.
+  task automatic clear_events_of_parity(int nums[$], bit parity, string group);
+    foreach (nums[i])
+      if ($countones(nums[i]) % 2 == parity)
+        clear_chan_events(nums[i]);
+    foreach (nums[i]) begin
+      check_events(nums[i], group);
+      check_chan_cnd(nums[i], group);
+      check_chan_cm(nums[i], group);
+    end
+  endtask
+
   task automatic test_channels();
     int nums [$];
     int list [$];
@@ -1636,6 +1668,9 @@ module odtu_slice_tb;
     int cm_next;
     int combo;
     int upper;
+    int sync_m;
+    int free_m;
+    bit odd;
     for (int c = 0; c < n_chan; c++) begin
       list.delete();
       if (c < 8) begin
@@ -1653,18 +1688,20 @@ module odtu_slice_tb;
     setup_staggered(nums);
     base = gen_mf;
 
-    // JC sequences: every change with every single bit error of either octet over five
-    // multiframes, and CRC-9 failures in turn.
-    // The lower half loses synchronization in base + 1 and the upper half in base + 2, each
-    // while the other half runs, and each finds it again with an unchanged Cm.
+    // JC sequences: every change with every single bit error of either octet over the three
+    // multiframes of each half that keep synchronization, and CRC-9 failures in turn.
+    // Synchronization is lost by the lower half in base + 1 and by the upper half in base + 3,
+    // each while the other half runs, and found again with an unchanged Cm a multiframe later.
     for (int m = 1; m <= 5; m++) begin
       foreach (nums[i]) begin
         upper   = nums[i] >= 16;
-        combo   = 3 * i + (m == 1 ? 0 : m - 3);
+        sync_m  = upper ? 3 : 1;
+        free_m  = m < sync_m ? m - 1 : m - 3;
+        combo   = 3 * i + free_m;
         cm_next = chans[nums[i]].cm_src[(base + m) % MAX_MF] + change_delta(changes[combo % 5]);
-        if (m == 1 + upper || m == 2 + upper) begin
+        if (m == sync_m || m == sync_m + 1) begin
           cm_next = chans[nums[i]].cm_src[(base + m) % MAX_MF];
-          chans[nums[i]].jc_error[(base + m) % MAX_MF] = m == 1 + upper ? JC_BOTH_BITS : JC_CLEAN;
+          chans[nums[i]].jc_error[(base + m) % MAX_MF] = m == sync_m ? JC_BOTH_BITS : JC_CLEAN;
         end else begin
           if (combo < 60)
             chans[nums[i]].jc_error[(base + m) % MAX_MF] = ((combo / 5) % 2 == 0 ? JC_JC1_AT : JC_JC2_AT) + combo / 10;
@@ -1681,50 +1718,52 @@ module odtu_slice_tb;
     foreach (nums[i])
       check_start_rate(nums[i], "rate");
 
-    // Error counts of every channel cleared, then its context, Cm and synchronization read back
-    foreach (nums[i]) begin
-      clear_gmp_errors(nums[i]);
-      check_gmp_errors(nums[i], "context");
-      check_chan_cnd(nums[i], "context");
-      check_chan_cm(nums[i], "context");
-      check_chan_sync(nums[i], "context");
-    end
+    // Error counts cleared after a JC that changed Cm: the upper half in base + 2, the lower
+    // half in base + 3, after it started again
+    clear_half_after_jc(nums, 1, base + 2);
+    wait_frame(base + 3, 0);
+    wait_cycles(300);
+    foreach (nums[i])
+      if (start_rate_mf[nums[i]] == base + 3)
+        check_start_rate(nums[i], "rate");
+    clear_half_after_jc(nums, 0, base + 3);
 
-    // A wrong MSI on every slot of the lower half in base + 3 and of the upper half in base + 4,
+    // Every channel holds a synchronization loss: the odd channel numbers cleared
+    wait_frame(base + 4, 0);
+    wait_cycles(300);
+    clear_events_of_parity(nums, 1, "clear");
+
+    // A wrong MSI on every slot of the lower half in base + 5 and of the upper half in base + 6,
     // so the channels stop one slot pair after another. Each wrong MSI is read back before its
     // slot's PSI comes again, so every bit of every slot is seen at 0 and at 1.
-    wait_frame(base + 3, 0);
-    set_half_msi(nums, 0, 1'b1);
-    wait_frame(base + 4, 0);
-    set_half_msi(nums, 0, 1'b0);
-    set_half_msi(nums, 1, 1'b1);
-    read_half_msi(0);
-
-    // Counters of one channel cleared while the others keep theirs
-    clear_chan_events(31);
-    foreach (nums[i]) begin
-      check_events(nums[i], "clear");
-      check_chan_cnd(nums[i], "clear");
-      check_chan_cm(nums[i], "clear");
-    end
     wait_frame(base + 5, 0);
-    set_half_msi(nums, 1, 1'b0);
-    read_half_msi(1);
+    set_half_msi(nums, 0, 1'b1);
+    wait_cycles(300);
     foreach (nums[i])
       if (start_rate_mf[nums[i]] == base + 5)
         check_start_rate(nums[i], "rate");
+    wait_frame(base + 6, 0);
+    set_half_msi(nums, 0, 1'b0);
+    set_half_msi(nums, 1, 1'b1);
+    read_half_msi(0);
+    wait_frame(base + 7, 0);
+    set_half_msi(nums, 1, 1'b0);
+    read_half_msi(1);
+    foreach (nums[i])
+      if (start_rate_mf[nums[i]] == base + 7)
+        check_start_rate(nums[i], "rate");
     check_loop_rates("loop");
 
-    clear_chan_events(0);
-    check_events(31, "clear");
+    // Every channel holds an MSI stop: the even channel numbers cleared
     foreach (nums[i]) begin
-      check(chans[nums[i]].expect_msi == (nums[i] != 0)
-            && chans[nums[i]].expect_gmp_loss == (nums[i] != 31 && nums[i] != 0), "bench",
+      odd = $countones(nums[i]) % 2 == 1;
+      check(chans[nums[i]].expect_msi == 1 && chans[nums[i]].expect_gmp_loss == (odd ? 0 : 1), "bench",
             $sformatf("channel %0d: %0d MSI stops and %0d synchronization losses", nums[i], chans[nums[i]].expect_msi,
                       chans[nums[i]].expect_gmp_loss));
       if (nums[i] < 16)
-        check_running(nums[i], base + 5, "channels");
+        check_running(nums[i], base + 7, "channels");
     end
+    clear_events_of_parity(nums, 0, "clear");
     check_model_end("channels_end", 1'b0);
   endtask
 
