@@ -51,7 +51,7 @@ diff -ruN a/tb/odtu_slice_tb.sv b/tb/odtu_slice_tb.sv
      if (bench_aligned && period_valid)
        check(longint'(data[31:16]) == (last_period > 65535 ? 65535 : last_period), group,
              $sformatf("period %0d, expected %0d", data[31:16], last_period));
-@@ -3532,6 +3534,156 @@
+@@ -3575,6 +3577,156 @@
      check_model_end("pairs_end", 1'b0, 1'b0);
    endtask
  
@@ -208,7 +208,7 @@ diff -ruN a/tb/odtu_slice_tb.sv b/tb/odtu_slice_tb.sv
    initial begin : main
      string tests [$];
      int    from;
-@@ -3572,6 +3724,7 @@
+@@ -3615,6 +3767,7 @@
          "jc_layout":        test_jc_layout();
          "fill_limit":       test_fill_limit();
          "empty_channel":    test_empty_channel();
