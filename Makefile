@@ -48,22 +48,24 @@ ci: tool-check
 	[ $$layout -eq 0 ] || echo "ci: a layout job failed (exit $$layout)"; \
 	[ $$function -eq 0 ] && [ $$layout -eq 0 ]
 
-# Release 1.1's configuration takes every function check, and its patched copy must still
-# apply with no fuzz. Release 1.0's RTL and bench are frozen, so it keeps lock, design and bench
-# here, and its coverage and mutant figures stand in its release run and in make signoff.
-# The frozen bench ends within a few minutes, so the release configuration keeps every function core.
-CI_FROZEN_CORES := 2
+# Release 1.1's configuration takes the bench and the mutant check, and its patched copy must
+# still apply with no fuzz. Its mutant check is CI's longest job (a model build, then the runs
+# of each mutant), so the coverage check, which builds a model of its own, runs on release
+# 1.0's configuration beside that configuration's bench: both configurations run the same bench,
+# and their RTL differs only by the ECO's summary bits, whose coverage CI leaves to the release
+# run. The release run takes every function check on both configurations.
+CI_FROZEN_CORES := 3
 CI_RELEASE_CORES := $(CI_FUNCTION_CORES)
 
 ci-function:
 	+@$(MAKE) --no-print-directory -k -j 2 --output-sync=target ci-function-release ci-function-frozen
 
 ci-function-release: $(ECO1_DESIGN)
-	signoff run signoff/$(RELEASE_CONFIG).toml --only lock,design,bench,coverage,mutants -j $(CI_RELEASE_CORES) \
+	signoff run signoff/$(RELEASE_CONFIG).toml --only lock,design,bench,mutants -j $(CI_RELEASE_CORES) \
 	  --out build/signoff/function-$(RELEASE_CONFIG)
 
 ci-function-frozen:
-	signoff run signoff/$(DESIGN).toml --only lock,design,bench -j $(CI_FROZEN_CORES) --out build/signoff/function
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage -j $(CI_FROZEN_CORES) --out build/signoff/function
 
 ci-flow: timing check-layout check-layout-bad
 

@@ -157,7 +157,7 @@ into its own folder.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: every function check of the release 1.1 configuration (lock, design, bench, coverage, mutants) on the patched copy, which must apply with no fuzz, and lock, design and bench of release 1.0; the flow through placement with both modes timed, the floorplan and scan check and its bad case, the equivalence proof, the sign-off command's equivalence and structure checks on the placed netlist, and the early sign-off run. Release 1.0's coverage and mutant figures stand in its release run and in `make signoff` |
+| `make ci` | the test command: lock, design, bench and mutants of the release 1.1 configuration on the patched copy, which must apply with no fuzz, and lock, design, bench and coverage of release 1.0 (the same bench; the coverage of the ECO's summary bits is left to the release run); the flow through placement with both modes timed, the floorplan and scan check and its bad case, the equivalence proof, the sign-off command's equivalence and structure checks on the placed netlist, and the early sign-off run. Release 1.0's mutant figures and the release configuration's coverage stand in the release run and in `make signoff` |
 | `make gds` | every stage from the RTL to the GDS of release 1.0, each rebuilt only when its inputs' content changes |
 | `make eco1-source`, `eco1-synth`, `eco1-logic`, `eco1-layout` | the patched copy, its resynthesis, the ECO logic alone and the ECO stage on the routed 1.0 database (eco/eco1.mk) |
 | `make gds CONFIG=odtu_slice_eco1` | the same for release 1.1, through the ECO stage |
