@@ -1646,10 +1646,12 @@ module odtu_slice_tb;
     end
   endtask
 
-  // Events of every channel of one parity of its number cleared, then every channel read. A
-  // channel number differs from each number one bit away in parity, so a clear taken by a
-  // neighbour shows on a channel that keeps its counts.
+  // Every channel's events read, those of each channel of one parity of its number cleared, and
+  // every channel read again. A channel number differs from each number one bit away in parity,
+  // so a clear taken by a neighbour shows on a channel that keeps its counts.
   task automatic clear_events_of_parity(int nums[$], bit parity, string group);
+    foreach (nums[i])
+      check_events(nums[i], group);
     foreach (nums[i])
       if ($countones(nums[i]) % 2 == parity)
         clear_chan_events(nums[i]);
