@@ -51,7 +51,7 @@ diff -ruN a/tb/odtu_slice_tb.sv b/tb/odtu_slice_tb.sv
      if (bench_aligned && period_valid)
        check(longint'(data[31:16]) == (last_period > 65535 ? 65535 : last_period), group,
              $sformatf("period %0d, expected %0d", data[31:16], last_period));
-@@ -3575,6 +3577,156 @@
+@@ -3577,6 +3579,156 @@
      check_model_end("pairs_end", 1'b0, 1'b0);
    endtask
  
@@ -208,7 +208,7 @@ diff -ruN a/tb/odtu_slice_tb.sv b/tb/odtu_slice_tb.sv
    initial begin : main
      string tests [$];
      int    from;
-@@ -3615,6 +3767,7 @@
+@@ -3617,6 +3769,7 @@
          "jc_layout":        test_jc_layout();
          "fill_limit":       test_fill_limit();
          "empty_channel":    test_empty_channel();
