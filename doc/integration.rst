@@ -409,7 +409,9 @@ Open weaknesses
   the CLK pin of an ICGx8DC clock gate, where the router's V1 cut stands beside the cell's
   own V1 cut to the pin's M2 strap, so the net is one node and nothing is open or shorted
   (run loops-01). The router's DRC and the sign-off routing check pass.
-* The bench of release 1.2 misses the overall mutant bar on two of five other draws
-  (run mutants-03), so its figures on the default draw overstate its strength.
+* The bench of release 1.3 holds the mutant bars on the default draw and on six others
+  (run mutants-04), but each draw leaves survivors that no run reaches: grant timing that
+  the model does not follow, a fill limit that only a channel of 24 slots or more meets,
+  and others listed with their reasons in mutants-04.
 * The crossing entry for the scan-mode reset bypass is taken on its reason and is not
   verified by the sign-off command.

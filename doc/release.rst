@@ -1,6 +1,54 @@
 Releases of odtu_slice
 ======================
 
+Release 1.3
+-----------
+
+Release 1.3 changes the bench and nothing else. It is cut from commit 06eecf9. The RTL, the
+ECO patches' design changes, the flow and both databases are those of release 1.1, and
+``make signoff`` and ``make handoff`` build the same hand-off set.
+
+What changed
+~~~~~~~~~~~~
+
+* ``test=channels`` stops the upper half of the channels by a lost synchronization while
+  the lower half runs, as well as the other way round, so that every channel runs while the
+  channel sixteen numbers from it stops; every channel decodes a Cm change while it runs;
+  the GMP error counts of each channel are cleared after a JC that changed its Cm, when it
+  holds a CnD, and read back with its context; and the events of every channel are read,
+  cleared by the parity of the channel number, and read again, so that a clear taken by a
+  neighbouring number shows (mutants-04).
+* The ECO's bench patch was regenerated on the new bench with the same changed lines.
+* The test runs two multiframes longer, so the bench grew from 1,490,518 to 1,547,877
+  cycles in its twelve runs. The workload run is unchanged, and with it the recorded bench
+  and power figures.
+* CI runs the coverage check on release 1.0's configuration beside its bench, and the
+  release configuration's function job builds one model fewer beside its mutant check.
+
+Verdict
+~~~~~~~
+
+VERDICT
+
+Mutant draws
+~~~~~~~~~~~~
+
+On the RTL of release 1.0 the new bench catches 26, 26, 26, 27 and 28 of 30 on seeds 7, 23,
+29, 101 and 43, which were used while writing the tests, and 30 of 30 on seed 61, measured
+once; in control it catches 17, 18, 19, 19, 17 and 18 of 20. Both bars hold on every draw
+(mutants-04). On the default draw it catches 28 of 30 and 20 of 20 on both configurations
+(release-1.3).
+
+Open and unchecked
+~~~~~~~~~~~~~~~~~~
+
+* Every draw leaves survivors; those that no run reaches are listed with their reasons in
+  mutants-04, and those that a test can reach have their next test named there.
+* CI's time with coverage moved to release 1.0's function job was not measured on an idle
+  machine; ci-04's 1,224 s, 24 s over the aim, is that of the bench of release 1.2.
+* Everything listed open for release 1.1 below still stands, except the bench's figures on
+  other draws, which mutants-04 replaces.
+
 Release 1.2
 -----------
 

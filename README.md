@@ -13,13 +13,17 @@ The picture is the final database of release 1.1 with only the clock trunk and H
 wired (`make picture CONFIG=odtu_slice_eco1`); the fully routed picture is
 `doc/odtu_slice_layout.png`.
 
-**Release 1.2**, cut from commit 7b59b28, is release 1.1 with a stronger bench: two
-tests give every channel number two words in one cycle, its own JC sequence, stops by a
-wrong MSI and by a lost synchronization, and counter clears beside other channels
-(runs/mutants-03.rst). The RTL, the ECO and both databases are those of release 1.1. In the
-release run release-1.2, from a clean checkout, both configurations gave **SIGNOFF PASS**
-under the release bars (30 and 29 checks) and every own check passed. The bench holds the
-mutant bars on the default draw and on three of five other draws, not on seeds 23 and 29.
+**Release 1.3**, cut from commit 06eecf9, is release 1.1 with the bench strengthened
+again: its channels test stops each half of the channels while the other half runs, sends
+Cm changes while every channel runs, clears error counts after a Cm change and clears
+events by the parity of the channel number (runs/mutants-04.rst). The RTL, the ECO and both
+databases are those of release 1.1. In the release run release-1.3, from a clean checkout,
+both configurations gave **SIGNOFF PASS** under the release bars (30 and 29 checks) and
+every own check passed. The bench holds the mutant bars on the default draw and on six
+other draws, one of them measured once.
+
+**Release 1.2** (commit 7b59b28) added the bench's channels and pairs tests
+(runs/mutants-03.rst); its bench missed the overall mutant bar on seeds 23 and 29.
 
 **Release 1.1**, cut from commit 28622af with the bench's probe count of 6429848 (doc/release.rst), adds four summary bits to
 `GLOBAL_STATUS` and is made as an ECO on the routed layout of release 1.0: 403 cells in the
@@ -60,10 +64,10 @@ rest on their typical-only view and are estimates.
 | Router markers, DRC deck, LVS | clean | 0 markers; DRC pass on the default draw and on seeds 7, 11, 13 and 17 (165 of 260 windows); LVS pass | eco1-01, signoff-05, drc-01 |
 | Static IR drop, each rail | at most 2.5% | 1.55% on VDD, 1.40% on VSS (estimate) | release-1.1 |
 | Throughput of the workload | 2.0 slot words a cycle | 2.0 | release-1.1 |
-| Coverage | 90% of lines and branches | 99.5% and 98.6% | release-1.2 |
+| Coverage | 90% of lines and branches | 99.5% and 98.6% | release-1.3 |
 | Power on the workload | | 101.4 mW (estimate, typical-only macro view) | release-1.1 |
-| Mutants, default draw, bench of release 1.2 | 85% of 30, 70% of 20 in control | 28 of 30, 20 of 20 on both configurations | release-1.2 |
-| Mutants, other draws of the 1.0 RTL, bench of release 1.2 | the same bars on any draw | seed 7: 26 of 30 and 17 of 20; seed 23: 25 of 30 (fail) and 18 of 20; seed 29: 24 of 30 (fail) and 19 of 20; seed 101: 27 of 30 and 17 of 20; seed 43, against which no test was written: 27 of 30 and 16 of 20 (release 1.1's bench: 25, 22, 23 and 26 of 30 on seeds 7, 23, 29 and 101) | mutants-03 |
+| Mutants, default draw, bench of release 1.3 | 85% of 30, 70% of 20 in control | 28 of 30, 20 of 20 on both configurations | release-1.3 |
+| Mutants, other draws of the 1.0 RTL, bench of release 1.3 | the same bars on any draw | seed 7: 26 of 30 and 17 of 20; seed 23: 26 of 30 and 18 of 20; seed 29: 26 of 30 and 19 of 20; seed 101: 27 of 30 and 19 of 20; seed 43: 28 of 30 and 17 of 20; seed 61, against which no test was written: 30 of 30 and 18 of 20 (release 1.2's bench: 26, 25, 24, 27 and 27 of 30 on seeds 7, 23, 29, 101 and 43) | mutants-04 |
 | CI time, fresh clone | 20 minutes | passed in 1,224 s on an idle machine with the bench of release 1.2 (over the aim by 24 s) | ci-04 |
 
 ## Closed and open
@@ -87,21 +91,22 @@ Closed:
 
 Open, none of them a failing check of the sign-off command:
 
-* The bench does not hold the overall mutant bar on every draw: 25 of 30 on seed 23 and
-  24 of 30 on seed 29, against 85%, while seeds 7, 101 and 43 (the last measured once,
-  with no test written against it) pass both bars. The survivors are listed with their
-  causes in mutants-03: the alignment-loss term of a channel's events (which the
-  specification leaves open), the phase accumulator's start value (which the model does
-  not time), clock gates fed from an inverted clock input (undecided), a pending count of
-  64, a slot flush that needs the upper half of the channels to stop while the lower half
-  runs, the sink's update on an error-count clear taken too early in the channels test,
-  and others. Those that a test can reach have their next test named there. On the
-  default draw the saturating status counter (254 underflows, 4.9 M cycles) and the
-  settle flag's reset term survive.
-* The bench's twelve runs take 1.49 M cycles, 18.6% more than release 1.1's, which makes
+* Each mutant draw leaves survivors that no run reaches, though every draw measured holds
+  both bars (mutants-04): the alignment-loss term of a channel's events (which the
+  specification leaves open), the phase accumulator's start value and credits left
+  pending at a stop (which the model does not time), clock gates fed from an inverted
+  clock input (undecided), a pending count of 64, a fill limit that only a channel of 24
+  slots or more meets, a slot flush that needs the slot to belong to the channel sixteen
+  numbers away, and others. Those that a test can reach have their next test named there.
+  On the default draw the saturating status counter (254 underflows, 4.9 M cycles) and
+  the settle flag's reset term survive.
+* The bench's twelve runs take 1.55 M cycles, 23% more than release 1.1's, which makes
   the gate simulations and mutant checks slower by about as much. CI passed in 1,224 s on
-  an idle machine, 24 s over its 20-minute aim, with the release configuration's mutant
-  check the critical path (ci-04).
+  an idle machine with the bench of release 1.2, 24 s over its 20-minute aim, with the
+  release configuration's mutant check the critical path (ci-04). Since release 1.3 CI runs
+  the coverage check on release 1.0's configuration instead, so that the mutant check's
+  model builds beside one other model, not two; CI's time with that change was not
+  measured on an idle machine.
 * The loop corrects each channel's fill once a multiframe, so the multiframe period may
   change by at most 0.2% between multiframes (0.4% empties a one-slot channel).
 * Chip wires may end anywhere on a reserved track as far as the block's supply shapes go.
