@@ -28,7 +28,12 @@ What changed
 Verdict
 ~~~~~~~
 
-VERDICT
+The release run release-1.3 is one ``make signoff SIGNOFF_ARGS=--release`` call in a fresh
+clone of commit 06eecf9. Both databases came out with the DEF checksums of release 1.1.
+``odtu_slice_eco1`` gave SIGNOFF PASS under the release bars with 30 checks passed, and
+``odtu_slice`` with 29, and every own check of both passed with its bad case failing. The
+run took 161 minutes and ended with exit status 0. Coverage is 99.5% of lines and 98.6% of
+branches on both configurations, and every other figure is that of release 1.1.
 
 Mutant draws
 ~~~~~~~~~~~~
