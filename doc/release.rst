@@ -49,8 +49,8 @@ Open and unchecked
 
 * Every draw leaves survivors; those that no run reaches are listed with their reasons in
   mutants-04, and those that a test can reach have their next test named there.
-* CI's time with coverage moved to release 1.0's function job was not measured on an idle
-  machine; ci-04's 1,224 s, 24 s over the aim, is that of the bench of release 1.2.
+* CI passed in 1,454 s on an idle machine, 254 s over its 20-minute aim (ci-05); moving
+  the coverage check to release 1.0's function job did not shorten it.
 * Everything listed open for release 1.1 below still stands, except the bench's figures on
   other draws, which mutants-04 replaces.
 

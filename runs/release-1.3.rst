@@ -72,4 +72,4 @@ Not run or not judged
 * The scan-mode reset bypass crossing is taken on its reason and not verified.
 * The mutant check drew the default set only. Other draws of the same bench are in
   mutants-04.
-* CI was not run on this commit on an idle machine.
+* CI ran on the records' commit a977d94 after this run, alone on the machine (ci-05).

@@ -68,7 +68,7 @@ rest on their typical-only view and are estimates.
 | Power on the workload | | 101.4 mW (estimate, typical-only macro view) | release-1.1 |
 | Mutants, default draw, bench of release 1.3 | 85% of 30, 70% of 20 in control | 28 of 30, 20 of 20 on both configurations | release-1.3 |
 | Mutants, other draws of the 1.0 RTL, bench of release 1.3 | the same bars on any draw | seed 7: 26 of 30 and 17 of 20; seed 23: 26 of 30 and 18 of 20; seed 29: 26 of 30 and 19 of 20; seed 101: 27 of 30 and 19 of 20; seed 43: 28 of 30 and 17 of 20; seed 61, against which no test was written: 30 of 30 and 18 of 20 (release 1.2's bench: 26, 25, 24, 27 and 27 of 30 on seeds 7, 23, 29, 101 and 43) | mutants-04 |
-| CI time, fresh clone | 20 minutes | passed in 1,224 s on an idle machine with the bench of release 1.2 (over the aim by 24 s) | ci-04 |
+| CI time, fresh clone | 20 minutes | passed in 1,454 s on an idle machine with the bench of release 1.3 (over the aim by 254 s; 1,224 s with the bench of release 1.2 in ci-04) | ci-05 |
 
 ## Closed and open
 
@@ -101,12 +101,11 @@ Open, none of them a failing check of the sign-off command:
   On the default draw the saturating status counter (254 underflows, 4.9 M cycles) and
   the settle flag's reset term survive.
 * The bench's twelve runs take 1.55 M cycles, 23% more than release 1.1's, which makes
-  the gate simulations and mutant checks slower by about as much. CI passed in 1,224 s on
-  an idle machine with the bench of release 1.2, 24 s over its 20-minute aim, with the
-  release configuration's mutant check the critical path (ci-04). Since release 1.3 CI runs
-  the coverage check on release 1.0's configuration instead, so that the mutant check's
-  model builds beside one other model, not two; CI's time with that change was not
-  measured on an idle machine.
+  the gate simulations and mutant checks slower by about as much. CI passed in 1,454 s on
+  an idle machine with the bench of release 1.3, 254 s over its 20-minute aim, with the
+  release configuration's mutant check the critical path (ci-05). Moving the coverage check
+  to release 1.0's configuration did not shorten it (1,224 s in ci-04 with the bench of
+  release 1.2).
 * The loop corrects each channel's fill once a multiframe, so the multiframe period may
   change by at most 0.2% between multiframes (0.4% empties a one-slot channel).
 * Chip wires may end anywhere on a reserved track as far as the block's supply shapes go.
