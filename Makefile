@@ -87,7 +87,7 @@ SIGNOFF_CONFIGS := $(RELEASE_CONFIG) $(DESIGN)
 OWN_CHECKS := check-rules check-rules-bad check-clock check-clock-bad scan-flush scan-flush-bad \
   xprop xprop-bad reset-probes reset-probes-bad check-handoff check-handoff-bad integration-trial integration-trial-bad
 OWN_CHECKS_odtu_slice := check-layout check-layout-bad $(OWN_CHECKS)
-OWN_CHECKS_odtu_slice_eco1 := $(OWN_CHECKS) eco1-bench-bad
+OWN_CHECKS_odtu_slice_eco1 := $(OWN_CHECKS) eco1-bench-bad eco1-check-clock-spacing eco1-check-clock-spacing-bad
 
 # The own checks run beside the sign-off command, which is given most of the cores, and their
 # log is printed when both have ended.

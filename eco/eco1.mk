@@ -93,6 +93,7 @@ $(ECO1_LAYOUT_OUT): $(ECO1_LAYOUT_DIR)/inputs.sha256
 	START_DIR=$(FLOW_DIR)/eco ECO1_LOGIC_NETLIST=$(ECO1_LOGIC_OUT) ECO1_LAYOUT_DIR=$(@D) \
 	  $(call run_layout,eco/eco1_layout.tcl) > $(@D)/eco1.log 2>&1 || { tail -20 $(@D)/eco1.log; exit 1; }
 	@grep -E '^eco1:' $(@D)/eco1.log
+	@python3 eco/route_log_check.py $(@D)/eco1.log || { rm -f $@; exit 1; }
 	python3 eco/rerouted_nets.py --start $(FLOW_DIR)/eco/$(DESIGN).def --eco $(@D)/$(DESIGN).def \
 	  --out $(@D)/rerouted_nets.txt
 
@@ -133,7 +134,28 @@ eco1-check-clock: $(ECO1_LAYOUT_OUT)
 	grep -hE '^(corner|insertion|skew|FAIL|ERROR)' $(ECO1_CHECK_DIR)/clock_slow.log $(ECO1_CHECK_DIR)/clock_typical.log \
 	  $(ECO1_CHECK_DIR)/clock_fast.log; exit $$status
 
-.PHONY: eco1-routed-timing eco1-check-rules eco1-check-clock
+# CLOCK RULE SPACING
+# The router's report (DRT-9801) is what the stage judges. This check measures the same from the
+# database's shapes: the rule paths of every clock net against all other routed metal. Its bad
+# case draws a wire beside a clock net at the layer's own spacing, and the stage's log check
+# must fail on the router's lines of the release 1.1 ECO stage.
+eco1_rule_spacing = CHECK_ODB=$(ECO1_LAYOUT_OUT) CHECK_REPORT=$(ECO1_CHECK_DIR)/clock_rule_spacing$(1).txt CHECK_BAD=$(2) \
+  $(call run_layout,eco/clock_rule_spacing.tcl) > $(ECO1_CHECK_DIR)/clock_rule_spacing$(1).log 2>&1
+
+eco1-check-clock-spacing: $(ECO1_LAYOUT_OUT)
+	@mkdir -p $(ECO1_CHECK_DIR)
+	@$(call eco1_rule_spacing,,0) || { tail -3 $(ECO1_CHECK_DIR)/clock_rule_spacing.log; exit 1; }
+	@grep '^clock rule spacing:' $(ECO1_CHECK_DIR)/clock_rule_spacing.log
+
+eco1-check-clock-spacing-bad: $(ECO1_LAYOUT_OUT)
+	@mkdir -p $(ECO1_CHECK_DIR)
+	@if $(call eco1_rule_spacing,_bad,1); then echo "the clock rule check passed a wire beside a clock net"; exit 1; fi
+	@grep '^clock rule spacing:' $(ECO1_CHECK_DIR)/clock_rule_spacing_bad.log
+	@grep -q '^clock rule spacing: .* [1-9][0-9]* places' $(ECO1_CHECK_DIR)/clock_rule_spacing_bad.log
+	@if python3 eco/route_log_check.py tests/cases/eco1_route_clock_rule_spacing.log; then \
+	  echo "the stage's log check passed metal inside a clock rule's spacing"; exit 1; fi
+
+.PHONY: eco1-routed-timing eco1-check-rules eco1-check-clock eco1-check-clock-spacing eco1-check-clock-spacing-bad
 
 # BAD CASE
 # The patched bench must fail on a copy whose summary takes the MSI alarm without the mismatch

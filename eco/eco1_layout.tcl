@@ -350,6 +350,23 @@ foreach net [$block getNets] {
 }
 puts "eco1: [llength $held] nets held as routed, [llength $freed] beside new cells left free"
 
+# CLOCK RULE CLEARANCE
+# The router holds a net to the spacing of its own non-default rule, but keeps only the layer's
+# spacing from a held clock wire, whose rule it no longer sees. Each net of the change therefore
+# routes under a rule of its own with the clock rules' spacing on M6 and M7, which keeps it off
+# the clock wires' double spacing. The rule is taken off again once the route is done.
+create_ndr -name ${prefix}clock_clearance -spacing {M6:M7 *2}
+set clearance [$block findNonDefaultRule ${prefix}clock_clearance]
+set cleared {}
+foreach name [dict keys $touched] {
+  set net [$block findNet $name]
+  if {[$net getNonDefaultRule] eq "NULL"} {
+    $net setNonDefaultRule $clearance
+    lappend cleared $net
+  }
+}
+puts "eco1: [llength $cleared] nets of the change routed with the clock rules' spacing on M6 and M7"
+
 detailed_route -output_drc $report/drc.rpt -verbose 1
 set drc_file [open $report/drc.rpt]
 set markers [regexp -all {violation type:} [read $drc_file]]
@@ -361,6 +378,9 @@ foreach item $held {
   odb::dbSWire_destroy $swire
   $net clearSpecial
   $wire attach $net
+}
+foreach net $cleared {
+  $net setNonDefaultRule NULL
 }
 
 # The whole layout is checked again once the held nets have their own wires back.
