@@ -380,6 +380,27 @@ one enters the mismatch state, sets its sticky alarm bit, and squelches its chan
 that is enabled and not waiting. A later matching MSI clears the mismatch state. The whole
 byte is compared.
 
+The mismatch state (``SLOT_STATUS`` bit 8) changes only when the slot's PSI byte arrives,
+once a multiframe:
+
+* A used slot (``SLOT_CFG`` bit 31 set) takes the outcome of the compare: 1 on a mismatch,
+  0 on a match.
+* A slot that is not used has no expected MSI, so its state is cleared, and its alarm bit
+  is left as it is. The received MSI is stored all the same.
+* Between two PSI bytes the state holds, whatever is written to the slot's configuration.
+  A slot that stops being used while in mismatch (its ``SLOT_CFG`` is written with bit 31
+  clear, which moves it out of its channel's slot list) keeps bit 8 set until its next PSI
+  byte, which clears it. A new expected MSI, or a slot that becomes used, is likewise
+  compared first at the slot's next PSI byte.
+* Disabling a channel leaves its slots used, so their MSIs are still compared and the
+  state and alarm go on as before; only the squelch needs an enabled channel.
+
+The state is thus always the outcome of the last PSI byte received, and software that
+changes a slot's configuration finds the outcome for the new configuration one
+multiframe later, the same wait as for any compare. The status summary counts no slot
+that is not used, so a state that lingers on such a slot never raises bit 1 of
+``GLOBAL_STATUS``.
+
 FIFOs
 -----
 
@@ -414,6 +435,21 @@ loop updates every channel, all within 100 cycles:
 
 KP and KI are the shift counts in ``LOOP_CFG`` (8 and 4 after reset). A new R applies
 from the cycle after the loop writes it.
+
+T is measured only over a whole multiframe seen aligned: at a multiframe start that ends
+such a multiframe. The first multiframe start after the slice acquires or regains
+alignment ends no such multiframe and measures nothing. ``GLOBAL_STATUS`` bits 31:16
+read the last period measured, and change only when a new one is measured:
+
+* from a core reset until the first period is measured, that is until the second
+  multiframe start after alignment is acquired, T reads 0, which no measured period can
+  give;
+* after an alignment loss, T keeps the last period measured before the loss until the
+  second multiframe start after alignment is regained.
+
+A zero thus tells software that no period has been measured since the reset, and a value
+is always the length of one whole aligned multiframe. This matches the start condition of
+a channel, which waits for a measured period.
 
 Because T is measured in every multiframe, R follows the valid density of the input from
 77% of cycles up to every cycle. R is set from the multiframe before, so T may change by at
