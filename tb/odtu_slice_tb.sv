@@ -608,8 +608,10 @@ module odtu_slice_tb;
       slot = 2 * (int'(gen_mfas) - 2) + lane;
       msi  = msi_sent(slot);
       rx_msi[slot] = msi;
-      if (!cfg_slot_used[slot])
+      if (!cfg_slot_used[slot]) begin
+        msi_mismatch[slot] = 1'b0;
         continue;
+      end
       if (msi != cfg_slot_msi[slot]) begin
         msi_mismatch[slot] = 1'b1;
         msi_alarm[slot]    = 1'b1;
@@ -1033,6 +1035,14 @@ module odtu_slice_tb;
     enable_channel(chan);
   endtask
 
+  task automatic write_slot_cfg(int slot, bit used, int chan, int next, logic [7:0] msi);
+    reg_write(REG_SLOT_CFG + 12'(slot), {used, 7'b0, msi, 2'b00, 6'(next), 2'b00, 6'(chan)});
+    cfg_slot_used[slot] = used;
+    cfg_slot_chan[slot] = chan;
+    cfg_slot_msi[slot]  = msi;
+    cfg_slot_next[slot] = next;
+  endtask
+
   // STATUS CHECKS
   task automatic check_chan_status(int chan, int state, string group);
     logic [31:0] data;
@@ -1231,6 +1241,19 @@ module odtu_slice_tb;
     check_chan_cnd(chan, group);
     check_events(chan, group);
     check_gmp_errors(chan, group);
+  endtask
+
+  function automatic logic [31:0] slot_status_model(int slot);
+    return {22'b0, msi_alarm[slot], msi_mismatch[slot], rx_msi[slot]};
+  endfunction
+
+  // SLOT_STATUS against a value given by the test, which the model must give too
+  task automatic expect_slot_status(int slot, bit alarm, bit mismatch, logic [7:0] msi, string group, string what);
+    logic [31:0] expected;
+    expected = {22'b0, alarm, mismatch, msi};
+    check(slot_status_model(slot) == expected, "model", $sformatf("%s: model %h, expected %h", what,
+                                                                  slot_status_model(slot), expected));
+    expect_reg(REG_SLOT_STATUS + 12'(slot), expected, 32'hFFFF_FFFF, group, what);
   endtask
 
   task automatic check_slot_model(int slot, string group);
@@ -2164,13 +2187,20 @@ module odtu_slice_tb;
     add_channel(8,  '{20, 27}, 500, 1);
     add_channel(12, '{30, 31, 32, 33}, 700, 3);
     add_channel(16, '{4, 6, 8}, 900, 2);
+    add_channel(28, '{34, 37}, 600, 1);
     set_cm(8, 2, 501);
     setup_channel(1);
     setup_channel(2);
     setup_channel(8);
     setup_channel(12);
     write_slots(16);
+    setup_channel(28);
+    write_slot_cfg(38, 1'b0, 28, 38, 8'h5A);
     stream_start();
+
+    // Channel 28 keeps its slots when it is disabled before its start
+    wait_frame(0, 19);
+    disable_channel(28);
 
     wait_frame(1, 1);
     enable_channel(16);
@@ -2206,6 +2236,16 @@ module odtu_slice_tb;
     check_chan_status(2, 1, "msi");
     check_chan_status(12, 0, "disable");
 
+    // Wrong MSIs on both slots of the disabled channel 28, then slot 37 no longer used
+    msi_override[34] = int'(msi_of(28) ^ 8'h20);
+    msi_override[37] = int'(msi_of(28) ^ 8'h04);
+    wait_frame(1, 19);
+    expect_slot_status(34, 1'b1, 1'b1, msi_of(28) ^ 8'h20, "msi_state", "SLOT_STATUS 34 of a disabled channel");
+    expect_slot_status(37, 1'b1, 1'b1, msi_of(28) ^ 8'h04, "msi_state", "SLOT_STATUS 37 of a disabled channel");
+    write_slot_cfg(37, 1'b0, 28, 34, msi_of(28));
+    expect_slot_status(37, 1'b1, 1'b1, msi_of(28) ^ 8'h04, "msi_state", "SLOT_STATUS 37 right after it left use");
+    msi_override[34] = -1;
+
     wait_frame(2, 0);
     wait_cycles(300);
     check_start_rate(16, "rate");
@@ -2220,6 +2260,12 @@ module odtu_slice_tb;
     expect_reg(REG_SLOT_STATUS + 12'd13, {22'b0, 1'b1, 1'b0, msi_of(2)}, 32'hFFFF_FFFF, "msi", "alarm after writing 0");
     reg_write(REG_SLOT_STATUS + 12'd13, 32'h0000_0200);
     expect_reg(REG_SLOT_STATUS + 12'd13, {22'b0, 1'b0, 1'b0, msi_of(2)}, 32'hFFFF_FFFF, "msi", "alarm after writing 1");
+    expect_slot_status(38, 1'b0, 1'b0, 8'h80, "msi_state", "SLOT_STATUS 38, not used, expecting another MSI");
+
+    // Slot 34 matches again, and the wrong MSI of slot 37, now unused, clears its state
+    wait_frame(2, 19);
+    expect_slot_status(34, 1'b1, 1'b0, msi_of(28), "msi_state", "SLOT_STATUS 34 of a disabled channel after a matching MSI");
+    expect_slot_status(37, 1'b1, 1'b0, msi_of(28) ^ 8'h04, "msi_state", "SLOT_STATUS 37 after its next PSI byte");
 
     wait_frame(3, 0);
     wait_cycles(300);
@@ -2232,6 +2278,7 @@ module odtu_slice_tb;
       check_chan_cm(nums[i], "cm");
     end
     check_events(12, "events");
+    check_events(28, "events");
   endtask
 
   // Underflow from a gap in the input, then overflow from the long period it leaves, on every
