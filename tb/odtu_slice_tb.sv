@@ -167,6 +167,8 @@ module odtu_slice_tb;
   int          align_losses;
   longint      mf_cycle [MAX_MF];
   longint      last_period;
+  longint      period_before;          // T before the last change, which a read on its way may still return
+  longint      period_changed;
   longint      start_rate [MAX_CHAN];
   int          start_rate_mf [MAX_CHAN];
   logic [31:0] loop_cfg;
@@ -497,8 +499,10 @@ module odtu_slice_tb;
       bench_aligned = 1'b1;
     mf_cycle[mf % MAX_MF] = cycle;
     if (bench_aligned && aligned_prev_start) begin
-      period_valid = 1'b1;
-      last_period  = cycle - mf_cycle[(mf + MAX_MF - 1) % MAX_MF];
+      period_valid   = 1'b1;
+      period_before  = last_period;
+      period_changed = cycle;
+      last_period    = cycle - mf_cycle[(mf + MAX_MF - 1) % MAX_MF];
     end
     aligned_prev_start = bench_aligned;
 
@@ -1157,13 +1161,27 @@ module odtu_slice_tb;
                     ch.sink.crc9_errors));
   endtask
 
+  function automatic longint period_field(longint period);
+    return period > 65535 ? 65535 : period;
+  endfunction
+
+  // A new T may land while the read is on its way, so the one before it is accepted then.
+  function automatic void check_period(logic [15:0] period, longint sent, string group);
+    bit racing;
+    racing = period_changed >= sent;
+    check(longint'(period) == period_field(last_period)
+          || (racing && longint'(period) == period_field(period_before)), group,
+          $sformatf("T read %0d, expected %0d%s", period, period_field(last_period),
+                    racing ? $sformatf(" or %0d", period_field(period_before)) : ""));
+  endfunction
+
   task automatic check_global(string group);
     logic [31:0] data;
+    longint      sent;
+    sent = cycle;
     reg_read(REG_GLOBAL_STATUS, data);
     check(data[0] == bench_aligned, group, $sformatf("aligned %0d, expected %0d", data[0], bench_aligned));
-    if (bench_aligned && period_valid)
-      check(longint'(data[31:16]) == (last_period > 65535 ? 65535 : last_period), group,
-            $sformatf("period %0d, expected %0d", data[31:16], last_period));
+    check_period(data[31:16], sent, group);
   endtask
 
   // Call outside the frame that carries the slot's JC
@@ -1377,6 +1395,9 @@ module odtu_slice_tb;
     acquire_pending    = 1'b1;
     aligned_prev_start = 1'b0;
     period_valid       = 1'b0;
+    last_period        = 0;
+    period_before      = 0;
+    period_changed     = cycle;
     align_losses       = 0;
     loop_cfg           = LOOP_CFG_RESET;
   endfunction
@@ -2008,7 +2029,7 @@ module odtu_slice_tb;
     logic [11:0] addrs [9] = '{12'h005, 12'h0FF, 12'h128, 12'h13F, 12'h168, 12'h1A8, 12'h1E8, 12'h3C0, 12'hFFF};
 
     // Reset values
-    expect_reg(REG_GLOBAL_STATUS, 0, 32'h0000_0001, "reset_values", "GLOBAL_STATUS");
+    check_global("reset_values");
     expect_reg(REG_ALIGN_LOSS, 0, 32'hFFFF_FFFF, "reset_values", "ALIGN_LOSS");
     expect_reg(REG_LOOP_CFG, LOOP_CFG_RESET, 32'hFFFF_FFFF, "reset_values", "LOOP_CFG");
     expect_reg(REG_CFG_ERROR, 0, 32'hFFFF_FFFF, "reset_values", "CFG_ERROR");
