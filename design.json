@@ -69,7 +69,7 @@
       "+test=config,empty_channel,channels",
       "+test=squelch,fill_limit",
       "+test=align",
-      "+test=core_reset,reset_values",
+      "+test=core_reset,reset_values,status_reset",
       "+test=ring_reset,ring_reset_short,pairs",
       "+test=reset_race,reset_phase,reset_toggle",
       "+test=full_rate,density_step"

@@ -56,6 +56,9 @@ module odtu_slice_tb;
   localparam int     RESET_EDGES  = 3;         // registers take a reset at this rising edge after the pin falls
   localparam int     BURSTS [6]   = '{30, 44, 37, 26, 48, 37};
   localparam int     GAPS [6]     = '{9, 13, 11, 8, 14, 11};
+  localparam int     LINEUP_EDGES = 10;        // ring_clk rising edges from a request's first byte to its hand-over
+  localparam real    LINEUP_LEAD  = 2.5;       // core periods at least from a lined-up release to the hand-over
+  localparam int     FIRST_ACCESS = 7;         // earliest core access, in cycles after core_rst_n rises
 
   // RUN CONTROL AND REPORTING
   string  test_name;
@@ -104,9 +107,13 @@ module odtu_slice_tb;
     forever #2.0 ring_clk = ~ring_clk;
   end
 
+  realtime core_edge;                          // last rising edge of core_clk
+
   initial cycle = 0;
-  always @(posedge core_clk)
-    cycle <= cycle + 1;
+  always @(posedge core_clk) begin
+    cycle     <= cycle + 1;
+    core_edge = $realtime;
+  end
 
   // STREAM SOURCE STATE
   bit          gen_on;
@@ -215,6 +222,10 @@ module odtu_slice_tb;
   longint      ring_taken;             // requests answered by the core since ring_rst_n last fell
   longint      core_quiet_from;        // tx_valid stays low in these cycles
   longint      core_quiet_to;
+
+  // Core accesses counted by the probes, when a probe file is bound
+  longint      access_seen;
+  longint      access_cycle;
 
   // FIFO fill seen over the ring
   bit          fill_sampling;
@@ -885,6 +896,12 @@ module odtu_slice_tb;
 
   always @(negedge ring_rst_n)
     ring_taken = 0;
+
+  always @(negedge core_clk)
+    if (probe_accesses != access_seen) begin
+      access_seen  = probe_accesses;
+      access_cycle = cycle;
+    end
 
   task automatic ring_send(logic [111:0] frame, int bytes = 7);
     for (int i = 0; i < bytes; i++) begin
@@ -3002,6 +3019,135 @@ module odtu_slice_tb;
     end
   endtask
 
+  // A read whose request reaches the core as a core reset ends. The node hands a request over on
+  // the tenth rising edge of ring_clk from the frame's start, so the frame starts where that edge
+  // falls mid-way between two core edges. core_rst_n falls after the eighth edge, too late for
+  // the node to answer not ready on its own, and rises on the last falling edge of core_clk at
+  // least `lead` core periods before the hand-over. Only a bound probe file shows the access.
+  task automatic read_across_reset(input logic [11:0] addr, input real lead, output int status,
+                                   output logic [31:0] data, output longint release_cycle, output longint taken);
+    longint  accesses;
+    realtime handover;
+    real     phase;
+    while (ring_busy)
+      @(negedge ring_clk);
+    do begin
+      @(negedge ring_clk);
+      handover = $realtime + LINEUP_EDGES * RING_PERIOD - RING_PERIOD / 2.0;
+      phase    = (handover - core_edge) / period_ns;
+      phase    = phase - $floor(phase);
+    end while (phase < 0.25 || phase > 0.75);
+    accesses = probe_accesses;
+    fork
+      ring_access(1'b0, addr, '0, status, data);
+      begin
+        repeat (LINEUP_EDGES - 2) @(posedge ring_clk);
+        @(negedge core_clk);
+        reset_cycle = cycle;
+        core_rst_n  = 1'b0;
+        core_reset_model();
+        @(negedge core_clk);
+        while ($realtime + period_ns <= handover - lead * period_ns)
+          @(negedge core_clk);
+        core_rst_n        = 1'b1;
+        core_reset_settle = 2;
+        release_cycle     = cycle;
+      end
+    join
+    taken = probe_accesses > accesses ? access_cycle - release_cycle : -1;
+  endtask
+
+  task automatic note_lineup(string what, int status, longint taken);
+    if (probe_count == 0) begin
+      $display("NOTE %s read across a core reset: status %0d, in the earliest cycle a core access can have %s", what,
+               status, "(its number is not seen: no probe is bound inside the design)");
+      return;
+    end
+    $display("NOTE %s read across a core reset: status %0d, taken by the core in cycle %0d after core_rst_n rose", what,
+             status, taken);
+    check(taken == FIRST_ACCESS, "status_reset_timing",
+          $sformatf("%s read taken in cycle %0d after core_rst_n rose, expected %0d", what, taken, FIRST_ACCESS));
+  endtask
+
+  // GLOBAL_STATUS and a SLOT_STATUS in mismatch read in the first cycle in which the core takes
+  // an access after a core reset, then T through acquisition, an alignment loss and the regain.
+  // Every multiframe has a length of its own, so that each T differs from the one before.
+  task automatic test_status_reset();
+    int          status;
+    int          base;
+    int          mf;
+    longint      release_cycle;
+    longint      taken;
+    longint      first_period;
+    logic [31:0] data;
+    valid_mode = VALID_SPREAD;
+    for (int m = 0; m < MAX_MF; m++)
+      mf_gaps[m] = 20 + 37 * (m % 7);
+    mfas_mode = 1;
+
+    // With core_rst_n rising one cycle later the request meets the core's settling cycles and
+    // is answered not ready, so the same lineup below is taken in the earliest cycle.
+    read_across_reset(REG_GLOBAL_STATUS, LINEUP_LEAD - 1.0, status, data, release_cycle, taken);
+    check(status == RING_NOT_READY, "status_reset_timing",
+          $sformatf("read with core_rst_n rising one cycle later: status %0d, expected not ready", status));
+    $display("NOTE read with core_rst_n rising one cycle later: status %0d", status);
+
+    // A slot in mismatch and a measured T before the reset
+    write_slot_cfg(2, 1'b1, 5, 2, msi_of(5));
+    stream_start();
+    base = gen_mf;
+    wait_frame(base + 1, 2);
+    check(msi_mismatch[2] && msi_alarm[2] && last_period > 0, "bench", "slot 2 in no mismatch, or no T, before the reset");
+    check_global("status_reset");
+    expect_reg(REG_SLOT_STATUS + 12'd2, slot_status_model(2), 32'hFFFF_FFFF, "status_reset", "SLOT_STATUS 2 before the reset");
+
+    gen_on = 1'b0;
+    read_across_reset(REG_GLOBAL_STATUS, LINEUP_LEAD, status, data, release_cycle, taken);
+    note_lineup("GLOBAL_STATUS", status, taken);
+    check(status == RING_DONE && data[15:0] == 16'h0000, "status_reset",
+          $sformatf("GLOBAL_STATUS first after the reset: status %0d, bits 15:0 read %h, expected 0", status, data[15:0]));
+    check_period(data[31:16], release_cycle, "status_reset");
+
+    // The slot in mismatch again, and its status read first after another reset
+    stream_start();
+    mf = gen_mf;
+    write_slot_cfg(2, 1'b1, 5, 2, msi_of(5));
+    check(gen_mf == mf && gen_frame < 1, "bench", "slot 2 configured after its PSI byte");
+    wait_frame(mf, 2);
+    check(msi_mismatch[2] && msi_alarm[2], "bench", "slot 2 in no mismatch before the second reset");
+    expect_reg(REG_SLOT_STATUS + 12'd2, slot_status_model(2), 32'hFFFF_FFFF, "status_reset",
+               "SLOT_STATUS 2 before the second reset");
+    gen_on = 1'b0;
+    read_across_reset(REG_SLOT_STATUS + 12'd2, LINEUP_LEAD, status, data, release_cycle, taken);
+    note_lineup("SLOT_STATUS 2", status, taken);
+    check(status == RING_DONE && data == 0, "status_reset",
+          $sformatf("SLOT_STATUS 2 first after the reset: status %0d, read %h, expected 0", status, data));
+
+    // T after acquisition, over an OMFI error in mf + 1 and after the regain at the start of mf + 4
+    stream_start();
+    mf = gen_mf;
+    inj_omfi_mf    = mf + 1;
+    inj_omfi_frame = 2;
+    inj_omfi_lane  = 1;
+    regain_mf      = mf + 4;
+    wait_frame(mf, 1);
+    check(last_period == 0, "bench", "T measured at the first start after acquisition");
+    check_global("status_reset");
+    wait_frame(mf + 1, 1);
+    first_period = last_period;
+    check_global("status_reset");
+    wait_frame(mf + 1, 3);
+    expect_reg(REG_ALIGN_LOSS, 1, 32'hFFFF_FFFF, "status_reset", "ALIGN_LOSS after an OMFI error");
+    check_global("status_reset");
+    wait_frame(mf + 4, 1);
+    check(bench_aligned && last_period == first_period, "bench", "alignment not regained in mf + 4, or T changed");
+    check_global("status_reset");
+    wait_frame(mf + 5, 1);
+    check(last_period != first_period, "bench", $sformatf("T of %0d in mf + 4 and in mf + 5", last_period));
+    check_global("status_reset");
+    $display("NOTE T of %0d before the alignment loss and %0d after the regain", first_period, last_period);
+  endtask
+
   // Ring reset alone in traffic
   task automatic test_ring_reset();
     int          nums [2] = '{2, 27};
@@ -3676,6 +3822,7 @@ module odtu_slice_tb;
         "squelch":          test_squelch();
         "align":            test_align();
         "core_reset":       test_core_reset();
+        "status_reset":     test_status_reset();
         "ring_reset":       test_ring_reset();
         "reset_race":       test_reset_race();
         "reset_phase":      test_reset_phase();
