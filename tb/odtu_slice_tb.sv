@@ -56,6 +56,9 @@ module odtu_slice_tb;
   localparam int     RESET_EDGES  = 3;         // registers take a reset at this rising edge after the pin falls
   localparam int     BURSTS [6]   = '{30, 44, 37, 26, 48, 37};
   localparam int     GAPS [6]     = '{9, 13, 11, 8, 14, 11};
+  localparam int     LINEUP_EDGES = 10;        // ring_clk rising edges from a request's first byte to its hand-over
+  localparam real    LINEUP_LEAD  = 2.5;       // core periods at least from a lined-up release to the hand-over
+  localparam int     FIRST_ACCESS = 7;         // earliest core access, in cycles after core_rst_n rises
 
   // RUN CONTROL AND REPORTING
   string  test_name;
@@ -104,9 +107,13 @@ module odtu_slice_tb;
     forever #2.0 ring_clk = ~ring_clk;
   end
 
+  realtime core_edge;                          // last rising edge of core_clk
+
   initial cycle = 0;
-  always @(posedge core_clk)
-    cycle <= cycle + 1;
+  always @(posedge core_clk) begin
+    cycle     <= cycle + 1;
+    core_edge = $realtime;
+  end
 
   // STREAM SOURCE STATE
   bit          gen_on;
@@ -167,6 +174,8 @@ module odtu_slice_tb;
   int          align_losses;
   longint      mf_cycle [MAX_MF];
   longint      last_period;
+  longint      period_before;          // T before the last change, which a read on its way may still return
+  longint      period_changed;
   longint      start_rate [MAX_CHAN];
   int          start_rate_mf [MAX_CHAN];
   logic [31:0] loop_cfg;
@@ -213,6 +222,10 @@ module odtu_slice_tb;
   longint      ring_taken;             // requests answered by the core since ring_rst_n last fell
   longint      core_quiet_from;        // tx_valid stays low in these cycles
   longint      core_quiet_to;
+
+  // Core accesses counted by the probes, when a probe file is bound
+  longint      access_seen;
+  longint      access_cycle;
 
   // FIFO fill seen over the ring
   bit          fill_sampling;
@@ -497,8 +510,10 @@ module odtu_slice_tb;
       bench_aligned = 1'b1;
     mf_cycle[mf % MAX_MF] = cycle;
     if (bench_aligned && aligned_prev_start) begin
-      period_valid = 1'b1;
-      last_period  = cycle - mf_cycle[(mf + MAX_MF - 1) % MAX_MF];
+      period_valid   = 1'b1;
+      period_before  = last_period;
+      period_changed = cycle;
+      last_period    = cycle - mf_cycle[(mf + MAX_MF - 1) % MAX_MF];
     end
     aligned_prev_start = bench_aligned;
 
@@ -608,8 +623,10 @@ module odtu_slice_tb;
       slot = 2 * (int'(gen_mfas) - 2) + lane;
       msi  = msi_sent(slot);
       rx_msi[slot] = msi;
-      if (!cfg_slot_used[slot])
+      if (!cfg_slot_used[slot]) begin
+        msi_mismatch[slot] = 1'b0;
         continue;
+      end
       if (msi != cfg_slot_msi[slot]) begin
         msi_mismatch[slot] = 1'b1;
         msi_alarm[slot]    = 1'b1;
@@ -880,6 +897,12 @@ module odtu_slice_tb;
   always @(negedge ring_rst_n)
     ring_taken = 0;
 
+  always @(negedge core_clk)
+    if (probe_accesses != access_seen) begin
+      access_seen  = probe_accesses;
+      access_cycle = cycle;
+    end
+
   task automatic ring_send(logic [111:0] frame, int bytes = 7);
     for (int i = 0; i < bytes; i++) begin
       @(negedge ring_clk);
@@ -1033,6 +1056,14 @@ module odtu_slice_tb;
     enable_channel(chan);
   endtask
 
+  task automatic write_slot_cfg(int slot, bit used, int chan, int next, logic [7:0] msi);
+    reg_write(REG_SLOT_CFG + 12'(slot), {used, 7'b0, msi, 2'b00, 6'(next), 2'b00, 6'(chan)});
+    cfg_slot_used[slot] = used;
+    cfg_slot_chan[slot] = chan;
+    cfg_slot_msi[slot]  = msi;
+    cfg_slot_next[slot] = next;
+  endtask
+
   // STATUS CHECKS
   task automatic check_chan_status(int chan, int state, string group);
     logic [31:0] data;
@@ -1147,13 +1178,27 @@ module odtu_slice_tb;
                     ch.sink.crc9_errors));
   endtask
 
+  function automatic longint period_field(longint period);
+    return period > 65535 ? 65535 : period;
+  endfunction
+
+  // A new T may land while the read is on its way, so the one before it is accepted then.
+  function automatic void check_period(logic [15:0] period, longint sent, string group);
+    bit racing;
+    racing = period_changed >= sent;
+    check(longint'(period) == period_field(last_period)
+          || (racing && longint'(period) == period_field(period_before)), group,
+          $sformatf("T read %0d, expected %0d%s", period, period_field(last_period),
+                    racing ? $sformatf(" or %0d", period_field(period_before)) : ""));
+  endfunction
+
   task automatic check_global(string group);
     logic [31:0] data;
+    longint      sent;
+    sent = cycle;
     reg_read(REG_GLOBAL_STATUS, data);
     check(data[0] == bench_aligned, group, $sformatf("aligned %0d, expected %0d", data[0], bench_aligned));
-    if (bench_aligned && period_valid)
-      check(longint'(data[31:16]) == (last_period > 65535 ? 65535 : last_period), group,
-            $sformatf("period %0d, expected %0d", data[31:16], last_period));
+    check_period(data[31:16], sent, group);
   endtask
 
   // Call outside the frame that carries the slot's JC
@@ -1231,6 +1276,19 @@ module odtu_slice_tb;
     check_chan_cnd(chan, group);
     check_events(chan, group);
     check_gmp_errors(chan, group);
+  endtask
+
+  function automatic logic [31:0] slot_status_model(int slot);
+    return {22'b0, msi_alarm[slot], msi_mismatch[slot], rx_msi[slot]};
+  endfunction
+
+  // SLOT_STATUS against a value given by the test, which the model must give too
+  task automatic expect_slot_status(int slot, bit alarm, bit mismatch, logic [7:0] msi, string group, string what);
+    logic [31:0] expected;
+    expected = {22'b0, alarm, mismatch, msi};
+    check(slot_status_model(slot) == expected, "model", $sformatf("%s: model %h, expected %h", what,
+                                                                  slot_status_model(slot), expected));
+    expect_reg(REG_SLOT_STATUS + 12'(slot), expected, 32'hFFFF_FFFF, group, what);
   endtask
 
   task automatic check_slot_model(int slot, string group);
@@ -1354,6 +1412,9 @@ module odtu_slice_tb;
     acquire_pending    = 1'b1;
     aligned_prev_start = 1'b0;
     period_valid       = 1'b0;
+    last_period        = 0;
+    period_before      = 0;
+    period_changed     = cycle;
     align_losses       = 0;
     loop_cfg           = LOOP_CFG_RESET;
   endfunction
@@ -1985,7 +2046,7 @@ module odtu_slice_tb;
     logic [11:0] addrs [9] = '{12'h005, 12'h0FF, 12'h128, 12'h13F, 12'h168, 12'h1A8, 12'h1E8, 12'h3C0, 12'hFFF};
 
     // Reset values
-    expect_reg(REG_GLOBAL_STATUS, 0, 32'h0000_0001, "reset_values", "GLOBAL_STATUS");
+    check_global("reset_values");
     expect_reg(REG_ALIGN_LOSS, 0, 32'hFFFF_FFFF, "reset_values", "ALIGN_LOSS");
     expect_reg(REG_LOOP_CFG, LOOP_CFG_RESET, 32'hFFFF_FFFF, "reset_values", "LOOP_CFG");
     expect_reg(REG_CFG_ERROR, 0, 32'hFFFF_FFFF, "reset_values", "CFG_ERROR");
@@ -2164,13 +2225,20 @@ module odtu_slice_tb;
     add_channel(8,  '{20, 27}, 500, 1);
     add_channel(12, '{30, 31, 32, 33}, 700, 3);
     add_channel(16, '{4, 6, 8}, 900, 2);
+    add_channel(28, '{34, 37}, 600, 1);
     set_cm(8, 2, 501);
     setup_channel(1);
     setup_channel(2);
     setup_channel(8);
     setup_channel(12);
     write_slots(16);
+    setup_channel(28);
+    write_slot_cfg(38, 1'b0, 28, 38, 8'h5A);
     stream_start();
+
+    // Channel 28 keeps its slots when it is disabled before its start
+    wait_frame(0, 19);
+    disable_channel(28);
 
     wait_frame(1, 1);
     enable_channel(16);
@@ -2206,6 +2274,16 @@ module odtu_slice_tb;
     check_chan_status(2, 1, "msi");
     check_chan_status(12, 0, "disable");
 
+    // Wrong MSIs on both slots of the disabled channel 28, then slot 37 no longer used
+    msi_override[34] = int'(msi_of(28) ^ 8'h20);
+    msi_override[37] = int'(msi_of(28) ^ 8'h04);
+    wait_frame(1, 19);
+    expect_slot_status(34, 1'b1, 1'b1, msi_of(28) ^ 8'h20, "msi_state", "SLOT_STATUS 34 of a disabled channel");
+    expect_slot_status(37, 1'b1, 1'b1, msi_of(28) ^ 8'h04, "msi_state", "SLOT_STATUS 37 of a disabled channel");
+    write_slot_cfg(37, 1'b0, 28, 34, msi_of(28));
+    expect_slot_status(37, 1'b1, 1'b1, msi_of(28) ^ 8'h04, "msi_state", "SLOT_STATUS 37 right after it left use");
+    msi_override[34] = -1;
+
     wait_frame(2, 0);
     wait_cycles(300);
     check_start_rate(16, "rate");
@@ -2220,6 +2298,12 @@ module odtu_slice_tb;
     expect_reg(REG_SLOT_STATUS + 12'd13, {22'b0, 1'b1, 1'b0, msi_of(2)}, 32'hFFFF_FFFF, "msi", "alarm after writing 0");
     reg_write(REG_SLOT_STATUS + 12'd13, 32'h0000_0200);
     expect_reg(REG_SLOT_STATUS + 12'd13, {22'b0, 1'b0, 1'b0, msi_of(2)}, 32'hFFFF_FFFF, "msi", "alarm after writing 1");
+    expect_slot_status(38, 1'b0, 1'b0, 8'h80, "msi_state", "SLOT_STATUS 38, not used, expecting another MSI");
+
+    // Slot 34 matches again, and the wrong MSI of slot 37, now unused, clears its state
+    wait_frame(2, 19);
+    expect_slot_status(34, 1'b1, 1'b0, msi_of(28), "msi_state", "SLOT_STATUS 34 of a disabled channel after a matching MSI");
+    expect_slot_status(37, 1'b1, 1'b0, msi_of(28) ^ 8'h04, "msi_state", "SLOT_STATUS 37 after its next PSI byte");
 
     wait_frame(3, 0);
     wait_cycles(300);
@@ -2232,6 +2316,7 @@ module odtu_slice_tb;
       check_chan_cm(nums[i], "cm");
     end
     check_events(12, "events");
+    check_events(28, "events");
   endtask
 
   // Underflow from a gap in the input, then overflow from the long period it leaves, on every
@@ -2934,6 +3019,135 @@ module odtu_slice_tb;
     end
   endtask
 
+  // A read whose request reaches the core as a core reset ends. The node hands a request over on
+  // the tenth rising edge of ring_clk from the frame's start, so the frame starts where that edge
+  // falls mid-way between two core edges. core_rst_n falls after the eighth edge, too late for
+  // the node to answer not ready on its own, and rises on the last falling edge of core_clk at
+  // least `lead` core periods before the hand-over. Only a bound probe file shows the access.
+  task automatic read_across_reset(input logic [11:0] addr, input real lead, output int status,
+                                   output logic [31:0] data, output longint release_cycle, output longint taken);
+    longint  accesses;
+    realtime handover;
+    real     phase;
+    while (ring_busy)
+      @(negedge ring_clk);
+    do begin
+      @(negedge ring_clk);
+      handover = $realtime + LINEUP_EDGES * RING_PERIOD - RING_PERIOD / 2.0;
+      phase    = (handover - core_edge) / period_ns;
+      phase    = phase - $floor(phase);
+    end while (phase < 0.25 || phase > 0.75);
+    accesses = probe_accesses;
+    fork
+      ring_access(1'b0, addr, '0, status, data);
+      begin
+        repeat (LINEUP_EDGES - 2) @(posedge ring_clk);
+        @(negedge core_clk);
+        reset_cycle = cycle;
+        core_rst_n  = 1'b0;
+        core_reset_model();
+        @(negedge core_clk);
+        while ($realtime + period_ns <= handover - lead * period_ns)
+          @(negedge core_clk);
+        core_rst_n        = 1'b1;
+        core_reset_settle = 2;
+        release_cycle     = cycle;
+      end
+    join
+    taken = probe_accesses > accesses ? access_cycle - release_cycle : -1;
+  endtask
+
+  task automatic note_lineup(string what, int status, longint taken);
+    if (probe_count == 0) begin
+      $display("NOTE %s read across a core reset: status %0d, in the earliest cycle a core access can have %s", what,
+               status, "(its number is not seen: no probe is bound inside the design)");
+      return;
+    end
+    $display("NOTE %s read across a core reset: status %0d, taken by the core in cycle %0d after core_rst_n rose", what,
+             status, taken);
+    check(taken == FIRST_ACCESS, "status_reset_timing",
+          $sformatf("%s read taken in cycle %0d after core_rst_n rose, expected %0d", what, taken, FIRST_ACCESS));
+  endtask
+
+  // GLOBAL_STATUS and a SLOT_STATUS in mismatch read in the first cycle in which the core takes
+  // an access after a core reset, then T through acquisition, an alignment loss and the regain.
+  // Every multiframe has a length of its own, so that each T differs from the one before.
+  task automatic test_status_reset();
+    int          status;
+    int          base;
+    int          mf;
+    longint      release_cycle;
+    longint      taken;
+    longint      first_period;
+    logic [31:0] data;
+    valid_mode = VALID_SPREAD;
+    for (int m = 0; m < MAX_MF; m++)
+      mf_gaps[m] = 20 + 37 * (m % 7);
+    mfas_mode = 1;
+
+    // With core_rst_n rising one cycle later the request meets the core's settling cycles and
+    // is answered not ready, so the same lineup below is taken in the earliest cycle.
+    read_across_reset(REG_GLOBAL_STATUS, LINEUP_LEAD - 1.0, status, data, release_cycle, taken);
+    check(status == RING_NOT_READY, "status_reset_timing",
+          $sformatf("read with core_rst_n rising one cycle later: status %0d, expected not ready", status));
+    $display("NOTE read with core_rst_n rising one cycle later: status %0d", status);
+
+    // A slot in mismatch and a measured T before the reset
+    write_slot_cfg(2, 1'b1, 5, 2, msi_of(5));
+    stream_start();
+    base = gen_mf;
+    wait_frame(base + 1, 2);
+    check(msi_mismatch[2] && msi_alarm[2] && last_period > 0, "bench", "slot 2 in no mismatch, or no T, before the reset");
+    check_global("status_reset");
+    expect_reg(REG_SLOT_STATUS + 12'd2, slot_status_model(2), 32'hFFFF_FFFF, "status_reset", "SLOT_STATUS 2 before the reset");
+
+    gen_on = 1'b0;
+    read_across_reset(REG_GLOBAL_STATUS, LINEUP_LEAD, status, data, release_cycle, taken);
+    note_lineup("GLOBAL_STATUS", status, taken);
+    check(status == RING_DONE && data[15:0] == 16'h0000, "status_reset",
+          $sformatf("GLOBAL_STATUS first after the reset: status %0d, bits 15:0 read %h, expected 0", status, data[15:0]));
+    check_period(data[31:16], release_cycle, "status_reset");
+
+    // The slot in mismatch again, and its status read first after another reset
+    stream_start();
+    mf = gen_mf;
+    write_slot_cfg(2, 1'b1, 5, 2, msi_of(5));
+    check(gen_mf == mf && gen_frame < 1, "bench", "slot 2 configured after its PSI byte");
+    wait_frame(mf, 2);
+    check(msi_mismatch[2] && msi_alarm[2], "bench", "slot 2 in no mismatch before the second reset");
+    expect_reg(REG_SLOT_STATUS + 12'd2, slot_status_model(2), 32'hFFFF_FFFF, "status_reset",
+               "SLOT_STATUS 2 before the second reset");
+    gen_on = 1'b0;
+    read_across_reset(REG_SLOT_STATUS + 12'd2, LINEUP_LEAD, status, data, release_cycle, taken);
+    note_lineup("SLOT_STATUS 2", status, taken);
+    check(status == RING_DONE && data == 0, "status_reset",
+          $sformatf("SLOT_STATUS 2 first after the reset: status %0d, read %h, expected 0", status, data));
+
+    // T after acquisition, over an OMFI error in mf + 1 and after the regain at the start of mf + 4
+    stream_start();
+    mf = gen_mf;
+    inj_omfi_mf    = mf + 1;
+    inj_omfi_frame = 2;
+    inj_omfi_lane  = 1;
+    regain_mf      = mf + 4;
+    wait_frame(mf, 1);
+    check(last_period == 0, "bench", "T measured at the first start after acquisition");
+    check_global("status_reset");
+    wait_frame(mf + 1, 1);
+    first_period = last_period;
+    check_global("status_reset");
+    wait_frame(mf + 1, 3);
+    expect_reg(REG_ALIGN_LOSS, 1, 32'hFFFF_FFFF, "status_reset", "ALIGN_LOSS after an OMFI error");
+    check_global("status_reset");
+    wait_frame(mf + 4, 1);
+    check(bench_aligned && last_period == first_period, "bench", "alignment not regained in mf + 4, or T changed");
+    check_global("status_reset");
+    wait_frame(mf + 5, 1);
+    check(last_period != first_period, "bench", $sformatf("T of %0d in mf + 4 and in mf + 5", last_period));
+    check_global("status_reset");
+    $display("NOTE T of %0d before the alignment loss and %0d after the regain", first_period, last_period);
+  endtask
+
   // Ring reset alone in traffic
   task automatic test_ring_reset();
     int          nums [2] = '{2, 27};
@@ -3608,6 +3822,7 @@ module odtu_slice_tb;
         "squelch":          test_squelch();
         "align":            test_align();
         "core_reset":       test_core_reset();
+        "status_reset":     test_status_reset();
         "ring_reset":       test_ring_reset();
         "reset_race":       test_reset_race();
         "reset_phase":      test_reset_phase();
