@@ -67,6 +67,7 @@ module odtu_slice_tb;
   int     n_chan;
   int     fail_count;
   longint first_fail_cycle;
+  int     stop_fail_count;
   string  group_order[$];
   int     group_checks[string];
   int     group_fails[string];
@@ -80,8 +81,10 @@ module odtu_slice_tb;
     end
     group_checks[group]++;
     if (!ok) begin
-      if (fail_count == 0)
+      if (stop_fail_count == 0 && group != "period")
         first_fail_cycle = cycle;
+      if (group != "period")
+        stop_fail_count++;
       group_fails[group]++;
       fail_count++;
       if (group_fails[group] <= 12)
@@ -847,8 +850,10 @@ module odtu_slice_tb;
   endfunction
 
   // A failing run ends soon after its first mismatch, so that mutants that fail cost little.
+  // Misses of T alone let the run go on to its end: releases 1.0 and 1.1 load T at every
+  // multiframe start, and their misses must not hide the rest of the run's checks.
   always @(negedge core_clk)
-    if (fail_count > 0 && cycle > first_fail_cycle + 2000)
+    if (stop_fail_count > 0 && cycle > first_fail_cycle + 2000)
       finish_run();
 
   always @(negedge core_clk) begin
@@ -1187,8 +1192,8 @@ module odtu_slice_tb;
     bit racing;
     racing = period_changed >= sent;
     check(longint'(period) == period_field(last_period)
-          || (racing && longint'(period) == period_field(period_before)), group,
-          $sformatf("T read %0d, expected %0d%s", period, period_field(last_period),
+          || (racing && longint'(period) == period_field(period_before)), "period",
+          $sformatf("%s: T read %0d, expected %0d%s", group, period, period_field(last_period),
                     racing ? $sformatf(" or %0d", period_field(period_before)) : ""));
   endfunction
 
