@@ -2,7 +2,7 @@
 +++ b/design.json
 @@ -72,7 +72,7 @@
        "+test=align",
-       "+test=core_reset,reset_values",
+       "+test=core_reset,reset_values,status_reset",
        "+test=ring_reset,ring_reset_short,pairs",
 -      "+test=reset_race,reset_phase,reset_toggle",
 +      "+test=reset_race,reset_phase,reset_toggle,summary",
@@ -42,16 +42,16 @@ diff -ruN a/tb/odtu_model.sv b/tb/odtu_model.sv
 diff -ruN a/tb/odtu_slice_tb.sv b/tb/odtu_slice_tb.sv
 --- a/tb/odtu_slice_tb.sv
 +++ b/tb/odtu_slice_tb.sv
-@@ -1151,6 +1151,8 @@
-     logic [31:0] data;
+@@ -1203,6 +1203,8 @@
+     sent = cycle;
      reg_read(REG_GLOBAL_STATUS, data);
      check(data[0] == bench_aligned, group, $sformatf("aligned %0d, expected %0d", data[0], bench_aligned));
 +    check(data[15:1] == {11'd0, model_summary()}, group,
 +          $sformatf("status summary %b in bits 15:1 %h, model %b", data[4:1], data[15:1], model_summary()));
-     if (bench_aligned && period_valid)
-       check(longint'(data[31:16]) == (last_period > 65535 ? 65535 : last_period), group,
-             $sformatf("period %0d, expected %0d", data[31:16], last_period));
-@@ -3577,6 +3579,156 @@
+     check_period(data[31:16], sent, group);
+   endtask
+ 
+@@ -3796,6 +3798,156 @@
      check_model_end("pairs_end", 1'b0, 1'b0);
    endtask
  
@@ -208,7 +208,7 @@ diff -ruN a/tb/odtu_slice_tb.sv b/tb/odtu_slice_tb.sv
    initial begin : main
      string tests [$];
      int    from;
-@@ -3617,6 +3769,7 @@
+@@ -3837,6 +3989,7 @@
          "jc_layout":        test_jc_layout();
          "fill_limit":       test_fill_limit();
          "empty_channel":    test_empty_channel();
