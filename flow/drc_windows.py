@@ -15,10 +15,13 @@ parser = argparse.ArgumentParser()
 parser.add_argument("--columns", type=int, default=20)
 parser.add_argument("--rows", type=int, default=13)
 parser.add_argument("--layer", type=int, default=25, help="GDS layer that marks a window's cells (V1)")
+parser.add_argument("--list", help="file that gets each run's windows, one run a line")
+parser.add_argument("--unchecked", help="file that gets the windows that no run drew")
 parser.add_argument("runs", nargs="+", help="drc folders of sign-off runs")
 args = parser.parse_args()
 
 seen = {}
+listing = []
 for run in args.runs:
     files = sorted(glob.glob(os.path.join(run, "window*.gds")))
     if not files:
@@ -43,5 +46,15 @@ for run in args.runs:
     for window in windows:
         seen.setdefault(window, []).append(run)
     print(f"{run}: {len(windows)} windows")
+    listing.append(f"{run} " + " ".join(f"{c},{r}" for c, r in sorted(windows)))
 
 print(f"distinct windows: {len(seen)} of {args.columns * args.rows}")
+if args.list:
+    with open(args.list, "w") as out:
+        out.write("\n".join(listing) + "\n")
+if args.unchecked:
+    with open(args.unchecked, "w") as out:
+        for column in range(args.columns):
+            for row in range(args.rows):
+                if (column, row) not in seen:
+                    out.write(f"{column},{row}\n")
