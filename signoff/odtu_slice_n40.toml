@@ -1,0 +1,80 @@
+include = "signoff/odtu_slice_n40.limits.toml"
+name = "odtu_slice_n40"
+design = "build/odtu_slice_n40/design.json"
+
+[vars]
+layout = "build/odtu_slice_n40/flow/eco/odtu_slice.def"
+
+[files]
+synth = "build/odtu_slice_n40/flow/synth/odtu_slice.v"
+def = "$layout"
+gds = "build/odtu_slice_n40/flow/gds/odtu_slice.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# MACROS
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["tb/models/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["tb/models/fakeregfile_64x64.sv"]
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are inserted after the floorplan, and the RTL ties the scan outputs low"
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["core_rst_n"]
+to = ["u_core_rst_sync.seen_n", "u_cdc.u_core_rst_ring_sync.seen_n"]
+reason = "the core reset pin clears only the first flop of each reset synchronizer, which passes both edges through two plain flops in its own clock"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["ring_rst_n"]
+to = ["u_ring_rst_sync.seen_n", "u_cdc.u_ring_rst_core_sync.seen_n"]
+reason = "the ring reset pin clears only the first flop of each reset synchronizer, which passes both edges through two plain flops in its own clock"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["u_core_rst_sync.rst_local", "u_ring_rst_sync.rst_local"]
+reason = "each side's synchronized reset reaches the other side only through the clear of a reset synchronizer there"
+
+[[crossing]]
+scheme = "other"
+modes = ["func"]
+from = ["core_rst_n", "ring_rst_n"]
+reason = "in scan mode the reset synchronizers pass their pin straight to the registers so that the tester controls reset; scan_mode is held at 0 in the functional mode, which cuts this path"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cdc.request_toggle", "u_cdc.ack_toggle"]
+reason = "request and acknowledge toggles of the ring-to-core handshake, each into a two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.frame"]
+to = ["u_cdc.access_addr", "u_cdc.access_wdata", "u_cdc.access_write"]
+reason = "the request frame is held by the ring node until the acknowledge, and the core takes it only on the synchronized request toggle"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.access_rdata", "u_regs.access_status", "u_cdc.ack_not_ready"]
+to = ["u_ring_node.frame"]
+reason = "the answer is held by the core until the next request, and the ring node takes it only on the synchronized acknowledge toggle"
