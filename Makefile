@@ -20,6 +20,7 @@ include tests/checks.mk
 include flow/handoff.mk
 include flow/trial.mk
 include eco/eco1.mk
+include n40/n40.mk
 
 all: timing
 

@@ -1,0 +1,85 @@
+# DERIVATIVE ODTU_SLICE_N40
+# Release 1.1's function with the channel count of n40/settings.mk, laid out anew. Its source is
+# a patched copy of rtl/, tb/ and design.json, and everything of this configuration is built
+# under N40_DIR. No stage of releases 1.0 and 1.1 reads the settings file.
+N40 := odtu_slice_n40
+N40_SETTINGS := n40/settings.mk
+include $(N40_SETTINGS)
+
+N40_DIR := build/$(N40)
+N40_SRC := $(N40_DIR)/src
+N40_FLOW_DIR := $(N40_DIR)/flow
+N40_PATCHES := eco/odtu_slice_eco1_1_rtl.patch eco/odtu_slice_eco1_2_bench.patch $(sort $(wildcard n40/$(N40)_*.patch))
+N40_DESIGN := $(N40_DIR)/design.json
+N40_RTL_LIST := $(N40_DIR)/rtl_files.txt
+N40_TOP_RTL := $(N40_SRC)/rtl/$(DESIGN).sv
+N40_COPIED := design.json $(sort $(wildcard rtl/*.sv tb/*.sv tb/models/*.sv))
+N40_CHANNEL_CHECK := python3 n40/check_channels.py --channels $(N40_CHANNELS)
+
+# PATCHED COPY
+# Release 1.1's patches, then the derivative's own, in name order and with no fuzz. The channel
+# count then replaces the top's N_CHAN default, which every module below takes from the top, and
+# the copy is refused unless that default equals the setting.
+$(N40_DIR)/source.sha256: $(N40_PATCHES) $(N40_COPIED) $(N40_SETTINGS) eco/relocate_design.py n40/check_channels.py FORCE
+	@mkdir -p $(@D)
+	@{ sha256sum $(filter-out FORCE,$^); echo 'N_CHAN=$(N40_CHANNELS)'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(N40) source: inputs changed"; fi
+
+$(N40_DESIGN) $(N40_RTL_LIST) &: $(N40_DIR)/source.sha256
+	@rm -rf $(N40_SRC) $(N40_DESIGN) && mkdir -p $(N40_SRC)
+	cp -r rtl tb design.json $(N40_SRC)/
+	@for patch in $(N40_PATCHES); do \
+	  echo "applying $$patch"; \
+	  patch -s -p1 --fuzz=0 --no-backup-if-mismatch -d $(N40_SRC) < $$patch || { echo "$$patch does not apply"; exit 1; }; \
+	done
+	sed -i 's/^\( *parameter int N_CHAN = \)[0-9][0-9]*$$/\1$(N40_CHANNELS)/' $(N40_TOP_RTL)
+	$(N40_CHANNEL_CHECK) --rtl $(N40_TOP_RTL)
+	python3 eco/relocate_design.py --design $(N40_SRC)/design.json --copy $(N40_SRC) --out $(N40_DESIGN) \
+	  --rtl-list $(N40_RTL_LIST)
+
+n40-source: $(N40_DESIGN)
+
+# SYNTHESIS
+# The flow's synthesis of the copy. N_CHAN is given from the settings, because the make variable
+# of that name holds release 1.0's count. A netlist whose per-channel registers do not match the
+# setting is removed, so the build stops there.
+N40_SYNTH_DIR := $(N40_FLOW_DIR)/synth
+N40_SYNTH_OUT := $(N40_SYNTH_DIR)/$(DESIGN).v
+
+$(N40_SYNTH_DIR)/inputs.sha256: $(N40_DIR)/source.sha256 tools/synth.tcl $(SDC_FILES) FORCE
+	@mkdir -p $(@D)
+	@{ sha256sum $(filter-out FORCE,$^); echo 'N_CHAN=$(N40_CHANNELS) $(STD_LIB_FILES) $(MACRO_LIB_FILES)'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(N40) synth: inputs changed"; fi
+
+$(N40_SYNTH_OUT): $(N40_SYNTH_DIR)/inputs.sha256 $(N40_RTL_LIST)
+	@rm -rf $(@D)/stages
+	RTL_FILES="$$(cat $(N40_RTL_LIST))" N_CHAN=$(N40_CHANNELS) SYNTH_TOP=$(DESIGN) SYNTH_SDC=$(SDC_FUNC) SYNTH_DEFINES= \
+	  SYNTH_DIR=$(@D) $(run_synthesis) > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
+	@grep -E '^(cells|registers|area) ' $(@D)/synth_results.txt
+	@$(N40_CHANNEL_CHECK) --rtl $(N40_TOP_RTL) --netlist $@ > $(@D)/channels.log 2>&1; status=$$?; \
+	  grep -E '^(MISS|channels:)' $(@D)/channels.log; [ $$status -eq 0 ] || { rm -f $@; exit 1; }
+
+n40-synth: $(N40_SYNTH_OUT)
+
+# CHANNEL COUNT
+# The copy and its netlist against the setting. The same check must fail on release 1.0's RTL
+# and netlist (32 channels) against the setting, and on the derivative's netlist against 32.
+N40_CHECK_DIR := $(N40_DIR)/checks
+
+n40-check-channels: $(N40_SYNTH_OUT)
+	$(N40_CHANNEL_CHECK) --rtl $(N40_TOP_RTL) --netlist $(N40_SYNTH_OUT)
+
+n40-check-channels-bad: $(SYNTH_OUT) $(N40_SYNTH_OUT)
+	@mkdir -p $(N40_CHECK_DIR)
+	@if $(N40_CHANNEL_CHECK) --rtl rtl/$(DESIGN).sv --netlist $(SYNTH_OUT) > $(N40_CHECK_DIR)/channels_bad.log 2>&1; then \
+	  echo "the channel check passed release 1.0's RTL and netlist"; exit 1; fi
+	@grep -E '^(MISS|channels:)' $(N40_CHECK_DIR)/channels_bad.log
+	@grep -q '^MISS rtl: N_CHAN default 32, setting $(N40_CHANNELS)$$' $(N40_CHECK_DIR)/channels_bad.log \
+	  && grep -q '^MISS netlist: u_regs.cfg_chan_enable: channels 32 to $(shell expr $(N40_CHANNELS) - 1) absent' \
+	    $(N40_CHECK_DIR)/channels_bad.log
+	@if python3 n40/check_channels.py --channels 32 --netlist $(N40_SYNTH_OUT) > $(N40_CHECK_DIR)/channels_above.log 2>&1; then \
+	  echo "the channel check passed the derivative's netlist against 32 channels"; exit 1; fi
+	@grep -E '^(MISS netlist: u_regs|channels:)' $(N40_CHECK_DIR)/channels_above.log
+	@grep -q '^MISS netlist: u_regs.cfg_chan_enable: channels 32 to [0-9]* above the setting 32$$' $(N40_CHECK_DIR)/channels_above.log
+
+.PHONY: n40-source n40-synth n40-check-channels n40-check-channels-bad
