@@ -6,6 +6,7 @@ EQUIVALENCE_TOOL := eqcheck
 
 run_synthesis = $(SYNTHESIS_TOOL) tools/synth.tcl
 run_eco_synthesis = $(SYNTHESIS_TOOL) tools/synth_eco.tcl
+run_unit_synthesis = $(SYNTHESIS_TOOL) tools/synth_units.tcl
 run_layout = LAYOUT_HOOKS=$(LAYOUT_HOOKS_FILE) $(LAYOUT_TOOL) -exit $(1)
 
 # The layout tool's own report of a stage that wrote a database it cannot read back otherwise.
@@ -15,18 +16,19 @@ layout_log_errors = grep -E '^(\[ERROR|Error:)' $(1)
 # The placed netlist, with scan stitched, against the RTL: scan outputs come off both sides and
 # scan_en and scan_mode are held low. The checker refuses inputs beside its working folder and
 # paths through links, so it runs in the real folder with its inputs one level below.
-# The folder, netlist, RTL and synthesis stages can be given on make's command line, so that
-# another configuration's netlist is proved against its own RTL.
+# The folder, netlist, RTL, channel count and synthesis stages can be given on make's command
+# line, so that another configuration's netlist is proved against its own RTL.
 EQ_DIR ?= $(FLOW_DIR)/equivalence
 EQ_BUDGET_S ?= 3600
 
 EQ_NETLIST ?= $(FLOW_DIR)/place/$(DESIGN).v
 EQ_RTL_FILES ?= $(RTL_FILES)
 EQ_STAGES ?= $(FLOW_DIR)/synth/stages
+EQ_N_CHAN ?= $(N_CHAN)
 
 equivalence: $(EQ_NETLIST)
 	@rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/in
-	$(SYNTHESIS_TOOL) ref --top $(DESIGN) -G N_CHAN=$(N_CHAN) \
+	$(SYNTHESIS_TOOL) ref --top $(DESIGN) -G N_CHAN=$(EQ_N_CHAN) \
 	  $(foreach lib,$(STD_LIB_FILES) $(MACRO_LIB_FILES),--lib $(lib)) \
 	  $(foreach port,$(SCAN_OUTPUT_PORTS),--remove-port $(port)) \
 	  --findings $(EQ_DIR)/in/ref.findings -o $(EQ_DIR)/in/ref.v $(EQ_RTL_FILES) > $(EQ_DIR)/ref.log 2>&1
@@ -44,13 +46,20 @@ eco1-equivalence: eco1-layout eco1-synth
 	+$(MAKE) --no-print-directory equivalence EQ_DIR=$(ECO1_FLOW_DIR)/equivalence EQ_NETLIST=$(ECO1_LAYOUT_DIR)/$(DESIGN).v \
 	  EQ_RTL_FILES="$(shell cat $(ECO1_RTL_LIST))" EQ_STAGES=$(ECO1_SYNTH_DIR)/stages
 
+# Derivative odtu_slice_n40: its synthesized netlist against its copy of the RTL, with the
+# reference built at the channel count of its settings. The placed netlist takes its place once
+# the derivative is laid out.
+n40-equivalence: $(N40_SYNTH_OUT)
+	+$(MAKE) --no-print-directory equivalence EQ_DIR=$(N40_FLOW_DIR)/equivalence EQ_NETLIST=$(N40_SYNTH_OUT) \
+	  EQ_RTL_FILES="$(shell cat $(N40_RTL_LIST))" EQ_STAGES=$(N40_SYNTH_DIR)/stages EQ_N_CHAN=$(N40_CHANNELS)
+
 tool-versions:
 	@$(SYNTHESIS_TOOL) --version
 	@$(LAYOUT_TOOL) --version
 	@$(EQUIVALENCE_TOOL) --version
 	@poppy --version
 
-.PHONY: equivalence eco1-equivalence tool-versions tool-check
+.PHONY: equivalence eco1-equivalence n40-equivalence tool-versions tool-check
 
 # FOUR-STATE SIMULATION
 # $(call run_four_state,FILE_LIST,TOP,SEED) builds and runs a bench from an unknown power-up
@@ -71,7 +80,7 @@ UNITS_DIR := $(FLOW_DIR)/units
 synth-units:
 	@mkdir -p $(UNITS_DIR)
 	SYNTH_TOP=$(DESIGN) SYNTH_SDC=$(SDC_FUNC) SYNTH_DIR=$(UNITS_DIR) \
-	  $(SYNTHESIS_TOOL) tools/synth_units.tcl > $(UNITS_DIR)/synth.log 2>&1 || { tail -20 $(UNITS_DIR)/synth.log; exit 1; }
+	  $(run_unit_synthesis) > $(UNITS_DIR)/synth.log 2>&1 || { tail -20 $(UNITS_DIR)/synth.log; exit 1; }
 	@grep -E '^(cells|registers|area) ' $(UNITS_DIR)/units_results.txt
 
 .PHONY: synth-units
