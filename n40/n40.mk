@@ -83,3 +83,16 @@ n40-check-channels-bad: $(SYNTH_OUT) $(N40_SYNTH_OUT)
 	@grep -q '^MISS netlist: u_regs.cfg_chan_enable: channels 32 to [0-9]* above the setting 32$$' $(N40_CHECK_DIR)/channels_above.log
 
 .PHONY: n40-source n40-synth n40-check-channels n40-check-channels-bad
+
+# CELLS BY UNIT
+# The copy through the unit synthesis, every module kept, at the channel count of the settings.
+N40_UNITS_DIR := $(N40_FLOW_DIR)/units
+
+n40-synth-units: $(N40_RTL_LIST)
+	@mkdir -p $(N40_UNITS_DIR)
+	RTL_FILES="$$(cat $(N40_RTL_LIST))" N_CHAN=$(N40_CHANNELS) SYNTH_TOP=$(DESIGN) SYNTH_SDC=$(SDC_FUNC) \
+	  SYNTH_DIR=$(N40_UNITS_DIR) $(run_unit_synthesis) > $(N40_UNITS_DIR)/synth.log 2>&1 \
+	  || { tail -20 $(N40_UNITS_DIR)/synth.log; exit 1; }
+	@grep -E '^(cells|registers|area) ' $(N40_UNITS_DIR)/units_results.txt
+
+.PHONY: n40-synth-units
