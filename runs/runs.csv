@@ -40,3 +40,4 @@ ci-04,2026-12-21,32,CI,,,,,,,,,fresh-clone CI on an idle machine passed in 1224 
 mutants-04,2026-12-21,32,mutant draws of the release 1.3 bench on the RTL of release 1.0,,,,,,,,,seed 7 26\/30 17\/20; seed 23 26\/30 18\/20; seed 29 26\/30 19\/20; seed 101 27\/30 19\/20; seed 43 28\/30 17\/20; seed 61 (measured once) 30\/30 18\/20; every draw passes both bars
 release-1.3,2026-12-21,32,release run of both configurations,70188,+33.6,0.0,,+9.0,0,0,10999.0,SIGNOFF PASS odtu_slice_eco1 (30) and odtu_slice (29) with --release from a clean checkout of 06eecf9 in 161 min; every own check passed; coverage 99.5 and 98.6%; default mutants 28\/30 and 20\/20 on both
 ci-05,2026-12-21,32,CI,,,,,,,,,fresh-clone CI on an idle machine passed in 1454 s (254 s over the aim) with the release 1.3 bench; coverage moved to the release 1.0 job did not shorten the mutant check
+synth-n40-01,2026-12-21,40,synthesized,72034,,,,,not routed,not routed,13047.1,derivative odtu_slice_n40 with the function of release 1.1; 15599 registers; 79205 cells with modules kept; 3.6% above the plan's scaling of 69523
