@@ -126,6 +126,9 @@ Open, none of them a failing check of the sign-off command:
 * The crossing entry for the scan-mode reset bypass is taken on its reason, and our own
   equivalence job removes the scan outputs (the sign-off command's equivalence check
   covers them).
+* The derivative `odtu_slice_n40` (40 channels, the function of release 1.1) is synthesized
+  only: 72,034 cells, 3.6% above the plan's scaling (synth-n40-01). Its bench does not run
+  at 40 channels yet, and it has no outline, spare cells or layout.
 
 Flat timing across a hierarchy does not apply: the slice is one level.
 
@@ -138,6 +141,7 @@ Flat timing across a hierarchy does not apply: the slice is one level.
 | `constraints/` | constraints of the `func` and `shift` modes |
 | `flow/` | floorplan, power grid, scan, placement, clock tree, routing, ECO, views and checks |
 | `eco/` | ECO 1 of release 1.1: the RTL and bench patches, the logic netlist's source, the stage on the routed 1.0 database and its make rules |
+| `n40/` | the derivative `odtu_slice_n40` of release 2.0: its settings, the make rules of its patched copy and synthesis, and its channel check |
 | `tools/` | synthesis, layout, simulation and equivalence tool calls, and which tool runs each step |
 | `signoff/` | sign-off configuration, locked limits and open items |
 | `doc/` | plan, interface, integration notes, design review |
@@ -171,4 +175,6 @@ into its own folder.
 | `make port-report` | edge, layer, place and worst slack of every pin group at SS and FF in both modes |
 | `make picture` | the README's picture of the final layout |
 | `make synth-units` | the synthesis with every module kept, for cells by unit |
+| `make n40-source`, `n40-synth`, `n40-synth-units`, `n40-equivalence` | the derivative's patched copy with the channel count of `n40/settings.mk`, its synthesis, which stops when the channel check fails, its cells by unit and the equivalence of its netlist with the copy (n40/n40.mk) |
+| `make n40-check-channels`, `n40-check-channels-bad` | the channel check of the derivative's copy and netlist against its setting, and its bad cases on release 1.0's RTL and netlist and on the derivative's netlist against 32 |
 | `make signoff` | for release 1.1 and then release 1.0: the GDS, views and hand-off folder, the project's own checks with their bad cases and the port report, beside the whole sign-off run; `SIGNOFF_ARGS=--release` applies the release bars |
