@@ -646,6 +646,23 @@ Writes that are ignored:
 
 An ignored write sets ``CFG_ERROR`` and is still answered with status 0.
 
+Forty channels
+~~~~~~~~~~~~~~
+
+Releases 1.0 to 1.4 are built with ``N_CHAN`` = 32, and the derivative ``odtu_slice_n40``
+with ``N_CHAN`` = 40. Everything in this document holds for both; at 40 channels only this
+changes:
+
+* ``ID`` reads 0x0D7C_0128 (0x0D7C_0120 at 32).
+* The channel registers exist for channels 0 to 39: ``CHAN_CFG`` 0x200 to 0x227,
+  ``CHAN_STATUS`` 0x240 to 0x267, ``CHAN_RATE`` 0x280 to 0x2A7, ``CHAN_CM`` 0x2C0 to 0x2E7,
+  ``CHAN_CND`` 0x300 to 0x327, ``CHAN_EVENTS`` 0x340 to 0x367 and ``CHAN_GMP_ERR`` 0x380 to
+  0x3A7. Channel numbers 40 to 63 answer with status 2, as 32 to 63 do at 32 channels.
+* Forty channels of one slot each can take all 40 slots.
+* Bits 2 and 3 of ``GLOBAL_STATUS`` take in all 40 channels.
+* T and the start condition follow section "Rate word" in the derivative; releases 1.0 to
+  1.4 load T at every multiframe start (*Releases of odtu_slice*, release 1.4).
+
 Status summary
 ~~~~~~~~~~~~~~
 
