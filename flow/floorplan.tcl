@@ -7,13 +7,14 @@ link_design $env(DESIGN)
 # 2,715.3 um2 of macros at 50% of the core, 1.6 times as wide as high with the die margin,
 # on whole rows, give a core of 445 rows of 3,590 sites (193.86 x 120.15 um). The die adds a
 # margin of five rows on every side. The cell area below is printed as a check against it.
+# A derivative gives its own rows and sites, fixed the same way from its own synthesis.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set site [[lindex [[ord::get_db] getLibs] 0] findSite asap7sc7p5t]
 set row_height [expr {[$site getHeight] / double($dbu)}]
 set site_width [expr {[$site getWidth] / double($dbu)}]
-set rows 445
-set sites 3590
+set rows [expr {[info exists env(CORE_ROWS)] ? $env(CORE_ROWS) : 445}]
+set sites [expr {[info exists env(CORE_SITES)] ? $env(CORE_SITES) : 3590}]
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
