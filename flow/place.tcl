@@ -8,6 +8,9 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* DHL* DLL*}
 # FIRST PLACEMENT
 place_cells -timing_driven -density 0.60
 
+# SPARE FLOPS
+source [file join [file dirname [info script]] spare_flops.tcl]
+
 # SCAN STITCH
 source [file join [file dirname [info script]] scan_stitch.tcl]
 
@@ -22,6 +25,10 @@ source [file join [file dirname [info script]] port_buffers.tcl]
 
 # FINAL PLACEMENT
 place_cells -timing_driven -incremental -density 0.60
+
+# SPARE GATES
+source [file join [file dirname [info script]] spare_gates.tcl]
+
 estimate_parasitics -placement
 repair_design_all_ports
 detailed_placement
