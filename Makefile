@@ -25,7 +25,8 @@ include n40/n40.mk
 all: timing
 
 # CI: the sign-off command's function checks, synthesis through placement with both modes
-# timed, the layout check and its bad case, the equivalence proof and the early sign-off run.
+# timed, the layout check and the comparison of the placed DEF with release 1.0's, each with
+# its bad case, the equivalence proof and the early sign-off run.
 # The function checks need only the RTL and the bench, so they run beside the layout and their
 # log is printed when they end. Once the layout is placed and timed, the jobs on it run two at a
 # time, each printing its output when it ends. Timing comes first and alone because a parallel
@@ -68,7 +69,7 @@ ci-function-release: $(ECO1_DESIGN)
 ci-function-frozen:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage -j $(CI_FROZEN_CORES) --out build/signoff/function
 
-ci-flow: timing check-layout check-layout-bad
+ci-flow: timing check-layout check-layout-bad check-placed-1.0 check-placed-1.0-bad
 
 # The sign-off command's own equivalence and structure checks on the placed netlist, which
 # see the netlist with its scan ports as written.
