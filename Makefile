@@ -3,7 +3,8 @@
 
 # SIGN-OFF CONFIGURATIONS
 # odtu_slice is release 1.0. odtu_slice_eco1 is release 1.1, the ECO on release 1.0's routed
-# layout (eco/eco1.mk). CONFIG picks the configuration whose database the GDS, views, hand-off,
+# layout (eco/eco1.mk). odtu_slice_n40 is the 40-channel derivative, laid out anew
+# (n40/n40.mk). CONFIG picks the configuration whose database the GDS, views, hand-off,
 # pictures and checks read, each into its own folder.
 RELEASE_CONFIG := odtu_slice_eco1
 CONFIG ?= odtu_slice
@@ -12,6 +13,12 @@ OUT_DIR := build/odtu_slice_eco1
 DB_DIR := $(OUT_DIR)/flow/eco
 SOURCE_DIR := $(OUT_DIR)/src
 SIGNOFF_INPUTS = $(ECO1_DESIGN) $(ECO1_SYNTH_OUT)
+endif
+ifeq ($(CONFIG),odtu_slice_n40)
+OUT_DIR := build/odtu_slice_n40
+DB_DIR := $(OUT_DIR)/flow/eco
+SOURCE_DIR := $(OUT_DIR)/src
+SIGNOFF_INPUTS = $(N40_DESIGN) $(N40_SYNTH_OUT)
 endif
 
 include flow/Makefile.flow

@@ -96,3 +96,86 @@ n40-synth-units: $(N40_RTL_LIST)
 	@grep -E '^(cells|registers|area) ' $(N40_UNITS_DIR)/units_results.txt
 
 .PHONY: n40-synth-units
+
+# LAYOUT
+# Release 1.0's stage scripts on the derivative's netlist, each stage under N40_FLOW_DIR with a
+# content stamp of its own. The rows and sites and the spare pitch of the settings reach the
+# scripts through the environment, whose defaults are release 1.0's, and each is part of its
+# stage's stamp.
+N40_FLOORPLAN_DIR := $(N40_FLOW_DIR)/floorplan
+N40_PLACE_DIR := $(N40_FLOW_DIR)/place
+N40_CTS_DIR := $(N40_FLOW_DIR)/cts
+N40_ROUTE_DIR := $(N40_FLOW_DIR)/route
+N40_ECO_DIR := $(N40_FLOW_DIR)/eco
+N40_TIMING_DIR := $(N40_FLOW_DIR)/timing
+N40_FLOORPLAN_OUT := $(N40_FLOORPLAN_DIR)/$(DESIGN).odb
+N40_PLACE_OUT := $(N40_PLACE_DIR)/$(DESIGN).odb
+N40_CTS_OUT := $(N40_CTS_DIR)/$(DESIGN).odb
+N40_ROUTE_OUT := $(N40_ROUTE_DIR)/$(DESIGN).odb
+N40_ECO_OUT := $(N40_ECO_DIR)/$(DESIGN).odb
+N40_TIMING_OUT := $(N40_TIMING_DIR)/func.summary.txt $(N40_TIMING_DIR)/shift.summary.txt
+N40_OUTLINE := CORE_ROWS=$(N40_CORE_ROWS) CORE_SITES=$(N40_CORE_SITES)
+N40_SPARES := SPARE_PITCH=$(N40_SPARE_PITCH)
+
+$(eval $(call content_stamp_at,$(N40_FLOORPLAN_DIR),$(N40_SYNTH_OUT) $(FLOORPLAN_SCRIPTS),$(STD_LEF_FILES) $(MACRO_LEF_FILES) $(N40_OUTLINE)))
+$(eval $(call content_stamp_at,$(N40_PLACE_DIR),$(N40_FLOORPLAN_OUT) $(PLACE_SCRIPTS) $(SDC_FILES),$(N40_SPARES)))
+$(eval $(call content_stamp_at,$(N40_CTS_DIR),$(N40_PLACE_OUT) $(CTS_SCRIPTS) $(SDC_FILES),$(CORNERS) $(FAST_LIB_FILES)))
+$(eval $(call content_stamp_at,$(N40_ROUTE_DIR),$(N40_CTS_OUT) $(ROUTE_SCRIPTS) $(SDC_FILES),$(CORNERS)))
+$(eval $(call content_stamp_at,$(N40_ECO_DIR),$(N40_ROUTE_OUT) flow/eco.tcl flow/read_corners.tcl flow/setup.tcl $(SDC_FILES),$(CORNERS)))
+$(eval $(call content_stamp_at,$(N40_TIMING_DIR),$(N40_PLACE_OUT) flow/report_timing.tcl $(SDC_FILES),))
+
+$(N40_FLOORPLAN_OUT): $(N40_FLOORPLAN_DIR)/inputs.sha256
+	$(N40_OUTLINE) NETLIST=$(N40_SYNTH_OUT) FLOORPLAN_DIR=$(@D) \
+	  $(call run_layout,flow/floorplan.tcl) > $(@D)/floorplan.log 2>&1 || { tail -20 $(@D)/floorplan.log; exit 1; }
+	@grep -E '^(outline|padding|reserved tracks|scan swap):' $(@D)/floorplan.log
+
+$(N40_PLACE_OUT): $(N40_PLACE_DIR)/inputs.sha256
+	$(N40_SPARES) FLOORPLAN_DIR=$(N40_FLOORPLAN_DIR) PLACE_DIR=$(@D) \
+	  $(call run_layout,flow/place.tcl) > $(@D)/place.log 2>&1 || { tail -20 $(@D)/place.log; exit 1; }
+	@grep -E '^(spare cells|scan chain)' $(@D)/place.log | head -5
+	@! grep -E 'DPL-[0-9]+.*(fail|overlap|violat)' $(@D)/place.log
+
+$(N40_PLACE_DIR)/$(DESIGN).v $(N40_PLACE_DIR)/$(DESIGN).def: $(N40_PLACE_OUT) ;
+
+$(N40_CTS_OUT): $(N40_CTS_DIR)/inputs.sha256
+	PLACE_DIR=$(N40_PLACE_DIR) CTS_DIR=$(@D) \
+	  $(call run_layout,flow/cts.tcl) > $(@D)/cts.log 2>&1 || { tail -20 $(@D)/cts.log; exit 1; }
+	@grep -E '^(clock tree|clock trunk):' $(@D)/cts.log
+	@cat $(@D)/summary.txt
+
+$(N40_ROUTE_OUT): $(N40_ROUTE_DIR)/inputs.sha256
+	CTS_DIR=$(N40_CTS_DIR) ROUTE_DIR=$(@D) \
+	  $(call run_layout,flow/route.tcl) > $(@D)/route.log 2>&1 || { tail -20 $(@D)/route.log; exit 1; }
+	@grep -E '^(global route|detailed route|clock trunk layers|antennas|wiring faults|routed)' $(@D)/route.log
+
+$(N40_ECO_OUT): $(N40_ECO_DIR)/inputs.sha256
+	ROUTE_DIR=$(N40_ROUTE_DIR) ECO_DIR=$(@D) \
+	  $(call run_layout,flow/eco.tcl) > $(@D)/eco.log 2>&1 || { tail -20 $(@D)/eco.log; exit 1; }
+	@grep -E '^eco:' $(@D)/eco.log
+
+$(N40_ECO_DIR)/$(DESIGN).def: $(N40_ECO_OUT) ;
+
+# Both modes on the placed layout, failing on an unconstrained endpoint or a constraint that
+# matches nothing, as release 1.0's timing does.
+$(N40_TIMING_OUT) &: $(N40_TIMING_DIR)/inputs.sha256
+	@rm -f $(N40_TIMING_OUT)
+	for mode in func shift; do \
+	  MODE=$$mode SDC_FILE=constraints/$$mode.sdc PLACE_DIR=$(N40_PLACE_DIR) TIMING_DIR=$(@D) \
+	    $(call run_layout,flow/report_timing.tcl) > $(@D)/$$mode.log 2>&1 || { tail -5 $(@D)/$$mode.log; exit 1; }; \
+	  if grep -E 'STA-[0-9]+.*(not found|does nothing)' $(@D)/$$mode.log; then \
+	    echo "$$mode: a constraint matches nothing"; rm -f $(@D)/$$mode.summary.txt; exit 1; fi; \
+	  cat $(@D)/$$mode.summary.txt; \
+	done
+
+n40-floorplan: $(N40_FLOORPLAN_OUT)
+n40-place: $(N40_PLACE_OUT)
+n40-timing: $(N40_TIMING_OUT)
+n40-cts: $(N40_CTS_OUT)
+n40-route: $(N40_ROUTE_OUT)
+n40-eco: $(N40_ECO_OUT)
+
+# The GDS and every check of the final layout run through the configuration's own folders.
+n40-gds: $(N40_ECO_OUT)
+	+$(MAKE) --no-print-directory gds CONFIG=$(N40)
+
+.PHONY: n40-floorplan n40-place n40-timing n40-cts n40-route n40-eco n40-gds
