@@ -318,3 +318,127 @@ and M7 parts sit on tracks 4m+2, reached from the stripe by a short M5 jog where
 The floorplan stage stops if a supply shape or pin lies off its grid or within a reserved
 track's reach. The whole sign-off run signoff-04 read 1.54% on VDD and 1.40% on VSS, an
 estimate because the macros have a typical-only view.
+
+Derivative odtu_slice_n40
+-------------------------
+
+``odtu_slice_n40`` is the same block with ``N_CHAN`` = 40 and the function of release 1.1.
+It keeps release 1.0's floorplan, clocking and power grid, laid out by the same scripts, and
+only the outline and the spare cells are its own. Its settings are in ``n40/settings.mk``,
+which no stage of releases 1.0 and 1.1 reads. The outline and spare pitch reach the shared
+floorplan and placement scripts through the environment (``CORE_ROWS``, ``CORE_SITES`` and
+``SPARE_PITCH``), whose defaults are release 1.0's, so release 1.0's placed DEF keeps its
+released checksum, and CI compares it on every landing.
+
+Outline
+~~~~~~~
+
+The outline follows release 1.0's rule. The core at 50% utilization is first taken as
+1.6 times as wide as high and its height rounded up to whole rows. The sites then follow from
+a die exactly 1.6 times as wide as high with five rows (1.35 um) of margin on every side. With
+a row of 0.27 um and a site of 0.054 um that gives
+
+   sites = (1.6 x 0.27 x (rows + 10) - 2.70) / 0.054 = 8 x rows + 30,
+
+a whole number for any row count, so the die is exactly 1.6:1. Release 1.0's 8,823.6 um² of
+cells and 2,715.3 um² of macros give 445 rows of 3,590 sites by the same rule. The figures
+below come from the derivative's synthesis of run synth-n40-01, with cell areas taken from the
+LEF views as the floorplan stage counts them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Synthesized cell area (72,024 cells)
+     - 10,386.9 um²
+   * - Macro area (eight 128 x 64, two 64 x 64)
+     - 2,715.3 um²
+   * - Core area at 50%
+     - 26,204.5 um²
+   * - Height of a 1.6:1 core of that area
+     - 127.97 um, 473.98 rows, rounded up to 474 rows
+   * - Sites, 8 x 474 + 30
+     - 3,822
+   * - Core
+     - 206.388 x 127.980 um (26,413.5 um², 49.6% utilization)
+   * - Die
+     - 209.088 x 130.680 um (27,323.6 um²), 1.6000:1
+
+The core is 6.5% wider and 6.5% higher than release 1.0's, so the distances of the floorplan,
+the clock trunk among them, grow by about that much.
+
+Spare cells
+~~~~~~~~~~~
+
+Spare cells let a later fix be made in metal alone. The derivative carries groups of them on a
+regular grid over the core. The core is cut into 10 x 6 tiles of 20.64 x 21.33 um and a group
+is placed at the middle of each tile, unless it would come within 5 um of a macro, which takes
+out 16 sites over the FIFO banks. That leaves 44 groups. In the placed layout of run
+place-n40-01, half the cells lie within 11.9 um of a group's tie cell (Manhattan distance),
+90% within 21.3 um and all within 38.7 um.
+
+Each group holds eight spare cells and one tie cell, all of masters that the netlist already
+uses:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Master
+     - In a group
+     - In the block
+   * - two-input NAND
+     - ``NAND2x1_ASAP7_75t_R``
+     - 2
+     - 88
+   * - two-input NOR
+     - ``NOR2x1_ASAP7_75t_R``
+     - 1
+     - 44
+   * - inverter
+     - ``INVx1_ASAP7_75t_R``
+     - 2
+     - 88
+   * - AND-OR (two pairs)
+     - ``AO22x1_ASAP7_75t_R``
+     - 1
+     - 44
+   * - exclusive OR
+     - ``XOR2x2_ASAP7_75t_R``
+     - 1
+     - 44
+   * - scan flop
+     - ``SDFHx1_ASAP7_75t_R``
+     - 1
+     - 44
+   * - tie low, for every spare input
+     - ``TIELOx1_ASAP7_75t_L``
+     - 1
+     - 44
+
+That makes 352 spare cells (0.4% of the 83,200 placed instances of run place-n40-01) and
+44 tie cells.
+
+* The tie cell and the scan flop go in after the first global placement and before the scan
+  stitch. The stitch then puts each flop on the chain of its strip by location, so scan stays
+  full. The flop's D is tied low, its clock is the core clock, which the tree stage hangs on an
+  ungated register tap, and it is not marked, because the tree builder stops at a flop marked
+  dont_touch.
+* The gates go in after the last global placement, beside their group's flop, with every
+  input on the tie cell and every output open. They are legalized with the rest, so the
+  padding rule applies to the AND-OR gate and the flop, which have five signal pins. The gates
+  and tie cells are then held where they stand (FIRM) and marked dont_touch, with the tie
+  nets, so that no repair removes, resizes or moves them.
+
+A metal-only fix takes the spare nearest to the logic it changes. The spare's inputs are cut
+from the tie net and joined to the nets of the fix, and its output drives the changed net,
+all in metal and vias, since the cells and their places stay. A spare flop is used through D
+and QN: its SI and QN keep the chain, so a fix that takes a spare flop keeps the chain order.
+A fix routes on M2 to M5 first, and on M6 and M7 only where it must cross the block. The
+reserved tracks stay clear because they are routing blockages in the database, one wire wide
+on track 4m of every group of four on M6 and M7, and a fix is routed on that database, so the
+router keeps off them as it did in the first route. A fix must keep the clock nets' double
+spacing on M6 and M7 too, which release 1.1's change did by routing its nets under a rule
+with that spacing. The rule check of the routed layout then counts reserved-track, clock-layer
+and padding violations of the fixed layout as it does for the first.
