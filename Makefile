@@ -3,7 +3,8 @@
 
 # SIGN-OFF CONFIGURATIONS
 # odtu_slice is release 1.0. odtu_slice_eco1 is release 1.1, the ECO on release 1.0's routed
-# layout (eco/eco1.mk). CONFIG picks the configuration whose database the GDS, views, hand-off,
+# layout (eco/eco1.mk). odtu_slice_n40 is the 40-channel derivative, laid out anew
+# (n40/n40.mk). CONFIG picks the configuration whose database the GDS, views, hand-off,
 # pictures and checks read, each into its own folder.
 RELEASE_CONFIG := odtu_slice_eco1
 CONFIG ?= odtu_slice
@@ -12,6 +13,12 @@ OUT_DIR := build/odtu_slice_eco1
 DB_DIR := $(OUT_DIR)/flow/eco
 SOURCE_DIR := $(OUT_DIR)/src
 SIGNOFF_INPUTS = $(ECO1_DESIGN) $(ECO1_SYNTH_OUT)
+endif
+ifeq ($(CONFIG),odtu_slice_n40)
+OUT_DIR := build/odtu_slice_n40
+DB_DIR := $(OUT_DIR)/flow/eco
+SOURCE_DIR := $(OUT_DIR)/src
+SIGNOFF_INPUTS = $(N40_DESIGN) $(N40_SYNTH_OUT)
 endif
 
 include flow/Makefile.flow
@@ -25,7 +32,8 @@ include n40/n40.mk
 all: timing
 
 # CI: the sign-off command's function checks, synthesis through placement with both modes
-# timed, the layout check and its bad case, the equivalence proof and the early sign-off run.
+# timed, the layout check and the comparison of the placed DEF with release 1.0's, each with
+# its bad case, the equivalence proof and the early sign-off run.
 # The function checks need only the RTL and the bench, so they run beside the layout and their
 # log is printed when they end. Once the layout is placed and timed, the jobs on it run two at a
 # time, each printing its output when it ends. Timing comes first and alone because a parallel
@@ -68,7 +76,7 @@ ci-function-release: $(ECO1_DESIGN)
 ci-function-frozen:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage -j $(CI_FROZEN_CORES) --out build/signoff/function
 
-ci-flow: timing check-layout check-layout-bad
+ci-flow: timing check-layout check-layout-bad check-placed-1.0 check-placed-1.0-bad
 
 # The sign-off command's own equivalence and structure checks on the placed netlist, which
 # see the netlist with its scan ports as written.
