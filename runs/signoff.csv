@@ -21,11 +21,11 @@ odtu_slice_eco1,core_area_um2,23292.3
 odtu_slice_eco1,die_area_um2,24147.4
 odtu_slice_eco1,excepted_endpoints,22960
 odtu_slice_eco1,exceptions,11
-odtu_slice_eco1,hold_slack_ns,0.008983
+odtu_slice_eco1,hold_slack_ns,0.009635
 odtu_slice_eco1,max_delays_ns,0.941
 odtu_slice_eco1,period_ns,0.941
 odtu_slice_eco1,power_mw,101.365
-odtu_slice_eco1,setup_slack_ns,0.033603
+odtu_slice_eco1,setup_slack_ns,0.032618
 odtu_slice_eco1,synth_cells,59975
 odtu_slice_eco1,timed_endpoints,58048
-odtu_slice_eco1,wire_length_um,586907
+odtu_slice_eco1,wire_length_um,586915
