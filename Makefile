@@ -16,6 +16,7 @@ SIGNOFF_INPUTS = $(ECO1_DESIGN) $(ECO1_SYNTH_OUT)
 endif
 ifeq ($(CONFIG),odtu_slice_n40)
 OUT_DIR := build/odtu_slice_n40
+LAYOUT_DIR := $(OUT_DIR)/flow
 DB_DIR := $(OUT_DIR)/flow/eco
 SOURCE_DIR := $(OUT_DIR)/src
 SIGNOFF_INPUTS = $(N40_DESIGN) $(N40_SYNTH_OUT)

@@ -3,8 +3,8 @@ CHECKS_DIR := $(OUT_DIR)/checks
 
 # SCAN FLUSH
 # The final netlist once it exists, else the placed one. The chain list comes from the stitch.
-SCAN_NETLIST ?= $(firstword $(wildcard $(DB_DIR)/$(DESIGN).v) $(FLOW_DIR)/place/$(DESIGN).v)
-SCAN_CHAINS ?= $(FLOW_DIR)/place/scan_chains.txt
+SCAN_NETLIST ?= $(firstword $(wildcard $(DB_DIR)/$(DESIGN).v) $(LAYOUT_DIR)/place/$(DESIGN).v)
+SCAN_CHAINS ?= $(LAYOUT_DIR)/place/scan_chains.txt
 SCAN_FLUSH = python3 tests/scan/scan_flush.py --chains $(SCAN_CHAINS) --kit-verilog $(PLATFORM_DIR)/verilog/stdcell \
   --cell-models tests/models/asap7_flops.sv tests/models/asap7_clock_gate.sv --macro-models $(wildcard tb/models/*.sv) \
   --bench tests/scan/scan_flush_tb.sv --threads $(THREADS) $(if $(SCAN_FLUSH_WHOLE),--whole-netlist)
