@@ -137,10 +137,13 @@ $(N40_PLACE_OUT): $(N40_PLACE_DIR)/inputs.sha256
 
 $(N40_PLACE_DIR)/$(DESIGN).v $(N40_PLACE_DIR)/$(DESIGN).def: $(N40_PLACE_OUT) ;
 
+# The spare flops are left free, so the tree builder must not report a flop that it may not
+# touch (ODB-0370).
 $(N40_CTS_OUT): $(N40_CTS_DIR)/inputs.sha256
 	PLACE_DIR=$(N40_PLACE_DIR) CTS_DIR=$(@D) \
 	  $(call run_layout,flow/cts.tcl) > $(@D)/cts.log 2>&1 || { tail -20 $(@D)/cts.log; exit 1; }
 	@grep -E '^(clock tree|clock trunk):' $(@D)/cts.log
+	@if grep -E 'ODB-0370' $(@D)/cts.log; then echo "$(N40) cts: the tree builder met a marked cell"; rm -f $@; exit 1; fi
 	@cat $(@D)/summary.txt
 
 $(N40_ROUTE_OUT): $(N40_ROUTE_DIR)/inputs.sha256
@@ -173,6 +176,51 @@ n40-timing: $(N40_TIMING_OUT)
 n40-cts: $(N40_CTS_OUT)
 n40-route: $(N40_ROUTE_OUT)
 n40-eco: $(N40_ECO_OUT)
+
+# SPARE CELLS THROUGH THE STAGES
+# On each stage's database from placement on: every spare gate and tie cell where placement
+# left it, FIRM and dont_touch, with its inputs tied and its output open, and every spare flop
+# free of dont_touch with its D tied and its clock from core_clk through buffers alone. The
+# same check must fail on the final database with one gate unmarked, one freed and moved a
+# site, and one flop marked.
+N40_SPARE_DIR := $(N40_DIR)/checks/spares
+N40_SPARE_STAGES := place cts route eco
+spare_check = SPARE_DB=$(1) SPARE_PLACED_DEF=$(N40_PLACE_DIR)/$(DESIGN).def $(call run_layout,flow/check_spares.tcl)
+
+n40-check-spares-%: $(N40_FLOW_DIR)/%/$(DESIGN).odb flow/check_spares.tcl
+	@mkdir -p $(N40_SPARE_DIR)
+	@$(call spare_check,$<) > $(N40_SPARE_DIR)/$*.log 2>&1; status=$$?; \
+	  grep -E '^(MISS|spare cells:)' $(N40_SPARE_DIR)/$*.log | sed 's/^/$*: /'; \
+	  [ $$status -eq 0 ] && grep -q '^spare cells: [1-9][0-9]* groups, .* 0 misses$$' $(N40_SPARE_DIR)/$*.log
+
+n40-check-spares: $(foreach stage,$(N40_SPARE_STAGES),n40-check-spares-$(stage))
+
+n40-check-spares-bad: $(N40_ECO_OUT)
+	@mkdir -p $(N40_SPARE_DIR)
+	SPARE_DB=$(N40_ECO_OUT) BAD_DB=$(N40_SPARE_DIR)/bad.odb $(call run_layout,tests/cases/spare_unheld.tcl) \
+	  > $(N40_SPARE_DIR)/write_bad.log 2>&1 || { tail -5 $(N40_SPARE_DIR)/write_bad.log; exit 1; }
+	@if $(call spare_check,$(N40_SPARE_DIR)/bad.odb) > $(N40_SPARE_DIR)/bad.log 2>&1; then \
+	  echo "spare check passed a database with spare cells freed"; exit 1; fi
+	@grep -E '^(MISS|spare cells:)' $(N40_SPARE_DIR)/bad.log
+	@grep -q '^MISS: spare cell spare_0_0_nand_0 is not dont_touch' $(N40_SPARE_DIR)/bad.log \
+	  && grep -q '^MISS: spare cell spare_0_0_xor_0 is PLACED, not FIRM' $(N40_SPARE_DIR)/bad.log \
+	  && grep -q '^MISS: spare cell spare_0_0_xor_0 moved from' $(N40_SPARE_DIR)/bad.log \
+	  && grep -q '^MISS: spare flop spare_0_1_flop is dont_touch' $(N40_SPARE_DIR)/bad.log
+
+# READ SCHEDULER AFTER THE CLOCK TREE
+# Setup at SS into the read scheduler's registers on the clock stage's database, with the tree
+# propagated, beside release 1.0's at the same stage.
+N40_SCHED_DIR := $(N40_DIR)/checks/sched
+unit_paths = STAGE_DB=$(1) CLOCK_TREE_BUILT=1 UNIT_CELLS='u_read_sched.*' UNIT_REPORT=$(2).txt \
+  $(call run_layout,flow/unit_paths.tcl) > $(2).log 2>&1 || { tail -5 $(2).log; exit 1; }; \
+  grep '^unit ' $(2).log | sed 's/^/$(3): /'; [ $$(grep -c '^unit ' $(2).log) -eq 3 ]
+
+n40-sched-paths: $(N40_CTS_OUT) $(CTS_OUT) flow/unit_paths.tcl
+	@mkdir -p $(N40_SCHED_DIR)
+	@$(call unit_paths,$(N40_CTS_OUT),$(N40_SCHED_DIR)/$(N40),$(N40))
+	@$(call unit_paths,$(CTS_OUT),$(N40_SCHED_DIR)/$(DESIGN),release 1.0)
+
+.PHONY: n40-check-spares n40-check-spares-bad n40-sched-paths
 
 # The GDS and every check of the final layout run through the configuration's own folders.
 n40-gds: $(N40_ECO_OUT)
