@@ -19,6 +19,7 @@ OUT_DIR := build/odtu_slice_n40
 LAYOUT_DIR := $(OUT_DIR)/flow
 DB_DIR := $(OUT_DIR)/flow/eco
 SOURCE_DIR := $(OUT_DIR)/src
+PICTURE_NAME := odtu_slice_n40
 SIGNOFF_INPUTS = $(N40_DESIGN) $(N40_SYNTH_OUT)
 endif
 
