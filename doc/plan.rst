@@ -368,6 +368,16 @@ LEF views as the floorplan stage counts them.
 The core is 6.5% wider and 6.5% higher than release 1.0's, so the distances of the floorplan,
 the clock trunk among them, grow by about that much.
 
+Clock trunk
+~~~~~~~~~~~
+
+The trunk runs from its buffer beside the ``core_clk`` pin to the H-tree centre, which the clock
+stage puts at the mean place of the core clock's registers. On the placed layouts that run is
+143.2 um in release 1.0 and 151.9 um in the derivative (run cts-n40-01), both longer than the
+120 um that the budget table assumed. The trunk still keeps well inside its 110 ps. At SS with
+placement wires the clock reaches the centre buffer's input 64.5 ps after its source edge in
+release 1.0 and 66.9 ps in the derivative, so the trunk keeps its single buffer.
+
 Spare cells
 ~~~~~~~~~~~
 
