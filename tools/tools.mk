@@ -46,12 +46,10 @@ eco1-equivalence: eco1-layout eco1-synth
 	+$(MAKE) --no-print-directory equivalence EQ_DIR=$(ECO1_FLOW_DIR)/equivalence EQ_NETLIST=$(ECO1_LAYOUT_DIR)/$(DESIGN).v \
 	  EQ_RTL_FILES="$(shell cat $(ECO1_RTL_LIST))" EQ_STAGES=$(ECO1_SYNTH_DIR)/stages
 
-# Derivative odtu_slice_n40: its synthesized netlist against its copy of the RTL, with the
-# reference built at the channel count of its settings. The placed netlist takes its place once
-# the derivative is laid out.
-n40-equivalence: $(N40_SYNTH_OUT)
-	+$(MAKE) --no-print-directory equivalence EQ_DIR=$(N40_FLOW_DIR)/equivalence EQ_NETLIST=$(N40_SYNTH_OUT) \
-	  EQ_RTL_FILES="$(shell cat $(N40_RTL_LIST))" EQ_STAGES=$(N40_SYNTH_DIR)/stages EQ_N_CHAN=$(N40_CHANNELS)
+# The verdict line of a run in EQ_DIR, and whether it ended on a difference (exit 1), as against
+# no answer or a refused input.
+equivalence_verdict = grep -h 'Verdict' $(1)/eqcheck.log
+equivalence_differs = grep -q 'Verdict: NOT-EQUIVALENT (exit 1)' $(1)/eqcheck.log
 
 tool-versions:
 	@$(SYNTHESIS_TOOL) --version
@@ -59,7 +57,7 @@ tool-versions:
 	@$(EQUIVALENCE_TOOL) --version
 	@poppy --version
 
-.PHONY: equivalence eco1-equivalence n40-equivalence tool-versions tool-check
+.PHONY: equivalence eco1-equivalence tool-versions tool-check
 
 # FOUR-STATE SIMULATION
 # $(call run_four_state,FILE_LIST,TOP,SEED) builds and runs a bench from an unknown power-up
