@@ -222,6 +222,35 @@ n40-sched-paths: $(N40_CTS_OUT) $(CTS_OUT) flow/unit_paths.tcl
 
 .PHONY: n40-check-spares n40-check-spares-bad n40-sched-paths
 
+# EQUIVALENCE
+# The placed netlist and the final netlist after the ECO stage against the copy of the RTL, with
+# the reference built at the channel count of the settings. The spare cells stay in both. The job
+# compares the outputs from reset with registers free, so the spare flops, which nothing reads
+# with scan_en low, and the spare gates, which drive nothing, need no entry. The proof must end
+# on a difference on a copy of the final netlist in which a spare inverter drives tx_valid[1] in
+# place of its port buffer.
+n40_equivalence = $(MAKE) --no-print-directory equivalence EQ_DIR=$(1) EQ_NETLIST=$(2) \
+  EQ_RTL_FILES="$(shell cat $(N40_RTL_LIST))" EQ_STAGES=$(N40_SYNTH_DIR)/stages EQ_N_CHAN=$(N40_CHANNELS)
+N40_EQ_BAD_NETLIST := $(N40_FLOW_DIR)/spare_joined.v
+
+n40-equivalence: $(N40_PLACE_DIR)/$(DESIGN).v
+	+$(call n40_equivalence,$(N40_FLOW_DIR)/equivalence,$<)
+
+n40-equivalence-final: $(N40_ECO_DIR)/$(DESIGN).def
+	+$(call n40_equivalence,$(N40_FLOW_DIR)/equivalence_final,$(N40_ECO_DIR)/$(DESIGN).v)
+
+n40-equivalence-bad: $(N40_ECO_DIR)/$(DESIGN).def
+	sed -f tests/cases/spare_joined.sed $(N40_ECO_DIR)/$(DESIGN).v > $(N40_EQ_BAD_NETLIST)
+	@[ $$(grep -c 'spare_joined_tx_valid_1\|Y(tx_valid\[1\])' $(N40_EQ_BAD_NETLIST)) -eq 3 ] \
+	  || { echo "the bad case did not join the spare"; exit 1; }
+	@if $(call n40_equivalence,$(N40_FLOW_DIR)/equivalence_bad,$(N40_EQ_BAD_NETLIST)) \
+	    > $(N40_FLOW_DIR)/equivalence_bad.log 2>&1; then \
+	  echo "equivalence passed a netlist with a spare inverter on tx_valid[1]"; exit 1; fi
+	@$(call equivalence_verdict,$(N40_FLOW_DIR)/equivalence_bad)
+	@$(call equivalence_differs,$(N40_FLOW_DIR)/equivalence_bad)
+
+.PHONY: n40-equivalence n40-equivalence-final n40-equivalence-bad
+
 # The GDS and every check of the final layout run through the configuration's own folders.
 n40-gds: $(N40_ECO_OUT)
 	+$(MAKE) --no-print-directory gds CONFIG=$(N40)
