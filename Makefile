@@ -99,6 +99,8 @@ OWN_CHECKS := check-rules check-rules-bad check-clock check-clock-bad scan-flush
   xprop xprop-bad reset-probes reset-probes-bad check-handoff check-handoff-bad integration-trial integration-trial-bad
 OWN_CHECKS_odtu_slice := check-layout check-layout-bad $(OWN_CHECKS)
 OWN_CHECKS_odtu_slice_eco1 := $(OWN_CHECKS) eco1-bench-bad eco1-check-clock-spacing eco1-check-clock-spacing-bad
+OWN_CHECKS_odtu_slice_n40 := check-layout check-layout-bad $(OWN_CHECKS) n40-check-spares n40-check-spares-bad \
+  n40-equivalence-final n40-equivalence-bad
 
 # The own checks run beside the sign-off command, which is given most of the cores, and their
 # log is printed when both have ended.

@@ -251,8 +251,15 @@ n40-equivalence-bad: $(N40_ECO_DIR)/$(DESIGN).def
 
 .PHONY: n40-equivalence n40-equivalence-final n40-equivalence-bad
 
-# The GDS and every check of the final layout run through the configuration's own folders.
-n40-gds: $(N40_ECO_OUT)
-	+$(MAKE) --no-print-directory gds CONFIG=$(N40)
+# The GDS, views, hand-off folder, picture and every check of the final layout run through the
+# configuration's own folders. The own checks run one after the other, and each is listed.
+n40-gds n40-views n40-handoff n40-picture: $(N40_ECO_OUT)
+	+$(MAKE) --no-print-directory $(patsubst n40-%,%,$@) CONFIG=$(N40)
 
-.PHONY: n40-floorplan n40-place n40-timing n40-cts n40-route n40-eco n40-gds
+n40-checks: $(N40_ECO_OUT)
+	+@mkdir -p $(N40_DIR)/checks; status=0; for check in $(OWN_CHECKS_$(N40)); do \
+	  $(MAKE) --no-print-directory $$check CONFIG=$(N40) > $(N40_DIR)/checks/$$check.log 2>&1 \
+	    && echo "PASS $$check" || { echo "FAIL $$check, see $(N40_DIR)/checks/$$check.log"; status=1; }; \
+	done; exit $$status
+
+.PHONY: n40-floorplan n40-place n40-timing n40-cts n40-route n40-eco n40-gds n40-views n40-handoff n40-picture n40-checks
