@@ -41,3 +41,6 @@ mutants-04,2026-12-21,32,mutant draws of the release 1.3 bench on the RTL of rel
 release-1.3,2026-12-21,32,release run of both configurations,70188,+33.6,0.0,,+9.0,0,0,10999.0,SIGNOFF PASS odtu_slice_eco1 (30) and odtu_slice (29) with --release from a clean checkout of 06eecf9 in 161 min; every own check passed; coverage 99.5 and 98.6%; default mutants 28\/30 and 20\/20 on both
 ci-05,2026-12-21,32,CI,,,,,,,,,fresh-clone CI on an idle machine passed in 1454 s (254 s over the aim) with the release 1.3 bench; coverage moved to the release 1.0 job did not shorten the mutant check
 synth-n40-01,2026-12-21,40,synthesized,72034,,,,,not routed,not routed,13047.1,derivative odtu_slice_n40 with the function of release 1.1; 15599 registers; 79205 cells with modules kept; 3.6% above the plan's scaling of 69523
+place-n40-01,2026-12-21,40,placed,78921,+17.3,0.0,+664.2,+17.9,not routed,not routed,11999.9,derivative odtu_slice_n40 on the netlist of synth-n40-01; die 209.088 x 130.680 um; 44 spare groups; read scheduler +37.3 ps with ideal clocks; release 1.0 DEF checksums unchanged
+cts-n40-01,2026-12-21,40,clock tree,80642,+25.3,0.0,,+10.1,not routed,not routed,12638.7,resynthesized with the period patch (70508 cells); trunk run 151.9 um and centre buffer at 66.9 ps at SS (budget 110); read scheduler +25.3 ps at SS after the tree against +35.6 in release 1.0; spares held; no tree-builder stop at a marked flop
+route-n40-01,2026-12-21,40,routed and ECO,82717,+40.6,0.0,+667.6 (sign-off),+10.4 (FF),6 edges at the first global route then 0,0,12804.5,sign-off slack and electrical pass (setup +50.6 hold +10.1); clock check SS 310.5/56.3 TT 233.0/33.8 FF 195.4/32.5 ps; rules 0; scan flush 16 chains; handoff and trial pass; placed and final netlists equivalent; whole sign-off not run

@@ -126,9 +126,12 @@ Open, none of them a failing check of the sign-off command:
 * The crossing entry for the scan-mode reset bypass is taken on its reason, and our own
   equivalence job removes the scan outputs (the sign-off command's equivalence check
   covers them).
-* The derivative `odtu_slice_n40` (40 channels, the function of release 1.1) is synthesized
-  only: 72,034 cells, 3.6% above the plan's scaling (synth-n40-01). Its bench does not run
-  at 40 channels yet, and it has no outline, spare cells or layout.
+* The derivative `odtu_slice_n40` (40 channels, the function of release 1.1) is laid out to
+  GDS and hand-off by release 1.0's stage scripts, with 44 groups of spare cells (route-n40-01):
+  82,717 cells after the ECO stage, 0 router markers, sign-off setup +50.6 ps and hold +10.1 ps
+  with the limits met (`--only slack,electrical`), clock insertion and skew 310.5 and 56.3 ps at
+  SS, and every own check passing with its bad case. It has not had a whole sign-off run, and
+  its bench has run at 40 channels only in the reset probes.
 
 Flat timing across a hierarchy does not apply: the slice is one level.
 
@@ -141,7 +144,7 @@ Flat timing across a hierarchy does not apply: the slice is one level.
 | `constraints/` | constraints of the `func` and `shift` modes |
 | `flow/` | floorplan, power grid, scan, placement, clock tree, routing, ECO, views and checks |
 | `eco/` | ECO 1 of release 1.1: the RTL and bench patches, the logic netlist's source, the stage on the routed 1.0 database and its make rules |
-| `n40/` | the derivative `odtu_slice_n40` of release 2.0: its settings, the make rules of its patched copy and synthesis, and its channel check |
+| `n40/` | the derivative `odtu_slice_n40` of release 2.0: its settings, the make rules of its patched copy, synthesis, layout and checks, and its channel check |
 | `tools/` | synthesis, layout, simulation and equivalence tool calls, and which tool runs each step |
 | `signoff/` | sign-off configuration, locked limits and open items |
 | `doc/` | plan, interface, integration notes, design review |
@@ -160,8 +163,9 @@ into the repository.
 
 The GDS, views, hand-off, picture and check targets work on the database of one sign-off
 configuration: `CONFIG=odtu_slice` (release 1.0, the default, database `build/flow/eco`)
-or `CONFIG=odtu_slice_eco1` (release 1.1, database `build/odtu_slice_eco1/flow/eco`), each
-into its own folder.
+`CONFIG=odtu_slice_eco1` (release 1.1, database `build/odtu_slice_eco1/flow/eco`) or
+`CONFIG=odtu_slice_n40` (the derivative, database `build/odtu_slice_n40/flow/eco`), each into
+its own folder.
 
 | Command | What it does |
 |---|---|
@@ -175,6 +179,12 @@ into its own folder.
 | `make port-report` | edge, layer, place and worst slack of every pin group at SS and FF in both modes |
 | `make picture` | the README's picture of the final layout |
 | `make synth-units` | the synthesis with every module kept, for cells by unit |
-| `make n40-source`, `n40-synth`, `n40-synth-units`, `n40-equivalence` | the derivative's patched copy with the channel count of `n40/settings.mk`, its synthesis, which stops when the channel check fails, its cells by unit and the equivalence of its netlist with the copy (n40/n40.mk) |
+| `make n40-source`, `n40-synth`, `n40-synth-units` | the derivative's patched copy with the channel count of `n40/settings.mk`, its synthesis, which stops when the channel check fails, and its cells by unit (n40/n40.mk) |
+| `make n40-floorplan`, `n40-place`, `n40-timing`, `n40-cts`, `n40-route`, `n40-eco` | the derivative's layout by release 1.0's stage scripts under `build/odtu_slice_n40/flow`, with its own outline and spare pitch, each stage rebuilt only when its inputs' content changes |
+| `make n40-gds`, `n40-views`, `n40-handoff`, `n40-picture` | the GDS, views, hand-off folder and picture of the derivative, the same as those targets with `CONFIG=odtu_slice_n40` |
+| `make n40-checks` | the project's own checks and bad cases on the derivative's database, one after the other, each listed as passed or failed |
+| `make n40-check-spares`, `n40-check-spares-bad` | the spare cells on each stage's database from placement on, and the bad case with spares freed and marked |
+| `make n40-equivalence`, `n40-equivalence-final`, `n40-equivalence-bad` | the equivalence of the derivative's placed and final netlists with its copy of the RTL, spare cells in, and the bad case with a spare joined to an output |
+| `make n40-sched-paths` | the read scheduler's worst setup paths at SS after the clock tree, in the derivative and in release 1.0 |
 | `make n40-check-channels`, `n40-check-channels-bad` | the channel check of the derivative's copy and netlist against its setting, and its bad cases on release 1.0's RTL and netlist and on the derivative's netlist against 32 |
 | `make signoff` | for release 1.1 and then release 1.0: the GDS, views and hand-off folder, the project's own checks with their bad cases and the port report, beside the whole sign-off run; `SIGNOFF_ARGS=--release` applies the release bars |
