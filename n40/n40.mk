@@ -137,10 +137,13 @@ $(N40_PLACE_OUT): $(N40_PLACE_DIR)/inputs.sha256
 
 $(N40_PLACE_DIR)/$(DESIGN).v $(N40_PLACE_DIR)/$(DESIGN).def: $(N40_PLACE_OUT) ;
 
+# The spare flops are left free, so the tree builder must not report a flop that it may not
+# touch (ODB-0370).
 $(N40_CTS_OUT): $(N40_CTS_DIR)/inputs.sha256
 	PLACE_DIR=$(N40_PLACE_DIR) CTS_DIR=$(@D) \
 	  $(call run_layout,flow/cts.tcl) > $(@D)/cts.log 2>&1 || { tail -20 $(@D)/cts.log; exit 1; }
 	@grep -E '^(clock tree|clock trunk):' $(@D)/cts.log
+	@if grep -E 'ODB-0370' $(@D)/cts.log; then echo "$(N40) cts: the tree builder met a marked cell"; rm -f $@; exit 1; fi
 	@cat $(@D)/summary.txt
 
 $(N40_ROUTE_OUT): $(N40_ROUTE_DIR)/inputs.sha256
@@ -174,8 +177,89 @@ n40-cts: $(N40_CTS_OUT)
 n40-route: $(N40_ROUTE_OUT)
 n40-eco: $(N40_ECO_OUT)
 
-# The GDS and every check of the final layout run through the configuration's own folders.
-n40-gds: $(N40_ECO_OUT)
-	+$(MAKE) --no-print-directory gds CONFIG=$(N40)
+# SPARE CELLS THROUGH THE STAGES
+# On each stage's database from placement on: every spare gate and tie cell where placement
+# left it, FIRM and dont_touch, with its inputs tied and its output open, and every spare flop
+# free of dont_touch with its D tied and its clock from core_clk through buffers alone. The
+# same check must fail on the final database with one gate unmarked, one freed and moved a
+# site, and one flop marked.
+N40_SPARE_DIR := $(N40_DIR)/checks/spares
+N40_SPARE_STAGES := place cts route eco
+spare_check = SPARE_DB=$(1) SPARE_PLACED_DEF=$(N40_PLACE_DIR)/$(DESIGN).def $(call run_layout,flow/check_spares.tcl)
 
-.PHONY: n40-floorplan n40-place n40-timing n40-cts n40-route n40-eco n40-gds
+n40-check-spares-%: $(N40_FLOW_DIR)/%/$(DESIGN).odb flow/check_spares.tcl
+	@mkdir -p $(N40_SPARE_DIR)
+	@$(call spare_check,$<) > $(N40_SPARE_DIR)/$*.log 2>&1; status=$$?; \
+	  grep -E '^(MISS|spare cells:)' $(N40_SPARE_DIR)/$*.log | sed 's/^/$*: /'; \
+	  [ $$status -eq 0 ] && grep -q '^spare cells: [1-9][0-9]* groups, .* 0 misses$$' $(N40_SPARE_DIR)/$*.log
+
+n40-check-spares: $(foreach stage,$(N40_SPARE_STAGES),n40-check-spares-$(stage))
+
+n40-check-spares-bad: $(N40_ECO_OUT)
+	@mkdir -p $(N40_SPARE_DIR)
+	SPARE_DB=$(N40_ECO_OUT) BAD_DB=$(N40_SPARE_DIR)/bad.odb $(call run_layout,tests/cases/spare_unheld.tcl) \
+	  > $(N40_SPARE_DIR)/write_bad.log 2>&1 || { tail -5 $(N40_SPARE_DIR)/write_bad.log; exit 1; }
+	@if $(call spare_check,$(N40_SPARE_DIR)/bad.odb) > $(N40_SPARE_DIR)/bad.log 2>&1; then \
+	  echo "spare check passed a database with spare cells freed"; exit 1; fi
+	@grep -E '^(MISS|spare cells:)' $(N40_SPARE_DIR)/bad.log
+	@grep -q '^MISS: spare cell spare_0_0_nand_0 is not dont_touch' $(N40_SPARE_DIR)/bad.log \
+	  && grep -q '^MISS: spare cell spare_0_0_xor_0 is PLACED, not FIRM' $(N40_SPARE_DIR)/bad.log \
+	  && grep -q '^MISS: spare cell spare_0_0_xor_0 moved from' $(N40_SPARE_DIR)/bad.log \
+	  && grep -q '^MISS: spare flop spare_0_1_flop is dont_touch' $(N40_SPARE_DIR)/bad.log
+
+# READ SCHEDULER AFTER THE CLOCK TREE
+# Setup at SS into the read scheduler's registers on the clock stage's database, with the tree
+# propagated, beside release 1.0's at the same stage.
+N40_SCHED_DIR := $(N40_DIR)/checks/sched
+unit_paths = STAGE_DB=$(1) CLOCK_TREE_BUILT=1 UNIT_CELLS='u_read_sched.*' UNIT_REPORT=$(2).txt \
+  $(call run_layout,flow/unit_paths.tcl) > $(2).log 2>&1 || { tail -5 $(2).log; exit 1; }; \
+  grep '^unit ' $(2).log | sed 's/^/$(3): /'; [ $$(grep -c '^unit ' $(2).log) -eq 3 ]
+
+n40-sched-paths: $(N40_CTS_OUT) $(CTS_OUT) flow/unit_paths.tcl
+	@mkdir -p $(N40_SCHED_DIR)
+	@$(call unit_paths,$(N40_CTS_OUT),$(N40_SCHED_DIR)/$(N40),$(N40))
+	@$(call unit_paths,$(CTS_OUT),$(N40_SCHED_DIR)/$(DESIGN),release 1.0)
+
+.PHONY: n40-check-spares n40-check-spares-bad n40-sched-paths
+
+# EQUIVALENCE
+# The placed netlist and the final netlist after the ECO stage against the copy of the RTL, with
+# the reference built at the channel count of the settings. The spare cells stay in both. The job
+# compares the outputs from reset with registers free, so the spare flops, which nothing reads
+# with scan_en low, and the spare gates, which drive nothing, need no entry. The proof must end
+# on a difference on a copy of the final netlist in which a spare inverter drives tx_valid[1] in
+# place of its port buffer.
+n40_equivalence = $(MAKE) --no-print-directory equivalence EQ_DIR=$(1) EQ_NETLIST=$(2) \
+  EQ_RTL_FILES="$(shell cat $(N40_RTL_LIST))" EQ_STAGES=$(N40_SYNTH_DIR)/stages EQ_N_CHAN=$(N40_CHANNELS)
+N40_EQ_BAD_NETLIST := $(N40_FLOW_DIR)/spare_joined.v
+
+n40-equivalence: $(N40_PLACE_DIR)/$(DESIGN).v
+	+$(call n40_equivalence,$(N40_FLOW_DIR)/equivalence,$<)
+
+n40-equivalence-final: $(N40_ECO_DIR)/$(DESIGN).def
+	+$(call n40_equivalence,$(N40_FLOW_DIR)/equivalence_final,$(N40_ECO_DIR)/$(DESIGN).v)
+
+n40-equivalence-bad: $(N40_ECO_DIR)/$(DESIGN).def
+	sed -f tests/cases/spare_joined.sed $(N40_ECO_DIR)/$(DESIGN).v > $(N40_EQ_BAD_NETLIST)
+	@[ $$(grep -c 'spare_joined_tx_valid_1\|Y(tx_valid\[1\])' $(N40_EQ_BAD_NETLIST)) -eq 3 ] \
+	  || { echo "the bad case did not join the spare"; exit 1; }
+	@if $(call n40_equivalence,$(N40_FLOW_DIR)/equivalence_bad,$(N40_EQ_BAD_NETLIST)) \
+	    > $(N40_FLOW_DIR)/equivalence_bad.log 2>&1; then \
+	  echo "equivalence passed a netlist with a spare inverter on tx_valid[1]"; exit 1; fi
+	@$(call equivalence_verdict,$(N40_FLOW_DIR)/equivalence_bad)
+	@$(call equivalence_differs,$(N40_FLOW_DIR)/equivalence_bad)
+
+.PHONY: n40-equivalence n40-equivalence-final n40-equivalence-bad
+
+# The GDS, views, hand-off folder, picture and every check of the final layout run through the
+# configuration's own folders. The own checks run one after the other, and each is listed.
+n40-gds n40-views n40-handoff n40-picture: $(N40_ECO_OUT)
+	+$(MAKE) --no-print-directory $(patsubst n40-%,%,$@) CONFIG=$(N40)
+
+n40-checks: $(N40_ECO_OUT)
+	+@mkdir -p $(N40_DIR)/checks; status=0; for check in $(OWN_CHECKS_$(N40)); do \
+	  $(MAKE) --no-print-directory $$check CONFIG=$(N40) > $(N40_DIR)/checks/$$check.log 2>&1 \
+	    && echo "PASS $$check" || { echo "FAIL $$check, see $(N40_DIR)/checks/$$check.log"; status=1; }; \
+	done; exit $$status
+
+.PHONY: n40-floorplan n40-place n40-timing n40-cts n40-route n40-eco n40-gds n40-views n40-handoff n40-picture n40-checks
