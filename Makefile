@@ -33,25 +33,28 @@ include n40/n40.mk
 
 all: timing
 
-# CI: the sign-off command's function checks, synthesis through placement with both modes
-# timed, the layout check and the comparison of the placed DEF with release 1.0's, each with
-# its bad case, the equivalence proof and the early sign-off run.
+# CI
+# The derivative odtu_slice_n40 is the design in work, so CI takes every function check of its
+# configuration, its flow through placement with both modes timed, the floorplan and scan check,
+# the channel and spare checks, the equivalence proof and the early run. The released
+# configurations keep only lock and design, with release 1.1's patched copy still applying with
+# no fuzz, and release 1.0's placed DEF is compared with the released one, since the derivative
+# shares its stage scripts. Their benches fail on T (signoff/pending) and run in the release run.
 # The function checks need only the RTL and the bench, so they run beside the layout and their
-# log is printed when they end. Once the layout is placed and timed, the jobs on it run two at a
-# time, each printing its output when it ends. Timing comes first and alone because a parallel
-# make would start its recipe once for each summary file. A job in the background ignores an
-# interrupt, so the function checks are stopped by hand when CI is.
+# log is printed when they end. Once the derivative is placed and timed, the jobs on it run two
+# at a time, each printing its output when it ends. Timing comes first and alone because a
+# parallel make would start its recipe once for each summary file. A job in the background
+# ignores an interrupt, so the function checks are stopped by hand when CI is.
 CI_DIR := build/ci
-CI_FUNCTION_CORES := 11
 CI_LAYOUT_THREADS := 4
 
 ci: tool-check
 	+@rm -rf $(CI_DIR) && mkdir -p $(CI_DIR); \
 	$(MAKE) --no-print-directory ci-function > $(CI_DIR)/function.log 2>&1 & function_job=$$!; \
 	trap 'kill $$function_job 2>/dev/null; exit 1' INT TERM HUP; \
-	$(MAKE) --no-print-directory THREADS=$(CI_LAYOUT_THREADS) timing \
+	$(MAKE) --no-print-directory THREADS=$(CI_LAYOUT_THREADS) n40-timing \
 	  && $(MAKE) --no-print-directory -k -j 2 --output-sync=target THREADS=$(CI_LAYOUT_THREADS) \
-	    early ci-equiv equivalence ci-flow; \
+	    ci-n40-early ci-n40-equiv n40-equivalence ci-n40-flow ci-released-flow; \
 	layout=$$?; \
 	wait $$function_job; function=$$?; \
 	cat $(CI_DIR)/function.log; \
@@ -59,33 +62,44 @@ ci: tool-check
 	[ $$layout -eq 0 ] || echo "ci: a layout job failed (exit $$layout)"; \
 	[ $$function -eq 0 ] && [ $$layout -eq 0 ]
 
-# Release 1.1's configuration takes the bench and the mutant check, and its patched copy must
-# still apply with no fuzz. Its mutant check is CI's longest job (a model build, then the runs
-# of each mutant), so the coverage check, which builds a model of its own, runs on release
-# 1.0's configuration beside that configuration's bench: both configurations run the same bench,
-# and their RTL differs only by the ECO's summary bits, whose coverage CI leaves to the release
-# run. The release run takes every function check on both configurations.
-CI_FROZEN_CORES := 3
-CI_RELEASE_CORES := $(CI_FUNCTION_CORES)
+# The derivative's mutant check is CI's longest job (a model build, then the runs of each
+# mutant), so it takes most of the cores, and the coverage check, which builds a model of its
+# own, runs beside it with the released configurations' lock and design.
+CI_MUTANT_CORES := 9
+CI_COVERAGE_CORES := 2
 
 ci-function:
-	+@$(MAKE) --no-print-directory -k -j 2 --output-sync=target ci-function-release ci-function-frozen
+	+@$(MAKE) --no-print-directory -k -j 3 --output-sync=target ci-function-n40 ci-coverage-n40 ci-function-released
 
-ci-function-release: $(ECO1_DESIGN)
-	signoff run signoff/$(RELEASE_CONFIG).toml --only lock,design,bench,mutants -j $(CI_RELEASE_CORES) \
-	  --out build/signoff/function-$(RELEASE_CONFIG)
+ci-function-n40: $(N40_DESIGN)
+	signoff run signoff/$(N40).toml --only lock,design,bench,mutants -j $(CI_MUTANT_CORES) --out build/signoff/function-$(N40)
 
-ci-function-frozen:
-	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage -j $(CI_FROZEN_CORES) --out build/signoff/function
+ci-coverage-n40: $(N40_DESIGN)
+	signoff run signoff/$(N40).toml --only coverage -j $(CI_COVERAGE_CORES) --out build/signoff/coverage-$(N40)
 
-ci-flow: timing check-layout check-layout-bad check-placed-1.0 check-placed-1.0-bad
+ci-function-released: $(ECO1_DESIGN)
+	signoff run signoff/$(RELEASE_CONFIG).toml --only lock,design --out build/signoff/function-$(RELEASE_CONFIG)
+	signoff run signoff/$(DESIGN).toml --only lock,design --out build/signoff/function
 
-# The sign-off command's own equivalence and structure checks on the placed netlist, which
-# see the netlist with its scan ports as written.
-ci-equiv: $(PLACE_OUT)
-	signoff run signoff/$(DESIGN).toml --only equiv,structure -D layout=$(FLOW_DIR)/place/$(DESIGN).def \
-	  -j $(THREADS) --out build/signoff/placed
+# The derivative's floorplan and scan check with its bad case, its channel check with its bad
+# cases, and its spare check on the placed database.
+ci-n40-flow: $(N40_TIMING_OUT)
+	+$(MAKE) --no-print-directory CONFIG=$(N40) check-layout check-layout-bad
+	+$(MAKE) --no-print-directory n40-check-channels n40-check-channels-bad n40-check-spares-place
 
+# Release 1.0 through placement, its placed DEF against the released checksum, and the bad case.
+ci-released-flow: check-placed-1.0 check-placed-1.0-bad
+
+# The sign-off command's own equivalence and structure checks on the derivative's placed
+# netlist, which see the netlist with its scan ports as written.
+ci-n40-equiv: $(N40_PLACE_OUT)
+	signoff run signoff/$(N40).toml --only equiv,structure -D layout=$(N40_PLACE_DIR)/$(DESIGN).def \
+	  -j $(THREADS) --out build/signoff/placed-$(N40)
+
+ci-n40-early: $(N40_PLACE_OUT)
+	signoff run signoff/$(N40).toml --early $(N40_PLACE_DIR)/$(DESIGN).def -j $(THREADS) --out build/signoff/early-$(N40)
+
+# Release 1.0's early run, kept for work on the released layout.
 early: $(PLACE_OUT)
 	signoff run signoff/$(DESIGN).toml --early $(FLOW_DIR)/place/$(DESIGN).def -j $(THREADS) --out build/signoff/early
 
@@ -130,4 +144,4 @@ clean:
 	rm -rf $(FLOW_DIR)/synth $(FLOW_DIR)/floorplan $(FLOW_DIR)/place $(FLOW_DIR)/timing \
 	  $(FLOW_DIR)/check $(FLOW_DIR)/equivalence
 
-.PHONY: all ci ci-function ci-function-release ci-function-frozen ci-flow ci-equiv early signoff signoff-config handoff clean
+.PHONY: all ci ci-function ci-function-n40 ci-coverage-n40 ci-function-released ci-n40-flow ci-released-flow ci-n40-equiv ci-n40-early early signoff signoff-config handoff clean

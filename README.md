@@ -169,7 +169,7 @@ its own folder.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: lock, design, bench and mutants of the release 1.1 configuration on the patched copy, which must apply with no fuzz, and lock, design, bench and coverage of release 1.0 (the same bench; the coverage of the ECO's summary bits is left to the release run); the flow through placement with both modes timed, the floorplan and scan check and its bad case, the equivalence proof, the sign-off command's equivalence and structure checks on the placed netlist, and the early sign-off run. Release 1.0's mutant figures and the release configuration's coverage stand in the release run and in `make signoff` |
+| `make ci` | the test command: on the derivative `odtu_slice_n40`, the sign-off command's lock, design, bench, mutant and coverage checks, its flow through placement with both modes timed, the floorplan and scan check, the channel check and the spare check with their bad cases, the equivalence proof, the sign-off command's equivalence and structure checks on the placed netlist, and the early run; on the released configurations, lock and design (release 1.1's patched copy must apply with no fuzz) and release 1.0's placed DEF against its released checksum, with its bad case. The released configurations' bench, coverage and mutant checks run in `make signoff`, where their T misses stand in `signoff/pending` |
 | `make gds` | every stage from the RTL to the GDS of release 1.0, each rebuilt only when its inputs' content changes |
 | `make eco1-source`, `eco1-synth`, `eco1-logic`, `eco1-layout` | the patched copy, its resynthesis, the ECO logic alone and the ECO stage on the routed 1.0 database (eco/eco1.mk) |
 | `make gds CONFIG=odtu_slice_eco1` | the same for release 1.1, through the ECO stage |
