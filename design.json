@@ -63,7 +63,7 @@
     "plusargs": [
       "+test=workload",
       "+test=burst",
-      "+test=wide77",
+      "+test=wide77,all_channels",
       "+test=wide100,loop",
       "+test=single,jc_layout",
       "+test=config,empty_channel,channels",

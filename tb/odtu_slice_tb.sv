@@ -1013,14 +1013,29 @@ module odtu_slice_tb;
   endtask
 
   // CONFIGURATION
+  // A slot that another channel still owns is an error of the test, and stays with its owner
   task automatic add_channel(int chan, int slots[$], int cm, int sigma_step);
+    int slot;
+    check(chan < n_chan, "bench", $sformatf("channel %0d added, the slice has %0d", chan, n_chan));
     chans[chan] = new(chan, cm, sigma_step);
     chans[chan].set_slots(slots);
     foreach (chans[chan].slots[i]) begin
-      src_chan[chans[chan].slots[i]] = chan;
-      src_pos[chans[chan].slots[i]]  = i;
+      slot = chans[chan].slots[i];
+      if (src_chan[slot] >= 0 && src_chan[slot] != chan) begin
+        check(0, "bench", $sformatf("channel %0d given slot %0d, which channel %0d owns", chan, slot, src_chan[slot]));
+        continue;
+      end
+      src_chan[slot] = chan;
+      src_pos[slot]  = i;
     end
   endtask
+
+  // Slots of a disabled channel handed back, so that another channel can take them
+  function automatic void release_slots(int chan);
+    foreach (chans[chan].slots[i])
+      if (src_chan[chans[chan].slots[i]] == chan)
+        src_chan[chans[chan].slots[i]] = -1;
+  endfunction
 
   task automatic write_slots(int chan);
     odtu_chan ch;
@@ -1247,6 +1262,24 @@ module odtu_slice_tb;
       @(negedge core_clk);
   endtask
 
+  // Channels and slots in the order of their JC frames from two frames ahead of the stream on,
+  // so that a sweep of reads waits for no JC but where it catches up with the stream
+  function automatic int frames_ahead(int frame);
+    return (frame - gen_frame - 2 + 2 * MF_FRAMES) % MF_FRAMES;
+  endfunction
+
+  function automatic void sort_chans_ahead(ref int nums[$]);
+    nums.sort() with (frames_ahead(chans[item].last_slot() / 2));
+  endfunction
+
+  function automatic void slots_ahead(ref int slots[$], input bit used_only);
+    slots.delete();
+    for (int s = 0; s < N_SLOT; s++)
+      if (cfg_slot_used[s] || !used_only)
+        slots.push_back(s);
+    slots.sort() with (frames_ahead(item / 2));
+  endfunction
+
   // Slot pairs from two frames ahead of the stream on, so the reads outrun it and wrap round behind it
   task automatic check_all_slot_jc(string group);
     int pair;
@@ -1314,16 +1347,18 @@ module odtu_slice_tb;
   // model. A test that has checked its channels on the way can leave them out.
   task automatic check_model_end(string group, bit with_jc, bit with_chans = 1'b1);
     logic [31:0] expected;
+    int          nums [$];
+    int          s;
     check_global(group);
     expect_reg(REG_ALIGN_LOSS, align_losses, 32'hFFFF_FFFF, group, "ALIGN_LOSS");
     expect_reg(REG_LOOP_CFG, loop_cfg, 32'hFFFF_FFFF, group, "LOOP_CFG");
     expect_reg(REG_CFG_ERROR, 0, 32'hFFFF_FFFF, group, "CFG_ERROR");
-    for (int c = 0; c < n_chan && with_chans; c++) begin
-      if (chans[c] == null || chans[c].ts == 0)
-        continue;
-      check_chan_end(c, group);
-    end
-    for (int s = 0; s < N_SLOT; s++) begin
+    for (int c = 0; c < n_chan && with_chans; c++)
+      if (chans[c] != null && chans[c].ts != 0)
+        nums.push_back(c);
+    foreach (nums[i])
+      check_chan_end(nums[i], group);
+    for (s = 0; s < N_SLOT; s++) begin
       if (!cfg_slot_used[s])
         continue;
       expected = {1'b1, 7'b0, cfg_slot_msi[s], 2'b00, 6'(cfg_slot_next[s]), 2'b00, 6'(cfg_slot_chan[s])};
@@ -1682,14 +1717,14 @@ module odtu_slice_tb;
 
   function automatic void set_half_msi(int nums[$], bit upper, bit wrong);
     foreach (nums[i])
-      if ((nums[i] >= 16) == upper)
+      if ((nums[i] >= n_chan / 2) == upper)
         foreach (chans[nums[i]].slots[k])
           msi_override[chans[nums[i]].slots[k]] = wrong ? int'(msi_of(nums[i]) ^ 8'hFF) : -1;
   endfunction
 
   task automatic read_half_msi(bit upper);
     for (int slot = 0; slot < N_SLOT; slot++)
-      if ((src_chan[slot] >= 16) == upper)
+      if ((src_chan[slot] >= n_chan / 2) == upper)
         expect_reg(REG_SLOT_STATUS + 12'(slot), {22'b0, msi_alarm[slot], msi_mismatch[slot], rx_msi[slot]},
                    32'hFFFF_FFFF, "msi_bits", $sformatf("SLOT_STATUS %0d", slot));
   endtask
@@ -1699,7 +1734,7 @@ module odtu_slice_tb;
   task automatic clear_half_after_jc(int nums[$], bit upper, int mf);
     int order [$];
     foreach (nums[i])
-      if ((nums[i] >= 16) == upper)
+      if ((nums[i] >= n_chan / 2) == upper)
         order.push_back(nums[i]);
     order.sort() with (chans[item].last_slot());
     foreach (order[i]) begin
@@ -1714,17 +1749,22 @@ module odtu_slice_tb;
 
   // Every channel's events read, those of each channel of one parity of its number cleared, and
   // every channel read again. A channel number differs from each number one bit away in parity,
-  // so a clear taken by a neighbour shows on a channel that keeps its counts.
+  // so a clear taken by a neighbour shows on a channel that keeps its counts. The second pass
+  // runs in stream order and keeps clear of each channel's JC decode.
   task automatic clear_events_of_parity(int nums[$], bit parity, string group);
+    int order [$];
     foreach (nums[i])
       check_events(nums[i], group);
     foreach (nums[i])
       if ($countones(nums[i]) % 2 == parity)
         clear_chan_events(nums[i]);
-    foreach (nums[i]) begin
-      check_events(nums[i], group);
-      check_chan_cnd(nums[i], group);
-      check_chan_cm(nums[i], group);
+    order = nums;
+    sort_chans_ahead(order);
+    foreach (order[i]) begin
+      wait_clear_of(chans[order[i]].last_slot() / 2);
+      check_events(order[i], group);
+      check_chan_cnd(order[i], group);
+      check_chan_cm(order[i], group);
     end
   endtask
 
@@ -1739,15 +1779,17 @@ module odtu_slice_tb;
     int sync_m;
     int free_m;
     bit odd;
+    // Channels below N_SLOT - n_chan take two slots, so every slot is used at 32 and at 40
+    // channels. At 40 the one-slot formula alone places every channel.
     for (int c = 0; c < n_chan; c++) begin
       list.delete();
-      if (c < 8) begin
+      if (c < N_SLOT - n_chan) begin
         list.push_back((26 * c + 7) % 40);
         list.push_back((26 * c + 20) % 40);
       end else begin
         list.push_back((13 * c + 111) % 40);
       end
-      add_channel(c, list, 300 + (c * 211) % 640, c < 8 ? 1 + c % 3 : 1);
+      add_channel(c, list, 300 + (c * 211) % 640, c < N_SLOT - n_chan ? 1 + c % 3 : 1);
       nums.push_back(c);
     end
     foreach (src_chan[s])
@@ -1762,7 +1804,7 @@ module odtu_slice_tb;
     // each while the other half runs, and found again with an unchanged Cm a multiframe later.
     for (int m = 1; m <= 5; m++) begin
       foreach (nums[i]) begin
-        upper   = nums[i] >= 16;
+        upper   = nums[i] >= n_chan / 2;
         sync_m  = upper ? 3 : 1;
         free_m  = m < sync_m ? m - 1 : m - 3;
         combo   = 3 * i + free_m;
@@ -1828,7 +1870,7 @@ module odtu_slice_tb;
       check(chans[nums[i]].expect_msi == 1 && chans[nums[i]].expect_gmp_loss == (odd ? 0 : 1), "bench",
             $sformatf("channel %0d: %0d MSI stops and %0d synchronization losses", nums[i], chans[nums[i]].expect_msi,
                       chans[nums[i]].expect_gmp_loss));
-      if (nums[i] < 16)
+      if (nums[i] < n_chan / 2)
         check_running(nums[i], base + 7, "channels");
     end
     clear_events_of_parity(nums, 0, "clear");
@@ -1880,6 +1922,7 @@ module odtu_slice_tb;
       check_chan_status(nums[i], 3, "status");
       check_chan_cm(nums[i], "cm");
     end
+
     wait_frame(2, 12);
     window_on = 1'b0;
     check_loop_rates("loop");
@@ -2068,6 +2111,48 @@ module odtu_slice_tb;
     end
     expect_reg(REG_CHAN_CFG + 12'(n_chan - 1), 0, 32'hFFFF_FFFF, "reset_values", "CHAN_CFG of the last channel");
 
+    // Unlisted addresses and channels from N_CHAN up, and ring frames, ahead of the stream so
+    // that the MSI alarm checks below end within multiframe 1 at 40 channels too
+    foreach (addrs[i]) begin
+      reg_access(1'b0, addrs[i], '0, status, data, tries);
+      check(status == RING_NO_REG, "no_register", $sformatf("read of 0x%03h status %0d", addrs[i], status));
+      reg_access(1'b1, addrs[i], 32'hFFFF_FFFF, status, data, tries);
+      check(status == RING_NO_REG, "no_register", $sformatf("write of 0x%03h status %0d", addrs[i], status));
+    end
+    if (n_chan < 64) begin
+      for (int r = 0; r < 8; r++) begin
+        reg_access(1'b1, REG_CHAN_CFG + 12'(64 * r + n_chan), 32'h8000_0000, status, data, tries);
+        check(status == RING_NO_REG, "no_register", $sformatf("channel register 0x%03h status %0d",
+                                                              REG_CHAN_CFG + 12'(64 * r + n_chan), status));
+      end
+    end
+    expect_reg(REG_CFG_ERROR, 0, 32'hFFFF_FFFF, "no_register", "CFG_ERROR after unlisted writes");
+    expect_reg(REG_SLOT_CFG + 12'd39, 0, 32'hFFFF_FFFF, "no_register", "slot 39 untouched by the write to 0x128");
+
+    // Ring frames not for this slice, broken frames and frames that meet
+    ring_send(ring_request(1'b0, 3, REG_ID, 32'hCAFE_F00D));
+    ring_receive(frame, 400);
+    check(frame == ring_request(1'b0, 2, REG_ID, 32'hCAFE_F00D), "ring_frames",
+          $sformatf("request with hop count 3 came back as %h", frame));
+    frame = {1'b1, 1'b1, 2'd2, 4'd0, 8'h01, 8'h23, 32'h0BAD_BEEF};
+    ring_send(frame);
+    ring_receive(frame, 400);
+    check(frame == {1'b1, 1'b1, 2'd2, 4'd0, 8'h01, 8'h23, 32'h0BAD_BEEF}, "ring_frames",
+          $sformatf("response passed on as %h", frame));
+    ring_send(ring_request(1'b1, 0, REG_LOOP_CFG, 32'h0000_0A0B) >> 24, 4);
+    repeat (3) @(negedge ring_clk);
+    expect_reg(REG_LOOP_CFG, LOOP_CFG_RESET, 32'hFFFF_FFFF, "ring_frames", "LOOP_CFG after a broken frame");
+    // A second request straight after the first is dropped
+    ring_send_pair(ring_request(1'b1, 0, REG_LOOP_CFG, 32'h0000_0305), ring_request(1'b1, 0, REG_LOOP_CFG, 32'h0000_0C0D));
+    ring_receive(frame, 400);
+    check(frame == {1'b1, 1'b1, 2'd0, 4'd0, 4'd0, REG_LOOP_CFG, 32'h0000_0305}, "ring_frames",
+          $sformatf("response %h to the first of two requests", frame));
+    repeat (100) @(negedge ring_clk);
+    check(ring_rx_q.size() == 0, "ring_frames", "the second of two requests was answered");
+    ring_rx_q.delete();
+    expect_reg(REG_LOOP_CFG, 32'h0000_0305, 32'hFFFF_FFFF, "ring_frames", "LOOP_CFG after two requests");
+    reg_write(REG_LOOP_CFG, LOOP_CFG_RESET);
+
     add_channel(9, '{37}, 952, 1);
     set_cm(9, 2, 100);
     setup_channel(9);
@@ -2098,52 +2183,13 @@ module odtu_slice_tb;
     reg_write(REG_ID, 32'h1234_5678);
     expect_reg(REG_ID, ID_BASE + 32'(n_chan), 32'hFFFF_FFFF, "readback", "ID after a write");
 
-    // Unlisted addresses and channels from N_CHAN up
-    foreach (addrs[i]) begin
-      reg_access(1'b0, addrs[i], '0, status, data, tries);
-      check(status == RING_NO_REG, "no_register", $sformatf("read of 0x%03h status %0d", addrs[i], status));
-      reg_access(1'b1, addrs[i], 32'hFFFF_FFFF, status, data, tries);
-      check(status == RING_NO_REG, "no_register", $sformatf("write of 0x%03h status %0d", addrs[i], status));
+    // Clear the pattern configuration again, each slot once its MSI of multiframe 0 has come
+    for (int s = 0; s < 40; s++) begin
+      if (s == 37)
+        continue;
+      wait_frame(0, s / 2 + 1);
+      reg_write(REG_SLOT_CFG + 12'(s), 32'h0);
     end
-    if (n_chan < 64) begin
-      for (int r = 0; r < 8; r++) begin
-        reg_access(1'b1, REG_CHAN_CFG + 12'(64 * r + n_chan), 32'h8000_0000, status, data, tries);
-        check(status == RING_NO_REG, "no_register", $sformatf("channel register 0x%03h status %0d",
-                                                              REG_CHAN_CFG + 12'(64 * r + n_chan), status));
-      end
-    end
-    expect_reg(REG_CFG_ERROR, 0, 32'hFFFF_FFFF, "no_register", "CFG_ERROR after unlisted writes");
-    expect_reg(REG_SLOT_CFG + 12'd39, {1'b1, 7'h00, 8'(39 * 5 + 1), 2'b00, 6'(0), 2'b00, 6'((39 * 7 + 3) % n_chan == 9 ? 10 : (39 * 7 + 3) % n_chan)},
-               32'hFFFF_FFFF, "no_register", "slot 39 untouched by the write to 0x128");
-
-    // Ring frames not for this slice, broken frames and frames that meet
-    ring_send(ring_request(1'b0, 3, REG_ID, 32'hCAFE_F00D));
-    ring_receive(frame, 400);
-    check(frame == ring_request(1'b0, 2, REG_ID, 32'hCAFE_F00D), "ring_frames",
-          $sformatf("request with hop count 3 came back as %h", frame));
-    frame = {1'b1, 1'b1, 2'd2, 4'd0, 8'h01, 8'h23, 32'h0BAD_BEEF};
-    ring_send(frame);
-    ring_receive(frame, 400);
-    check(frame == {1'b1, 1'b1, 2'd2, 4'd0, 8'h01, 8'h23, 32'h0BAD_BEEF}, "ring_frames",
-          $sformatf("response passed on as %h", frame));
-    ring_send(ring_request(1'b1, 0, REG_LOOP_CFG, 32'h0000_0A0B) >> 24, 4);
-    repeat (3) @(negedge ring_clk);
-    expect_reg(REG_LOOP_CFG, LOOP_CFG_RESET, 32'hFFFF_FFFF, "ring_frames", "LOOP_CFG after a broken frame");
-    // A second request straight after the first is dropped
-    ring_send_pair(ring_request(1'b1, 0, REG_LOOP_CFG, 32'h0000_0305), ring_request(1'b1, 0, REG_LOOP_CFG, 32'h0000_0C0D));
-    ring_receive(frame, 400);
-    check(frame == {1'b1, 1'b1, 2'd0, 4'd0, 4'd0, REG_LOOP_CFG, 32'h0000_0305}, "ring_frames",
-          $sformatf("response %h to the first of two requests", frame));
-    repeat (100) @(negedge ring_clk);
-    check(ring_rx_q.size() == 0, "ring_frames", "the second of two requests was answered");
-    ring_rx_q.delete();
-    expect_reg(REG_LOOP_CFG, 32'h0000_0305, 32'hFFFF_FFFF, "ring_frames", "LOOP_CFG after two requests");
-    reg_write(REG_LOOP_CFG, LOOP_CFG_RESET);
-
-    // Clear the pattern configuration again
-    for (int s = 0; s < 40; s++)
-      if (s != 37)
-        reg_write(REG_SLOT_CFG + 12'(s), 32'h0);
     for (int c = 0; c < n_chan; c++)
       if (c != 9)
         reg_write(REG_CHAN_CFG + 12'(c), 32'h0);
@@ -2253,6 +2299,7 @@ module odtu_slice_tb;
     wait_frame(1, 2);
     disable_channel(12);
     check_chan_status(12, 0, "disable");
+    release_slots(12);
     add_channel(20, '{31, 33}, 600, 1);
     add_channel(24, '{30, 32}, 952, 1);
     setup_channel(20);
@@ -2628,9 +2675,9 @@ module odtu_slice_tb;
     slot = 0;
     for (int c = 0; c < n_chan && slot < N_SLOT; c++) begin
       if (c < N_SLOT - n_chan)
-        add_channel(c, '{slot, slot + 1}, 300 + 19 * c, 1 + c % 3);
+        add_channel(c, '{slot, slot + 1}, 300 + (19 * c) % 640, 1 + c % 3);
       else
-        add_channel(c, '{slot}, 300 + 19 * c, c % 2);
+        add_channel(c, '{slot}, 300 + (19 * c) % 640, c % 2);
       slot += chans[c].ts;
       nums.push_back(c);
     end
@@ -2646,19 +2693,21 @@ module odtu_slice_tb;
         chans[nums[i]].jc_error[(base + 1) % MAX_MF] = JC_PARITY_BIT;
     end
 
+    // Table writes of enabled channels are ignored. The writes go in while the channels wait
+    // for their start and the reads once they run, so that both fit at 40 channels.
+    for (int s = 0; s < N_SLOT; s++)
+      reg_write(REG_SLOT_CFG + 12'(s), {1'b1, 7'b0, 8'hA5, 2'b00, 6'(s), 2'b00, 6'((cfg_slot_chan[s] + 1) % n_chan)});
+    foreach (nums[i])
+      reg_write(REG_CHAN_CFG + 12'(nums[i]), chan_cfg_word(nums[i], 1'b1) ^ 32'h0001_0101);
+    expect_reg(REG_CFG_ERROR, 1, 32'hFFFF_FFFF, "cfg_error", "CFG_ERROR after table writes");
+    check(gen_mf == base, "bench", "table writes ran into the channels' start");
+
     wait_frame(base + 1, 0);
     for (int s = 0; s < N_SLOT; s++)
       msi_override[s] = msi_of(src_chan[s]) ^ 8'h08;
     wait_cycles(300);
     foreach (nums[i])
       check_start_rate(nums[i], "rate");
-
-    // Table writes of enabled channels are ignored
-    for (int s = 0; s < N_SLOT; s++)
-      reg_write(REG_SLOT_CFG + 12'(s), {1'b1, 7'b0, 8'hA5, 2'b00, 6'(s), 2'b00, 6'((cfg_slot_chan[s] + 1) % n_chan)});
-    foreach (nums[i])
-      reg_write(REG_CHAN_CFG + 12'(nums[i]), chan_cfg_word(nums[i], 1'b1) ^ 32'h0001_0101);
-    expect_reg(REG_CFG_ERROR, 1, 32'hFFFF_FFFF, "cfg_error", "CFG_ERROR after table writes");
     for (int s = 0; s < N_SLOT; s++)
       expect_reg(REG_SLOT_CFG + 12'(s), {1'b1, 7'b0, cfg_slot_msi[s], 2'b00, 6'(cfg_slot_next[s]), 2'b00, 6'(cfg_slot_chan[s])},
                  32'hFFFF_FFFF, "cfg_error", $sformatf("SLOT_CFG %0d after an ignored write", s));
@@ -2772,6 +2821,8 @@ module odtu_slice_tb;
   // set up and every status register read while the slice is out of alignment
   task automatic test_align();
     int nums [$];
+    int order [$];
+    int slots [$];
     add_channel(4, '{2, 3, 20, 21}, 952, 1);
     add_channel(7, '{38}, 476, 1);
     nums = '{4, 7};
@@ -2806,10 +2857,13 @@ module odtu_slice_tb;
 
     // Status of every channel and slot while waiting
     wait_frame(2, 0);
-    foreach (nums[i])
-      check_chan_model(nums[i], "chan_status");
-    for (int s = 0; s < N_SLOT; s++)
-      check_slot_model(s, "slot_status");
+    order = nums;
+    sort_chans_ahead(order);
+    foreach (order[i])
+      check_chan_model(order[i], "chan_status");
+    slots_ahead(slots, 1'b0);
+    foreach (slots[i])
+      check_slot_model(slots[i], "slot_status");
     check(gen_mf < 4, "bench", "status sweep ran into mf 4");
 
     wait_frame(3, 10);
@@ -3595,6 +3649,43 @@ module odtu_slice_tb;
     report_fill(nums, $sformatf("steps of %0d ppm", step_ppm));
   endtask
 
+  // Every channel number on its own slots with every slot in use and rx_valid on every cycle, at
+  // Cm 952 and 951 in turn, so that the scheduler serves all channels at two words a cycle. At 40
+  // channels each takes one slot, and below 40 the first channels take two.
+  task automatic test_all_channels();
+    int nums [$];
+    int list [$];
+    int next;
+    int base;
+    next = 0;
+    for (int c = 0; c < n_chan; c++) begin
+      list.delete();
+      repeat (c < N_SLOT - n_chan ? 2 : 1) begin
+        list.push_back((17 * next + 5) % N_SLOT);
+        next++;
+      end
+      add_channel(c, list, 952 - c % 2, c % 3);
+      nums.push_back(c);
+    end
+    foreach (src_chan[s])
+      check(src_chan[s] >= 0, "bench", $sformatf("slot %0d left without a channel", s));
+    setup_staggered(nums);
+    base = gen_mf;
+
+    wait_frame(base + 1, 0);
+    wait_cycles(300);
+    foreach (nums[i])
+      check_start_rate(nums[i], "rate");
+    window_on = 1'b1;
+    wait_frame(base + 2, 0);
+    check_loop_rates("loop");
+    window_on = 1'b0;
+    foreach (nums[i])
+      check_running(nums[i], base + 1, "all_channels");
+    check_clean(nums, "all_channels");
+    check(window_valid == window_cycles, "all_channels", "rx_valid was low in the window");
+  endtask
+
   // Codewords of the second generator in the JC of single-slot channels, a reference in one
   // multiframe and the test codeword in the next. A wrong MSI keeps every channel waiting, so
   // only their GMP sinks act.
@@ -3710,13 +3801,14 @@ module odtu_slice_tb;
     return 1'b1;
   endfunction
 
-  // Every channel number with both words of a cycle. Four groups of eight channels take all 40
-  // slots in turn, one multiframe each, with Cm from 952 down in steps of 3 so that their
+  // Every channel number with both words of a cycle. Groups of eight channels, four at 32
+  // channels and five at 40, take all 40 slots in turn, one multiframe each, with Cm from 952 down in steps of 3 so that their
   // credits drift apart. The slots are then read at nearly two words a cycle, and a channel
   // that waits gets its next two words together. The JC of each channel comes on its slot from
   // 32 up, late enough for the next group to be set up in the multiframe before it runs.
   task automatic test_pairs();
-    int groups [4][$];
+    int groups [N_SLOT / 8][$];
+    int group_count;
     int layout [$];
     int key;
     int tries;
@@ -3726,9 +3818,9 @@ module odtu_slice_tb;
     int m;
     key = 0;
     void'($value$plusargs("pairs_key=%d", key));
-    for (int c = 0; c < 32; c++)
-      groups[c % 4].push_back(c);
-    check(n_chan == 32, "bench", $sformatf("%0d channels, the groups cover 32", n_chan));
+    group_count = (n_chan + 7) / 8;
+    for (int c = 0; c < n_chan; c++)
+      groups[c % group_count].push_back(c);
 
     // MFAS 42 to 61 carries no MSI, so slots can change channel with no mismatch
     mfas_mode  = 2;
@@ -3738,7 +3830,7 @@ module odtu_slice_tb;
     stream_start();
     base = gen_mf;
 
-    for (int g = 0; g <= 4; g++) begin
+    for (int g = 0; g <= group_count; g++) begin
       m = base + g;
 
       // Group g - 1 running
@@ -3759,7 +3851,7 @@ module odtu_slice_tb;
           $display("NOTE pairs: channel %0d on slots %p, %0d two-word grants, %0d with its slot from 32 up", chan,
                    chans[chan].slots, pair_same[chan], pair_high[chan]);
         end
-        if (g == 4)
+        if (g == group_count)
           break;
         foreach (groups[g - 1][k])
           disable_channel(groups[g - 1][k]);
@@ -3773,6 +3865,9 @@ module odtu_slice_tb;
         check(0, "bench", $sformatf("no slot layout for group %0d", g));
         return;
       end
+      if (g > 0)
+        foreach (groups[g - 1][k])
+          release_slots(groups[g - 1][k]);
       foreach (groups[g][k])
         add_channel(groups[g][k], layout[5 * k : 5 * k + 4], 952 - 3 * ((k + g) % 8), groups[g][k] % 3);
       groups[g].sort() with (chans[item].last_slot());
@@ -3784,15 +3879,15 @@ module odtu_slice_tb;
     end
 
     least = NEVER;
-    for (int c = 0; c < 32; c++) begin
+    for (int c = 0; c < n_chan; c++) begin
       check(pair_same[c] > 0, "pairs", $sformatf("channel %0d never had two words in one cycle", c));
       check(pair_high[c] > 0, "pairs", $sformatf("channel %0d never had two words in one cycle from slot 32 up", c));
       if (pair_same[c] < least)
         least = pair_same[c];
     end
     $display("NOTE pairs: at least %0d two-word grants a channel", least);
-    foreach (groups[3][k])
-      check_chan_end(groups[3][k], "pairs_end");
+    foreach (groups[group_count - 1][k])
+      check_chan_end(groups[group_count - 1][k], "pairs_end");
     check_model_end("pairs_end", 1'b0, 1'b0);
   endtask
 
@@ -3842,6 +3937,7 @@ module odtu_slice_tb;
         "reset_toggle":     test_reset_toggle();
         "channels":         test_channels();
         "pairs":            test_pairs();
+        "all_channels":     test_all_channels();
         default:            check(0, "bench", {"unknown test ", tests[i]});
       endcase
     end
