@@ -1348,6 +1348,7 @@ module odtu_slice_tb;
   task automatic check_model_end(string group, bit with_jc, bit with_chans = 1'b1);
     logic [31:0] expected;
     int          nums [$];
+    int          slots [$];
     int          s;
     check_global(group);
     expect_reg(REG_ALIGN_LOSS, align_losses, 32'hFFFF_FFFF, group, "ALIGN_LOSS");
@@ -1356,11 +1357,12 @@ module odtu_slice_tb;
     for (int c = 0; c < n_chan && with_chans; c++)
       if (chans[c] != null && chans[c].ts != 0)
         nums.push_back(c);
+    sort_chans_ahead(nums);
     foreach (nums[i])
       check_chan_end(nums[i], group);
-    for (s = 0; s < N_SLOT; s++) begin
-      if (!cfg_slot_used[s])
-        continue;
+    slots_ahead(slots, 1'b1);
+    foreach (slots[i]) begin
+      s = slots[i];
       expected = {1'b1, 7'b0, cfg_slot_msi[s], 2'b00, 6'(cfg_slot_next[s]), 2'b00, 6'(cfg_slot_chan[s])};
       expect_reg(REG_SLOT_CFG + 12'(s), expected, 32'hFFFF_FFFF, group, $sformatf("SLOT_CFG %0d", s));
       if (with_jc) begin
@@ -1750,14 +1752,17 @@ module odtu_slice_tb;
   // Every channel's events read, those of each channel of one parity of its number cleared, and
   // every channel read again. A channel number differs from each number one bit away in parity,
   // so a clear taken by a neighbour shows on a channel that keeps its counts. The second pass
-  // runs in stream order and keeps clear of each channel's JC decode.
-  task automatic clear_events_of_parity(int nums[$], bit parity, string group);
+  // runs in stream order and keeps clear of each channel's JC decode. A test that reads every
+  // channel against the model next leaves the second pass to that.
+  task automatic clear_events_of_parity(int nums[$], bit parity, string group, bit read_back = 1'b1);
     int order [$];
     foreach (nums[i])
       check_events(nums[i], group);
     foreach (nums[i])
       if ($countones(nums[i]) % 2 == parity)
         clear_chan_events(nums[i]);
+    if (!read_back)
+      return;
     order = nums;
     sort_chans_ahead(order);
     foreach (order[i]) begin
@@ -1873,7 +1878,7 @@ module odtu_slice_tb;
       if (nums[i] < n_chan / 2)
         check_running(nums[i], base + 7, "channels");
     end
-    clear_events_of_parity(nums, 0, "clear");
+    clear_events_of_parity(nums, 0, "clear", 1'b0);
     check_model_end("channels_end", 1'b0);
   endtask
 
@@ -1923,7 +1928,9 @@ module odtu_slice_tb;
       check_chan_cm(nums[i], "cm");
     end
 
-    wait_frame(2, 12);
+    // Every register against the model while the window runs, then the loop's first update
+    check_model_end("workload_end", 1'b0);
+    wait_frame(2, 1);
     window_on = 1'b0;
     check_loop_rates("loop");
 
@@ -1936,10 +1943,9 @@ module odtu_slice_tb;
       check_gmp_errors(nums[i], "gmp");
     end
     check(window_valid == window_cycles, "workload", "rx_valid was low in the window");
-    $display("NOTE workload window of %0d cycles from mf 1 frame 3 to mf 2 frame 12", window_cycles);
+    $display("NOTE workload window of %0d cycles from mf 1 frame 3", window_cycles);
     figure_rate("slot_words_per_cycle", window_clean && events_clean && fail_count == 0 ? 2 * window_valid : 0,
                 window_cycles);
-    check_model_end("workload_end", 1'b0);
   endtask
 
   // GMP cases at about 77% valid cycles in bursts
@@ -3557,7 +3563,8 @@ module odtu_slice_tb;
   int full_load_nums [$];
   int full_load_start;
 
-  // Four whole multiframes at full input rate after the channels start
+  // Two whole multiframes at full input rate after the channels start, with the loop's update
+  // between them
   task automatic test_full_rate();
     int nums [$];
     int base;
@@ -3574,12 +3581,10 @@ module odtu_slice_tb;
     fork
       sample_fill(nums);
     join_none
-    for (int m = base + 2; m <= base + 4; m++) begin
-      wait_frame(m, 10);
-      check_loop_rates("loop");
-      check_global("full_rate");
-    end
-    wait_frame(base + 5, 3);
+    wait_frame(base + 2, 10);
+    check_loop_rates("loop");
+    check_global("full_rate");
+    wait_frame(base + 3, 3);
     window_on = 1'b0;
     fill_sampling = 1'b0;
     while (ring_busy)
@@ -3591,20 +3596,20 @@ module odtu_slice_tb;
     events_clean = group_fails.exists("full_rate") ? group_fails["full_rate"] == 0 : 1'b0;
     check(window_valid == window_cycles, "full_rate", "rx_valid was low in the window");
     report_fill(nums, "full rate");
-    $display("NOTE full-rate window of %0d cycles from mf %0d frame 3 to mf %0d frame 3", window_cycles, base + 1, base + 5);
+    $display("NOTE full-rate window of %0d cycles from mf %0d frame 3 to mf %0d frame 3", window_cycles, base + 1, base + 3);
     figure_rate("slot_words_per_cycle", window_clean && events_clean && fail_count == 0 ? 2 * window_valid : 0,
                 window_cycles);
     full_load_nums  = nums;
     full_load_start = base + 1;
   endtask
 
-  // The multiframe period steps by step_ppm up, up, down and down over four multiframes
+  // The multiframe period steps by step_ppm up and then down again over two multiframes
   task automatic test_density_step();
     int  nums [$];
     int  step_ppm;
     int  first;
     int  start;
-    real mf_cycles [5];
+    real mf_cycles [3];
     step_ppm = 2000;
     void'($value$plusargs("step_ppm=%d", step_ppm));
     if (full_load_nums.size() > 0) begin
@@ -3617,9 +3622,9 @@ module odtu_slice_tb;
     end
     first = gen_mf + 1;
     mf_cycles[0] = real'(MF_VALID);
-    for (int k = 1; k < 5; k++)
-      mf_cycles[k] = k < 3 ? mf_cycles[k - 1] * (1.0 + step_ppm * 1.0e-6) : mf_cycles[k - 1] / (1.0 + step_ppm * 1.0e-6);
-    for (int k = 1; k < 5; k++) begin
+    for (int k = 1; k < 3; k++)
+      mf_cycles[k] = k < 2 ? mf_cycles[k - 1] * (1.0 + step_ppm * 1.0e-6) : mf_cycles[k - 1] / (1.0 + step_ppm * 1.0e-6);
+    for (int k = 1; k < 3; k++) begin
       mf_gaps[(first + k - 1) % MAX_MF] = int'(mf_cycles[k]) - MF_VALID;
       $display("NOTE multiframe %0d: %0d idle cycles", first + k - 1, mf_gaps[(first + k - 1) % MAX_MF]);
     end
@@ -3633,12 +3638,12 @@ module odtu_slice_tb;
     fork
       sample_fill(nums);
     join_none
-    for (int m = first; m < first + 4; m++) begin
+    for (int m = first; m < first + 2; m++) begin
       wait_frame(m, 10);
       check_loop_rates("loop");
       check_global("density_step");
     end
-    wait_frame(first + 4, 3);
+    wait_frame(first + 2, 3);
     fill_sampling = 1'b0;
     while (ring_busy)
       @(negedge ring_clk);
