@@ -42,7 +42,7 @@ diff -ruN a/tb/odtu_model.sv b/tb/odtu_model.sv
 diff -ruN a/tb/odtu_slice_tb.sv b/tb/odtu_slice_tb.sv
 --- a/tb/odtu_slice_tb.sv
 +++ b/tb/odtu_slice_tb.sv
-@@ -1203,6 +1203,8 @@
+@@ -1218,6 +1218,8 @@
      sent = cycle;
      reg_read(REG_GLOBAL_STATUS, data);
      check(data[0] == bench_aligned, group, $sformatf("aligned %0d, expected %0d", data[0], bench_aligned));
@@ -51,7 +51,7 @@ diff -ruN a/tb/odtu_slice_tb.sv b/tb/odtu_slice_tb.sv
      check_period(data[31:16], sent, group);
    endtask
  
-@@ -3796,6 +3798,156 @@
+@@ -3896,6 +3898,156 @@
      check_model_end("pairs_end", 1'b0, 1'b0);
    endtask
  
@@ -208,7 +208,7 @@ diff -ruN a/tb/odtu_slice_tb.sv b/tb/odtu_slice_tb.sv
    initial begin : main
      string tests [$];
      int    from;
-@@ -3837,6 +3989,7 @@
+@@ -3937,6 +4089,7 @@
          "jc_layout":        test_jc_layout();
          "fill_limit":       test_fill_limit();
          "empty_channel":    test_empty_channel();
