@@ -3806,26 +3806,36 @@ module odtu_slice_tb;
     return 1'b1;
   endfunction
 
+  // Channels of group g: every channel number whose remainder by the group count is g
+  function automatic void pair_group(int g, int group_count, ref int members[$]);
+    members.delete();
+    for (int c = g; c < n_chan; c += group_count)
+      members.push_back(c);
+  endfunction
+
   // Every channel number with both words of a cycle. Groups of eight channels, four at 32
-  // channels and five at 40, take all 40 slots in turn, one multiframe each, with Cm from 952 down in steps of 3 so that their
-  // credits drift apart. The slots are then read at nearly two words a cycle, and a channel
-  // that waits gets its next two words together. The JC of each channel comes on its slot from
-  // 32 up, late enough for the next group to be set up in the multiframe before it runs.
+  // channels and five at 40, take all 40 slots in turn, one multiframe each, with Cm from 952
+  // down in steps of 3 so that their credits drift apart. The slots are then read at nearly two
+  // words a cycle, and a channel that waits gets its next two words together. The JC of each
+  // channel comes on its slot from 32 up, late enough for the next group to be set up in the
+  // multiframe before it runs.
+  // The groups are kept in plain queues, because Verilator 5.046 corrupts a queue held in an
+  // array: push_back at an index computed in a loop adds the earlier entries too, and sort with
+  // empties it.
   task automatic test_pairs();
-    int groups [N_SLOT / 8][$];
+    int members [$];
+    int running [$];
+    int stopped [$];
     int group_count;
     int layout [$];
     int key;
     int tries;
     int least;
     int base;
-    int chan;
     int m;
     key = 0;
     void'($value$plusargs("pairs_key=%d", key));
     group_count = (n_chan + 7) / 8;
-    for (int c = 0; c < n_chan; c++)
-      groups[c % group_count].push_back(c);
 
     // MFAS 42 to 61 carries no MSI, so slots can change channel with no mismatch
     mfas_mode  = 2;
@@ -3842,45 +3852,46 @@ module odtu_slice_tb;
       if (g > 0) begin
         wait_frame(m, 0);
         wait_cycles(300);
-        foreach (groups[g - 1][k])
-          check_start_rate(groups[g - 1][k], "rate");
-        if (g > 1)
-          foreach (groups[g - 2][k])
-            check_chan_end(groups[g - 2][k], "pairs_off");
+        foreach (running[k])
+          check_start_rate(running[k], "rate");
+        foreach (stopped[k])
+          check_chan_end(stopped[k], "pairs_off");
         wait_frame(m, 6);
-        foreach (groups[g - 1][k]) begin
-          chan = groups[g - 1][k];
-          check_running(chan, m, "pairs_run");
-          check_chan_status(chan, 3, "pairs_run");
-          check_events(chan, "pairs_run");
-          $display("NOTE pairs: channel %0d on slots %p, %0d two-word grants, %0d with its slot from 32 up", chan,
-                   chans[chan].slots, pair_same[chan], pair_high[chan]);
+        foreach (running[k]) begin
+          check_running(running[k], m, "pairs_run");
+          check_chan_status(running[k], 3, "pairs_run");
+          check_events(running[k], "pairs_run");
+          $display("NOTE pairs: channel %0d on slots %p, %0d two-word grants, %0d with its slot from 32 up",
+                   running[k], chans[running[k]].slots, pair_same[running[k]], pair_high[running[k]]);
         end
         if (g == group_count)
           break;
-        foreach (groups[g - 1][k])
-          disable_channel(groups[g - 1][k]);
+        foreach (running[k])
+          disable_channel(running[k]);
       end
 
       // Group g set up
+      pair_group(g, group_count, members);
+      check(members.size() == 8, "bench", $sformatf("group %0d holds %0d channels", g, members.size()));
       tries = 0;
-      while (!pair_layout(groups[g].size(), ((4 * key + g) << 16) + tries, layout) && tries < 1000)
+      while (!pair_layout(members.size(), ((4 * key + g) << 16) + tries, layout) && tries < 1000)
         tries++;
       if (tries == 1000) begin
         check(0, "bench", $sformatf("no slot layout for group %0d", g));
         return;
       end
-      if (g > 0)
-        foreach (groups[g - 1][k])
-          release_slots(groups[g - 1][k]);
-      foreach (groups[g][k])
-        add_channel(groups[g][k], layout[5 * k : 5 * k + 4], 952 - 3 * ((k + g) % 8), groups[g][k] % 3);
-      groups[g].sort() with (chans[item].last_slot());
-      foreach (groups[g][k]) begin
-        setup_channel(groups[g][k]);
-        check(gen_mf == m && gen_frame < chans[groups[g][k]].last_slot() / 2, "bench",
-              $sformatf("channel %0d enabled after its JC", groups[g][k]));
+      foreach (running[k])
+        release_slots(running[k]);
+      foreach (members[k])
+        add_channel(members[k], layout[5 * k : 5 * k + 4], 952 - 3 * ((k + g) % 8), members[k] % 3);
+      members.sort() with (chans[item].last_slot());
+      foreach (members[k]) begin
+        setup_channel(members[k]);
+        check(gen_mf == m && gen_frame < chans[members[k]].last_slot() / 2, "bench",
+              $sformatf("channel %0d enabled after its JC", members[k]));
       end
+      stopped = running;
+      running = members;
     end
 
     least = NEVER;
@@ -3891,8 +3902,8 @@ module odtu_slice_tb;
         least = pair_same[c];
     end
     $display("NOTE pairs: at least %0d two-word grants a channel", least);
-    foreach (groups[group_count - 1][k])
-      check_chan_end(groups[group_count - 1][k], "pairs_end");
+    foreach (running[k])
+      check_chan_end(running[k], "pairs_end");
     check_model_end("pairs_end", 1'b0, 1'b0);
   endtask
 
