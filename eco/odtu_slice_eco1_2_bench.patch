@@ -51,7 +51,7 @@ diff -ruN a/tb/odtu_slice_tb.sv b/tb/odtu_slice_tb.sv
      check_period(data[31:16], sent, group);
    endtask
  
-@@ -3896,6 +3898,156 @@
+@@ -3907,6 +3909,156 @@
      check_model_end("pairs_end", 1'b0, 1'b0);
    endtask
  
@@ -208,7 +208,7 @@ diff -ruN a/tb/odtu_slice_tb.sv b/tb/odtu_slice_tb.sv
    initial begin : main
      string tests [$];
      int    from;
-@@ -3937,6 +4089,7 @@
+@@ -3948,6 +4100,7 @@
          "jc_layout":        test_jc_layout();
          "fill_limit":       test_fill_limit();
          "empty_channel":    test_empty_channel();

@@ -3820,8 +3820,8 @@ module odtu_slice_tb;
   // channel comes on its slot from 32 up, late enough for the next group to be set up in the
   // multiframe before it runs.
   // The groups are kept in plain queues, because Verilator 5.046 corrupts a queue held in an
-  // array: push_back at an index computed in a loop adds the earlier entries too, and sort with
-  // empties it.
+  // array at an index that is not constant: push_back adds the earlier entries too, and sort
+  // with empties it.
   task automatic test_pairs();
     int members [$];
     int running [$];
