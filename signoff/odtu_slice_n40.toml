@@ -1,8 +1,9 @@
 include = "signoff/odtu_slice_n40.limits.toml"
 name = "odtu_slice_n40"
-design = "build/odtu_slice_n40/design.json"
+design = "$source/design.json"
 
 [vars]
+source = "build/odtu_slice_n40"      # patched copy; -D source=FOLDER runs the function checks on another build of it
 layout = "build/odtu_slice_n40/flow/eco/odtu_slice.def"
 
 [files]
