@@ -41,3 +41,4 @@ mutants-04,2026-12-21,32,mutant draws of the release 1.3 bench on the RTL of rel
 release-1.3,2026-12-21,32,release run of both configurations,70188,+33.6,0.0,,+9.0,0,0,10999.0,SIGNOFF PASS odtu_slice_eco1 (30) and odtu_slice (29) with --release from a clean checkout of 06eecf9 in 161 min; every own check passed; coverage 99.5 and 98.6%; default mutants 28\/30 and 20\/20 on both
 ci-05,2026-12-21,32,CI,,,,,,,,,fresh-clone CI on an idle machine passed in 1454 s (254 s over the aim) with the release 1.3 bench; coverage moved to the release 1.0 job did not shorten the mutant check
 synth-n40-01,2026-12-21,40,synthesized,72034,,,,,not routed,not routed,13047.1,derivative odtu_slice_n40 with the function of release 1.1; 15599 registers; 79205 cells with modules kept; 3.6% above the plan's scaling of 69523
+bench-n40-01,2026-12-21,40,bench at 32 and 40 channels,,,,,,,,,odtu_slice_n40 passes all 12 runs (period group 53 checks) after the pairs test left arrays of queues; releases 1.0 and 1.1 fail only the three pending runs on T; 1.59 M cycles at 32 and 1.67 M at 40 (54 and 104 s against 40 s); coverage of the derivative 99.7% and 98.8%; coverage of 1.0 and 1.1 not measured (pending)
