@@ -44,3 +44,4 @@ synth-n40-01,2026-12-21,40,synthesized,72034,,,,,not routed,not routed,13047.1,d
 place-n40-01,2026-12-21,40,placed,78921,+17.3,0.0,+664.2,+17.9,not routed,not routed,11999.9,derivative odtu_slice_n40 on the netlist of synth-n40-01; die 209.088 x 130.680 um; 44 spare groups; read scheduler +37.3 ps with ideal clocks; release 1.0 DEF checksums unchanged
 cts-n40-01,2026-12-21,40,clock tree,80642,+25.3,0.0,,+10.1,not routed,not routed,12638.7,resynthesized with the period patch (70508 cells); trunk run 151.9 um and centre buffer at 66.9 ps at SS (budget 110); read scheduler +25.3 ps at SS after the tree against +35.6 in release 1.0; spares held; no tree-builder stop at a marked flop
 route-n40-01,2026-12-21,40,routed and ECO,82717,+40.6,0.0,+667.6 (sign-off),+10.4 (FF),6 edges at the first global route then 0,0,12804.5,sign-off slack and electrical pass (setup +50.6 hold +10.1); clock check SS 310.5/56.3 TT 233.0/33.8 FF 195.4/32.5 ps; rules 0; scan flush 16 chains; handoff and trial pass; placed and final netlists equivalent; whole sign-off not run
+bench-n40-01,2026-12-21,40,bench at 32 and 40 channels,,,,,,,,,odtu_slice_n40 passes all 12 runs (period group 53 checks) after the pairs test left arrays of queues; releases 1.0 and 1.1 fail only the three pending runs on T; 1.59 M cycles at 32 and 1.67 M at 40 (54 and 104 s against 40 s); coverage of the derivative 99.7% and 98.8%; coverage of 1.0 and 1.1 not measured (pending)
