@@ -41,7 +41,8 @@ all: timing
 # no fuzz, and release 1.0's placed DEF is compared with the released one, since the derivative
 # shares its stage scripts. Their benches fail on T (signoff/pending) and run in the release run.
 # The function checks need only the RTL and the bench, so they run beside the layout and their
-# log is printed when they end. Once the derivative is placed and timed, the jobs on it run two
+# log is printed when they end. Both read the derivative's patched copy, so it is made first,
+# alone. Once the derivative is placed and timed, the jobs on it run two
 # at a time, each printing its output when it ends. Timing comes first and alone because a
 # parallel make would start its recipe once for each summary file. A job in the background
 # ignores an interrupt, so the function checks are stopped by hand when CI is.
@@ -50,6 +51,7 @@ CI_LAYOUT_THREADS := 4
 
 ci: tool-check
 	+@rm -rf $(CI_DIR) && mkdir -p $(CI_DIR); \
+	$(MAKE) --no-print-directory $(N40_DESIGN) $(ECO1_DESIGN) || exit 1; \
 	$(MAKE) --no-print-directory ci-function > $(CI_DIR)/function.log 2>&1 & function_job=$$!; \
 	trap 'kill $$function_job 2>/dev/null; exit 1' INT TERM HUP; \
 	$(MAKE) --no-print-directory THREADS=$(CI_LAYOUT_THREADS) n40-timing \
@@ -64,20 +66,21 @@ ci: tool-check
 
 # The derivative's mutant check is CI's longest job (a model build, then the runs of each
 # mutant), so it takes most of the cores, and the coverage check, which builds a model of its
-# own, runs beside it with the released configurations' lock and design.
+# own, runs beside it with the released configurations' lock and design. These targets take the
+# patched copies as CI has made them, so that no second make checks their stamps meanwhile.
 CI_MUTANT_CORES := 9
 CI_COVERAGE_CORES := 2
 
 ci-function:
 	+@$(MAKE) --no-print-directory -k -j 3 --output-sync=target ci-function-n40 ci-coverage-n40 ci-function-released
 
-ci-function-n40: $(N40_DESIGN)
+ci-function-n40:
 	signoff run signoff/$(N40).toml --only lock,design,bench,mutants -j $(CI_MUTANT_CORES) --out build/signoff/function-$(N40)
 
-ci-coverage-n40: $(N40_DESIGN)
+ci-coverage-n40:
 	signoff run signoff/$(N40).toml --only coverage -j $(CI_COVERAGE_CORES) --out build/signoff/coverage-$(N40)
 
-ci-function-released: $(ECO1_DESIGN)
+ci-function-released:
 	signoff run signoff/$(RELEASE_CONFIG).toml --only lock,design --out build/signoff/function-$(RELEASE_CONFIG)
 	signoff run signoff/$(DESIGN).toml --only lock,design --out build/signoff/function
 
