@@ -6,6 +6,35 @@ notes give what the chip needs to place, connect, time, power and test it. Figur
 run that made them. Figures that touch the register-file macros rest on their typical-only
 view and are estimates.
 
+Release 1.4
+-----------
+
+Release 1.4 is release 1.1's ECO routed again. Its new wires keep 64 nm from every clock
+wire on M6 and M7, the spacing of the clock nets' non-default rule, where release 1.1 had
+two wires at 32 nm from clock nets (eco1-02). The ECO's 403 cells, their places, the
+netlist's connections, the outline, the pins and their order, the clock tree, the scan
+chains, the supply pins and the constraints are those of release 1.1. Insertion delay and
+skew are unchanged within 0.1 ps.
+
+The chip team must take anew every file of the hand-off set that is written from the
+database: the GDS, the abstract, whose obstructions follow the new wires, the Liberty views of
+the three corners, whose port arcs the hand-off checks held within 1 ps of the block's own
+port timing, the SPEF and the rule report. The netlist and the constraint files are byte for
+byte those of release 1.1, since the new route changes no connection (the hand-off sets of
+release 1.3's build and of release-1.4 compared by checksum). The worst internal setup path
+at SS is +32.6 ps and hold at FF +9.6 ps (release-1.4).
+
+Release 1.4 also specifies two register behaviours that were open (*Interface of
+odtu_slice*, sections "MSI check" and "Rate word"). The mismatch state of a slot that no
+channel uses is cleared when its PSI byte arrives, which is what every release does. T in
+``GLOBAL_STATUS`` bits 31:16 is measured only over a whole multiframe seen aligned, reads 0
+from a core reset until the first such measurement and keeps its value across an alignment
+loss. The RTL of releases 1.0 to 1.4 loads T at every multiframe start instead, so after a
+core reset it reads the cycles since reset, and after an alignment loss the length of the
+broken multiframe, until the second multiframe start after alignment. Software should read
+T only once alignment has held for two multiframe starts (*Releases of odtu_slice*, release
+1.4, "T erratum"). The 40-channel derivative carries the fix.
+
 Release 1.1
 -----------
 
@@ -34,7 +63,7 @@ Hand-off set
 ------------
 
 ``make handoff`` gathers the views of the current release's final database in one folder.
-For release 1.1 that is the ECO's database in ``build/odtu_slice_eco1/flow/eco``, and the
+For release 1.4, as for 1.1, that is the ECO's database in ``build/odtu_slice_eco1/flow/eco``, and the
 folder is ``build/odtu_slice_eco1/handoff/``. ``make handoff CONFIG=odtu_slice`` still writes
 release 1.0's set from ``build/flow/eco`` into ``build/handoff/``. The views themselves are
 written by ``make views`` for the same configuration, on which it depends. None of these

@@ -330,6 +330,21 @@ floorplan and placement scripts through the environment (``CORE_ROWS``, ``CORE_S
 ``SPARE_PITCH``), whose defaults are release 1.0's, so release 1.0's placed DEF keeps its
 released checksum, and CI compares it on every landing.
 
+Size
+~~~~
+
+At 40 channels synthesis gives 72,034 cells with 15,599 registers (run synth-n40-01), 21.6%
+more cells than release 1.0's 59,257. Scaling each unit of synth-04 by what it carries per
+channel gave 69,523, so the first count came out 3.6% above the plan. The slot demultiplexer,
+the phase accumulators, the read scheduler and the register file grow by about 1.2 times,
+the rest hardly at all. The planned size of the derivative is therefore about 72,000 cells
+after synthesis and about 83,000 in the final layout with scan, the tree, repair and spare
+cells (82,717 in run route-n40-01, taps and macros left out). With the period patch the copy synthesizes to 70,508 cells and 15,600 registers (run
+cts-n40-01). Kept by unit, the two copies differ by 0.6% (79,205 and 79,658 cells), so the
+flat count moves with the synthesis of the whole rather than with the patch. The locked
+ceiling of 100,000 cells stands, since the requirements' first estimate already assumed 40
+channels.
+
 Outline
 ~~~~~~~
 

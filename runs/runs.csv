@@ -45,3 +45,6 @@ place-n40-01,2026-12-21,40,placed,78921,+17.3,0.0,+664.2,+17.9,not routed,not ro
 cts-n40-01,2026-12-21,40,clock tree,80642,+25.3,0.0,,+10.1,not routed,not routed,12638.7,resynthesized with the period patch (70508 cells); trunk run 151.9 um and centre buffer at 66.9 ps at SS (budget 110); read scheduler +25.3 ps at SS after the tree against +35.6 in release 1.0; spares held; no tree-builder stop at a marked flop
 route-n40-01,2026-12-21,40,routed and ECO,82717,+40.6,0.0,+667.6 (sign-off),+10.4 (FF),6 edges at the first global route then 0,0,12804.5,sign-off slack and electrical pass (setup +50.6 hold +10.1); clock check SS 310.5/56.3 TT 233.0/33.8 FF 195.4/32.5 ps; rules 0; scan flush 16 chains; handoff and trial pass; placed and final netlists equivalent; whole sign-off not run
 bench-n40-01,2026-12-21,40,bench at 32 and 40 channels,,,,,,,,,odtu_slice_n40 passes all 12 runs (period group 53 checks) after the pairs test left arrays of queues; releases 1.0 and 1.1 fail only the three pending runs on T; 1.59 M cycles at 32 and 1.67 M at 40 (54 and 104 s against 40 s); coverage of the derivative 99.7% and 98.8%; coverage of 1.0 and 1.1 not measured (pending)
+eco1-02,2026-12-21,32,ECO 1 layout rerouted under the clock clearance rule,70188,+17.5,0.0,+675.6,+10.5 (FF),0,0,10999.0,DRT-9801 2 -> 0; own clock rule spacing check 2 -> 0; router iterations 226 45 9 3 1 0; 1724 nets rerouted (403 new; 1240 pins; 81 neighbours; 0 clock); clock check SS 293.5/46.5 TT 221.3/35.0 FF 180.3/28.7 ps; DEF 3df69206
+signoff-06,2026-12-21,32,whole sign-off with --record on eco1-02,70188,+32.6,0.0,,+9.6,0,0,10999.0,SIGNOFF FAIL odtu_slice_eco1: 25 passed; coverage failed (row added to pending) and bench mutants gatesim open on the T misses; setup hold and wire length recorded anew
+signoff-n40-01,2026-12-21,40,sign-off checks with --only on route-n40-01,82717,+50.6,0.0,,+10.1,0,0,12804.5,lock design size structure equiv crossings placement grid macros lvs routing slack electrical pass; rtl stopped for memory; no whole run
