@@ -48,3 +48,4 @@ bench-n40-01,2026-12-21,40,bench at 32 and 40 channels,,,,,,,,,odtu_slice_n40 pa
 eco1-02,2026-12-21,32,ECO 1 layout rerouted under the clock clearance rule,70188,+17.5,0.0,+675.6,+10.5 (FF),0,0,10999.0,DRT-9801 2 -> 0; own clock rule spacing check 2 -> 0; router iterations 226 45 9 3 1 0; 1724 nets rerouted (403 new; 1240 pins; 81 neighbours; 0 clock); clock check SS 293.5/46.5 TT 221.3/35.0 FF 180.3/28.7 ps; DEF 3df69206
 signoff-06,2026-12-21,32,whole sign-off with --record on eco1-02,70188,+32.6,0.0,,+9.6,0,0,10999.0,SIGNOFF FAIL odtu_slice_eco1: 25 passed; coverage failed (row added to pending) and bench mutants gatesim open on the T misses; setup hold and wire length recorded anew
 signoff-n40-01,2026-12-21,40,sign-off checks with --only on route-n40-01,82717,+50.6,0.0,,+10.1,0,0,12804.5,lock design size structure equiv crossings placement grid macros lvs routing slack electrical pass; rtl stopped for memory; no whole run
+ci-06,2026-12-21,40,CI,,,,,,,,,fresh-clone CI with the derivative's function and placement checks passed in 2219 s beside the release 1.4 run (not idle); derivative mutant check the critical path
