@@ -290,3 +290,90 @@ five cases came out of that reading.
        the change touches. The clock and rule checks run on the ECO database.
      - eco1-01 (1,719 nets rerouted, no clock net); ``check-clock`` and ``check-rules`` of
        ``odtu_slice_eco1`` in release-1.1
+
+Review of the derivative
+------------------------
+
+The derivative ``odtu_slice_n40`` takes release 1.1's function to 40 channels on an outline of
+its own, with spare cells. Its plan was read against the requirements and the released
+project, and eight cases came out of that reading.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - The bench did not run at 40 channels. The pairs test expected exactly 32 channels, and
+       the channels test placed channel c at slot (13c + 111) mod 40, so channels 32 to 39
+       landed on slots 7, 20, 33, 6, 19, 32, 5 and 18, which channels 0 to 3 own. The second
+       write of a slot set a configuration error and the model comparison failed.
+     - serious
+     - Every channel walk takes the channel count from the identity register. A slot that
+       another channel still owns is a bench error, and a test that moves slots hands them
+       back first. ``test=all_channels`` puts forty one-slot channels on every slot at the
+       full rate, in the ``wide77`` run.
+     - bench-n40-01: every run passes at 40 channels, and releases 1.0 and 1.1 fail only the
+       three runs with the T misses of ``signoff/pending``; the bad cases
+       ``bench_slot_taken_without_release`` and ``bench_channels_two_slot_rule_of_32`` fail
+       on the ownership check
+   * - D2
+     - Spare scan flops left off the chains fail the floorplan and scan check and the scan
+       flush, and flops marked against change stop the tree builder.
+     - serious
+     - Spare flops go in before the stitch and join the chains by location, D tied, unmarked,
+       on ungated leaves. Spare gates go in after global placement and are held and marked.
+     - place-n40-01, cts-n40-01 and route-n40-01: the floorplan and scan check with 0 misses,
+       the scan flush through 16 chains with the 44 spare flops, the spare check on every
+       stage's database with its bad case, and a clock stage that stops on a marked cell
+   * - D3
+     - The channel count had two sources, the make variable for synthesis and the
+       equivalence reference and the copy's own default for the RTL, so a 40-channel bench
+       could run over a 32-channel netlist and the outline come from it.
+     - serious
+     - One setting in ``n40/settings.mk`` for the copy, synthesis, the equivalence reference,
+       the bench and the model. The build fails when the copy's parameter or the synthesized
+       per-channel registers disagree with it.
+     - ``make n40-check-channels`` and its bad cases at 32 (synth-n40-01: 15,599 registers)
+   * - D4
+     - The bench simulated 77 to 87 s against the sign-off command's 40 s for all runs, which
+       makes gate simulation and mutants slow and CI long with three configurations.
+     - serious
+     - The bench is shorter per check without losing a check group, and CI takes the
+       derivative's function checks in place of the released configurations'.
+     - bench-n40-01 (cycles and times before and after); mutants-05 (default draw and
+       seed 61 pass both bars, seed 83 misses the overall bar at 80%); ci-06 (fresh-clone CI with the derivative, 2,219 s beside the release run; its time on an idle machine not measured)
+   * - D5
+     - Shared stages that carry the derivative's settings ungated would move release 1.0's
+       placed database and the ECO on it, while CI read only sources for the released
+       configurations.
+     - serious
+     - The derivative's settings are in a file that only its rules read, and the shared
+       scripts keep release 1.0's values as defaults.
+     - ``make check-placed-1.0`` in CI with its bad case (density 0.62); release 1.0's
+       floorplan, placed, routed and final DEF checksums in place-n40-01 and release-1.4
+   * - D6
+     - Raising the cell ceiling to 140,000 would loosen a locked figure, while the
+       requirements' 50,000 already assumed 40 channels.
+     - minor
+     - The ceiling stays at 100,000.
+     - The sign-off size check on the derivative (82,717 cells in route-n40-01)
+   * - D7
+     - Restructuring the read scheduler only below -47 ps placed would leave it about -20 ps
+       after the tree, and a pre-selection not masked at commit would bring back R2.
+     - minor
+     - Aim at about 0 ps at the placed stage, as release 1.0 had.
+     - cts-n40-01: the scheduler's worst path at SS after the tree +25.3 ps against release
+       1.0's +35.6 ps, so the stage keeps release 1.0's structure; the R1 and R2 runs
+       (``wide77``, ``wide100``, ``pairs``) pass at 40 channels (bench-n40-01). The bench
+       has no check of the seven-cycle credit latency, which stays open
+   * - D8
+     - A core at 1.6:1 with a margin gives a die of 1.587:1, where release 1.0 holds the die
+       at 1.6:1.
+     - minor
+     - Sites = 8 x rows + 30 keeps the die at exactly 1.6:1 on whole rows.
+     - The floorplan stage's outline line in place-n40-01 (die 209.088 x 130.680 um)

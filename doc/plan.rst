@@ -467,3 +467,24 @@ router keeps off them as it did in the first route. A fix must keep the clock ne
 spacing on M6 and M7 too, which release 1.1's change did by routing its nets under a rule
 with that spacing. The rule check of the routed layout then counts reserved-track, clock-layer
 and padding violations of the fixed layout as it does for the first.
+
+RTL freeze
+~~~~~~~~~~
+
+The derivative's RTL is frozen as of its first full pass. Its source is release 1.0's
+``rtl/`` with the patches of ``eco/`` (release 1.1's status summary) and
+``n40/odtu_slice_n40_1_period.patch`` (T measured only over a whole aligned multiframe), at
+the 40 channels of ``n40/settings.mk``. That pass called for no further RTL change:
+
+* every bench run passes at 40 channels, the T checks included (bench-n40-01); the bench
+  holds the mutant bars on the default draw and seed 61 and misses the overall bar on seed
+  83 (80%), whose survivors call for tests, not for RTL changes (mutants-05);
+* the read scheduler, the path that the 40-way pick lengthens, has +25.3 ps at SS after the
+  clock tree, against release 1.0's +35.6 ps (cts-n40-01), so it keeps its structure;
+* the routed layout meets setup by +50.6 ps at SS and hold by +10.1 ps at FF in the sign-off
+  command's slack check, with its limits met, 0 router markers and every own check passing
+  (route-n40-01, signoff-n40-01).
+
+The outline is fixed with it, as derived above from synth-n40-01: a core of 206.388 x 127.980
+um (474 rows of 3,822 sites) in a die of 209.088 x 130.680 um, 27,323.6 um², 1.6:1. The frozen
+source synthesizes to 70,508 cells, which with the macros fill 49.2% of that core.

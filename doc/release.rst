@@ -1,6 +1,133 @@
 Releases of odtu_slice
 ======================
 
+Release 1.4
+-----------
+
+Release 1.4 is the ECO of release 1.1 routed again so that its wires keep the clock nets'
+double spacing, with two register behaviours specified that were open before. It is cut
+from commit 532cc50. The chip team builds it from that commit with ``make signoff`` and
+takes ``build/odtu_slice_eco1/handoff/``, which holds the same files as release 1.1's set.
+The RTL, the ECO's design patch and release 1.0's database are those of release 1.1.
+
+What changed
+~~~~~~~~~~~~
+
+* The ECO stage routes the nets of the change under a rule with the clock rules' spacing
+  on M6 and M7, so no new wire comes within 64 nm of a clock wire there, and fails when the
+  router reports metal inside a non-default rule's spacing. The router's count of such
+  places went from 2 to 0, and 1,724 nets were rerouted where release 1.1 rerouted 1,719,
+  still with no clock net among them (eco1-02). The layout, and with it every view of the
+  hand-off set but the constraints, is new. The ECO's cells, their places and the netlist's
+  connections are those of release 1.1.
+* *Interface of odtu_slice* now specifies the mismatch state of an unused slot (section
+  "MSI check") and T after a core reset and across an alignment loss (section "Rate
+  word"). The model follows both, and the bench reads each case through the ring in the
+  earliest core access after a core reset (``test=status_reset``) and across alignment
+  losses. The T checks form a group of their own (``period``), whose misses do not end a
+  run early, so the runs' other checks are still judged.
+* The floorplan and placement scripts take the rows, the sites and a spare-cell pitch from
+  the environment, for the 40-channel derivative. Without them release 1.0's settings
+  stand, and release 1.0's DEF checksums did not move (place-n40-01 and this release's
+  run). CI compares release 1.0's placed DEF with the released one.
+* We ran the sign-off DRC on further draws of the deck's windows of the release 1.4 layout
+  (drc-02).
+
+T erratum
+~~~~~~~~~
+
+The RTL of releases 1.0 to 1.4 loads T at every multiframe start, aligned or not, so
+``GLOBAL_STATUS`` bits 31:16 do not follow section "Rate word" in two cases:
+
+* after a core reset, T reads the cycles since reset at the first multiframe start (4 to
+  2,295 in the bench) where the specification gives 0;
+* after an alignment loss, T reads the length of the broken multiframe (57,360 and 57,864
+  in the bench) where the specification keeps the last period measured (19,120 and
+  19,214).
+
+Software that reads T only while alignment has held for two multiframes sees correct
+values. The three bench runs that read these cases fail on both configurations in the
+``period`` group alone, and their rows in ``signoff/pending`` give the figures. With them the
+gate runs of the same tests fail, and the mutant check has no clean run to judge mutants
+against. The derivative ``odtu_slice_n40`` carries the fix.
+
+Verdict
+~~~~~~~
+
+The release run release-1.4 is one ``make signoff SIGNOFF_ARGS=--release`` call in a fresh
+clone of commit 532cc50 with an empty build folder. Release 1.0's DEF keeps its checksum
+45dbb4bf, and the ECO's DEF has the checksum 3df69206 of eco1-02. Under the release bars an
+open item fails, so both configurations end in SIGNOFF FAIL: ``odtu_slice_eco1`` with 26 checks
+passed and ``odtu_slice`` with 25, and in each the failed checks are bench, coverage, mutants
+and gatesim, whose every failed item is a row of ``signoff/pending`` for the T erratum. No
+other check failed, lock, frozen, goals and record among those that passed. Every own check
+of both configurations passed with its bad case failing. The run took 168 minutes. Release
+1.4 is therefore not signed off: it is released with the T erratum listed, for the corrected
+route that the chip needs.
+
+Targets against the release figures
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Figures from release-1.4 and, where it gives none, from the run named.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Specification
+     - Release figure
+   * - Core clock at SS with 5% OCV, both modes at every corner
+     - 941 ps
+     - setup +32.6 ps, hold +9.6 ps
+   * - Core clock insertion delay and skew
+     - at most 350 ps and 80 ps
+     - 293.5 ps and 46.5 ps at SS (221.3 and 35.0 at TT, 180.3 and 28.7 at FF)
+   * - Outline
+     - 1.6:1, die area at most 24,147.4 um²
+     - 196.56 x 122.85 um, 24,147 um², unchanged from 1.0
+   * - ECO goals
+     - cells added at most 420, moved 0, nets rerouted at most 2,000
+     - 403, 0 and 1,724
+   * - Signal metal inside a clock net's rule spacing
+     - none
+     - 0 places (release 1.1: 2) (eco1-02)
+   * - Cells
+     - at most 100,000
+     - 59,975 synthesized, 70,188 placed
+   * - Manufacturability rules (clock layers, padding, reserved tracks)
+     - 0 violations each
+     - 0, 0 and 0
+   * - Static IR drop, each rail
+     - at most 2.5%
+     - 1.55% on VDD, 1.40% on VSS (estimate)
+   * - Throughput of the workload
+     - 2.0 slot words a cycle
+     - 2.0
+   * - Coverage, lines and branches
+     - at least 90%
+     - not measured while three bench runs fail on T
+   * - Mutants on the default draw, all and control
+     - 85% and 70%
+     - not judged while three bench runs fail on T
+   * - Power on the workload at TT
+     -
+     - 101.4 mW (estimate)
+   * - DRC on the deck's windows
+     - clean
+     - 0 violations on the default draw and 27 seeds, 256 of 260 windows (drc-02)
+
+Open and unchecked
+~~~~~~~~~~~~~~~~~~
+
+* The T erratum above, on both configurations: SIGNOFF OPEN in place of SIGNOFF PASS.
+* Four of the die's 260 windows (6,10, 8,0, 8,1 and 14,12) were drawn by no seed tried, so
+  the kit's deck never checked them (drc-02).
+* The bench's mutant figures on the 32-channel configurations cannot be measured while
+  their clean runs fail. The figures of mutants-04 (release 1.3's bench on the RTL of
+  release 1.0) are the last ones.
+* Everything listed open for release 1.1 below still stands, except the two ECO wires
+  inside a clock rule's spacing, which eco1-02 removed.
+
 Release 1.3
 -----------
 
