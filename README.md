@@ -210,7 +210,7 @@ into the repository.
 
 The GDS, views, hand-off, picture and check targets work on the database of one sign-off
 configuration: `CONFIG=odtu_slice` (release 1.0, the default, database `build/flow/eco`)
-`CONFIG=odtu_slice_eco1` (release 1.1, database `build/odtu_slice_eco1/flow/eco`) or
+`CONFIG=odtu_slice_eco1` (releases 1.1 and 1.4, database `build/odtu_slice_eco1/flow/eco`) or
 `CONFIG=odtu_slice_n40` (the derivative, database `build/odtu_slice_n40/flow/eco`), each into
 its own folder.
 
@@ -219,9 +219,9 @@ its own folder.
 | `make ci` | the test command: on the derivative `odtu_slice_n40`, the sign-off command's lock, design, bench, mutant and coverage checks, its flow through placement with both modes timed, the floorplan and scan check, the channel check and the spare check with their bad cases, the equivalence proof, the sign-off command's equivalence and structure checks on the placed netlist, and the early run; on the released configurations, lock and design (release 1.1's patched copy must apply with no fuzz) and release 1.0's placed DEF against its released checksum, with its bad case. The released configurations' bench, coverage and mutant checks run in `make signoff`, where their T misses stand in `signoff/pending` |
 | `make gds` | every stage from the RTL to the GDS of release 1.0, each rebuilt only when its inputs' content changes |
 | `make eco1-source`, `eco1-synth`, `eco1-logic`, `eco1-layout` | the patched copy, its resynthesis, the ECO logic alone and the ECO stage on the routed 1.0 database (eco/eco1.mk) |
-| `make gds CONFIG=odtu_slice_eco1` | the same for release 1.1, through the ECO stage |
+| `make gds CONFIG=odtu_slice_eco1` | the same for release 1.4 (the ECO of release 1.1 as routed in release 1.4), through the ECO stage |
 | `make views` | the timing models at three corners, the LEF abstract with the reserved tracks open, the netlist, SPEF, constraints and GDS |
-| `make handoff` | the hand-off folder of release 1.1, `build/odtu_slice_eco1/handoff/` (`CONFIG=odtu_slice` gives 1.0's in `build/handoff/`, see doc/integration.rst), and `make check-handoff` the checks of each view against the database |
+| `make handoff` | the hand-off folder of release 1.4, `build/odtu_slice_eco1/handoff/` (`CONFIG=odtu_slice` gives 1.0's in `build/handoff/`, see doc/integration.rst), and `make check-handoff` the checks of each view against the database |
 | `make integration-trial` | small tops that route over the block's abstract along every reserved track, end wires on them and turn from M6 to M7 at their crossings, checked by the router and the kit's DRC deck |
 | `make port-report` | edge, layer, place and worst slack of every pin group at SS and FF in both modes |
 | `make picture` | the README's picture of the final layout |
@@ -234,4 +234,4 @@ its own folder.
 | `make n40-equivalence`, `n40-equivalence-final`, `n40-equivalence-bad` | the equivalence of the derivative's placed and final netlists with its copy of the RTL, spare cells in, and the bad case with a spare joined to an output |
 | `make n40-sched-paths` | the read scheduler's worst setup paths at SS after the clock tree, in the derivative and in release 1.0 |
 | `make n40-check-channels`, `n40-check-channels-bad` | the channel check of the derivative's copy and netlist against its setting, and its bad cases on release 1.0's RTL and netlist and on the derivative's netlist against 32 |
-| `make signoff` | for release 1.1 and then release 1.0: the GDS, views and hand-off folder, the project's own checks with their bad cases and the port report, beside the whole sign-off run; `SIGNOFF_ARGS=--release` applies the release bars |
+| `make signoff` | for release 1.4 and then release 1.0: the GDS, views and hand-off folder, the project's own checks with their bad cases and the port report, beside the whole sign-off run; `SIGNOFF_ARGS=--release` applies the release bars |
