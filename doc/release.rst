@@ -114,14 +114,14 @@ Figures from release-1.4 and, where it gives none, from the run named.
      - 101.4 mW (estimate)
    * - DRC on the deck's windows
      - clean
-     - 0 violations on the default draw and 27 seeds, 256 of 260 windows (drc-02)
+     - 0 violations on the default draw and 29 seeds, 258 of 260 windows (drc-02)
 
 Open and unchecked
 ~~~~~~~~~~~~~~~~~~
 
 * The T erratum above, on both configurations: SIGNOFF OPEN in place of SIGNOFF PASS.
-* Four of the die's 260 windows (6,10, 8,0, 8,1 and 14,12) were drawn by no seed tried, so
-  the kit's deck never checked them (drc-02).
+* Two of the die's 260 windows (8,0 and 8,1, on the south edge) were drawn by no seed tried,
+  so the kit's deck never checked them (drc-02).
 * The bench's mutant figures on the 32-channel configurations cannot be measured while
   their clean runs fail. The figures of mutants-04 (release 1.3's bench on the RTL of
   release 1.0) are the last ones.

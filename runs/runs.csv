@@ -51,3 +51,4 @@ signoff-n40-01,2026-12-21,40,sign-off checks with --only on route-n40-01,82717,+
 ci-06,2026-12-21,40,CI,,,,,,,,,fresh-clone CI with the derivative's function and placement checks passed in 2219 s beside the release 1.4 run (not idle); derivative mutant check the critical path
 release-1.4,2026-12-21,32,release run of both configurations,70188,+32.6,0.0,,+9.6,0,0,10999.0,SIGNOFF FAIL under the release bars on both configurations (26 and 25 checks passed) with every failed item a pending row of the T erratum; lock frozen goals record pass; own checks pass; clean checkout of 532cc50 in 168 min; DEF 45dbb4bf and 3df69206
 mutants-05,2026-12-21,40,mutant draws of the bench of bench-n40-01,,,,,,,,,derivative default 29\/30 20\/20; seed 61 29\/30 17\/20; seed 83 (never used) 24\/30 (fail) 17\/20; same source at 32 channels default 29\/30 20\/20
+drc-02,2026-12-21,32,sign-off DRC on 29 more draws of the release 1.4 layout,70188,,,,,,0,,default and 29 seeds each PASS with 0 violations; 258 of 260 windows covered; the windows of column 8 in rows 0 and 1 drawn by no seed up to 133

@@ -77,7 +77,7 @@ rest on their typical-only view and are estimates.
 | One site of padding on cells with five or more signal pins | 0 violations | 0 in 34,062 padded cells | release-1.4 (own check) |
 | One track in four on M6 and M7 free, with spacing table, end of line and supply shapes on grid | 0 violations | 0 in 1,247 groups | release-1.4 (own check) |
 | Signal metal inside a clock net's rule spacing | none | 0 places (router and own shape check; release 1.1: 2) | eco1-02, release-1.4 (own check) |
-| Router markers, DRC deck, LVS | clean | 0 markers; DRC pass with 0 violations on the default draw and 27 seeds, 256 of 260 windows (4 never drawn); LVS pass | eco1-02, release-1.4, drc-02 |
+| Router markers, DRC deck, LVS | clean | 0 markers; DRC pass with 0 violations on the default draw and 29 seeds, 258 of 260 windows (2 never drawn); LVS pass | eco1-02, release-1.4, drc-02 |
 | Static IR drop, each rail | at most 2.5% | 1.55% on VDD, 1.40% on VSS (estimate) | release-1.4 |
 | Throughput of the workload | 2.0 slot words a cycle | 2.0 | release-1.4 |
 | Coverage | 90% of lines and branches | not measured while three bench runs fail on T (release 1.3's bench: 99.5% and 98.6%) | release-1.4, release-1.3 |
@@ -148,9 +148,9 @@ Open:
   stages). Each lies inside the CLK pin of an ICGx8DC clock gate, where the router's V1 cut
   stands beside the cell's own V1 cut to the pin's M2 strap. That is no fault, and the
   router's DRC and the sign-off routing check pass (loops-01).
-* The sign-off DRC deck ran on 256 of the die's 260 windows of the release 1.4 layout over 28
-  draws; windows 6,10, 8,0, 8,1 and 14,12 were drawn by no seed tried and were not checked by
-  it (drc-02).
+* The sign-off DRC deck ran on 258 of the die's 260 windows of the release 1.4 layout over 30
+  draws; windows 8,0 and 8,1 on the south edge were drawn by no seed tried (up to 133) and were
+  not checked by it (drc-02).
 * The crossing entry for the scan-mode reset bypass is taken on its reason, and our own
   equivalence job removes the scan outputs (the sign-off command's equivalence check
   covers them).
