@@ -16,6 +16,7 @@
     "rtl/odtu_rx.sv",
     "rtl/odtu_slice.sv",
     "rtl/odtu_slot_demux.sv",
+    "rtl/odtu_status_summary.sv",
     "rtl/odtu_sync.sv",
     "rtl/odtu_tpram_128x64.sv",
     "rtl/odtu_tpram_64x64.sv",
@@ -71,7 +72,7 @@
       "+test=align",
       "+test=core_reset,reset_values,status_reset",
       "+test=ring_reset,ring_reset_short,pairs",
-      "+test=reset_race,reset_phase,reset_toggle",
+      "+test=reset_race,reset_phase,reset_toggle,summary",
       "+test=full_rate,density_step"
     ]
   },

@@ -35,7 +35,9 @@ module odtu_desync_loop
   localparam int INTEG_LIMIT   = 1 << 22;
 
   // PERIOD
-  // A period is trusted only when alignment held from one multiframe start to the next.
+  // A multiframe start measures T only when the start before it was seen aligned and alignment
+  // held since, which period_valid marks. The slot demux reads that flag one cycle before
+  // mf_start, so channels may start at the very start that measures.
   logic [COUNT_BITS-1:0]  count;
   logic [N_CHAN-1:0]      starting;
 
@@ -48,8 +50,10 @@ module odtu_desync_loop
     end else begin
       if (mf_start) begin
         count    <= COUNT_BITS'(1);
-        period   <= (count > COUNT_BITS'(16'hFFFF)) ? 16'hFFFF : count[15:0];
         starting <= chan_start;
+        if (period_valid) begin
+          period <= (count > COUNT_BITS'(16'hFFFF)) ? 16'hFFFF : count[15:0];
+        end
       end else if (count != '1) begin
         count <= count + COUNT_BITS'(1);
       end

@@ -132,6 +132,22 @@ module odtu_regs
   logic [N_SLOT-1:0]        msi_alarm;
   logic [N_CHAN-1:0][31:0]  events;
 
+  // STATUS SUMMARY
+  logic [3:0]               summary;
+
+  odtu_status_summary #(
+    .N_CHAN (N_CHAN)
+  ) u_summary (
+    .slot_used        (cfg_slot_used),
+    .msi_alarm        (msi_alarm),
+    .msi_bad          (msi_bad),
+    .chan_enable      (cfg_chan_enable),
+    .gmp_sync         (gmp_sync),
+    .events           (events),
+    .align_loss_count (align_loss_count),
+    .summary          (summary)
+  );
+
   // READ SELECT
   logic [31:0]              read_value;
 
@@ -141,7 +157,7 @@ module odtu_regs
       GROUP_GLOBAL: begin
         case (index[2:0])
           3'd0:    read_value = ID_VALUE;
-          3'd1:    read_value = {period, 15'd0, aligned};
+          3'd1:    read_value = {period, 11'd0, summary, aligned};
           3'd2:    read_value = {16'd0, align_loss_count};
           3'd3:    read_value = {20'd0, loop_ki, 4'd0, loop_kp};
           default: read_value = {31'd0, cfg_error};

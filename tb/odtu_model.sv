@@ -588,4 +588,26 @@ package odtu_model;
     endfunction
   endclass
 
+  // STATUS SUMMARY
+  // GLOBAL_STATUS bits 4:1 from the same state that the slot, channel and alignment registers show
+  function automatic logic [3:0] status_summary(bit slot_used [N_SLOT], bit msi_alarm [N_SLOT],
+                                                bit msi_mismatch [N_SLOT], odtu_chan chans [64], int align_losses);
+    logic [3:0] summary;
+    summary = '0;
+    for (int s = 0; s < N_SLOT; s++)
+      if (slot_used[s] && (msi_alarm[s] || msi_mismatch[s]))
+        summary[0] = 1'b1;
+    foreach (chans[c]) begin
+      if (chans[c] == null)
+        continue;
+      if (chans[c].enabled && !chans[c].sink.synced)
+        summary[1] = 1'b1;
+      if (chans[c].expect_overflow != 0 || chans[c].expect_underflow != 0 || chans[c].expect_msi != 0
+          || chans[c].expect_gmp_loss != 0)
+        summary[2] = 1'b1;
+    end
+    summary[3] = align_losses != 0;
+    return summary;
+  endfunction
+
 endpackage
