@@ -2,18 +2,13 @@
 .DEFAULT_GOAL := all
 
 # SIGN-OFF CONFIGURATIONS
-# odtu_slice is release 1.0. odtu_slice_eco1 is release 1.1, the ECO on release 1.0's routed
-# layout (eco/eco1.mk). odtu_slice_n40 is the 40-channel derivative, laid out anew
-# (n40/n40.mk). CONFIG picks the configuration whose database the GDS, views, hand-off,
-# pictures and checks read, each into its own folder.
-RELEASE_CONFIG := odtu_slice_eco1
+# odtu_slice is the 32-channel block and odtu_slice_n40 the 40-channel derivative (n40/n40.mk),
+# both built from rtl/ and laid out by the same stage scripts. CONFIG picks the configuration
+# whose database the GDS, views, hand-off, pictures and checks read, each into its own folder.
+# The ECO of releases 1.1 to 1.4 (eco/) is not part of this build. It runs at the commit named
+# in the README.
+RELEASE_CONFIG := odtu_slice
 CONFIG ?= odtu_slice
-ifeq ($(CONFIG),odtu_slice_eco1)
-OUT_DIR := build/odtu_slice_eco1
-DB_DIR := $(OUT_DIR)/flow/eco
-SOURCE_DIR := $(OUT_DIR)/src
-SIGNOFF_INPUTS = $(ECO1_DESIGN) $(ECO1_SYNTH_OUT)
-endif
 ifeq ($(CONFIG),odtu_slice_n40)
 OUT_DIR := build/odtu_slice_n40
 LAYOUT_DIR := $(OUT_DIR)/flow
@@ -28,22 +23,19 @@ include tools/tools.mk
 include tests/checks.mk
 include flow/handoff.mk
 include flow/trial.mk
-include eco/eco1.mk
 include n40/n40.mk
 
 all: timing
 
 # CI
-# The derivative odtu_slice_n40 is the design in work, so CI takes every function check of its
-# configuration, its flow through placement with both modes timed, the floorplan and scan check,
-# the channel and spare checks, the equivalence proof and the early run. The released
-# configurations keep only lock and design, with release 1.1's patched copy still applying with
-# no fuzz, and release 1.0's placed DEF is compared with the released one, since the derivative
-# shares its stage scripts. Their benches fail on T (signoff/pending) and run in the release run.
-# The function checks need only the RTL and the bench, so they run beside the layout and their
-# log is printed when they end. Both read the derivative's patched copy, so it is made first,
-# alone. Once the derivative is placed and timed, the jobs on it run two
-# at a time, each printing its output when it ends. Timing comes first and alone because a
+# Both configurations come from the same source, so CI takes every function check of the
+# derivative odtu_slice_n40 and the bench of odtu_slice, the derivative's flow through placement
+# with both modes timed, its floorplan and scan check, channel and spare checks, equivalence
+# proof and early run, and compares the placed DEF of odtu_slice with the released one, since
+# both share the stage scripts. The function checks need only the RTL and the bench, so they
+# run beside the layout and their log is printed when they end. Both read the derivative's
+# copy, so it is made first, alone. Once the derivative is placed and timed, the jobs on it run
+# two at a time, each printing its output when it ends. Timing comes first and alone because a
 # parallel make would start its recipe once for each summary file. A job in the background
 # ignores an interrupt, so the function checks are stopped by hand when CI is.
 CI_DIR := build/ci
@@ -51,7 +43,7 @@ CI_LAYOUT_THREADS := 4
 
 ci: tool-check
 	+@rm -rf $(CI_DIR) && mkdir -p $(CI_DIR); \
-	$(MAKE) --no-print-directory $(N40_DESIGN) $(ECO1_DESIGN) || exit 1; \
+	$(MAKE) --no-print-directory $(N40_DESIGN) || exit 1; \
 	$(MAKE) --no-print-directory ci-function > $(CI_DIR)/function.log 2>&1 & function_job=$$!; \
 	trap 'kill $$function_job 2>/dev/null; exit 1' INT TERM HUP; \
 	$(MAKE) --no-print-directory THREADS=$(CI_LAYOUT_THREADS) n40-timing \
@@ -66,8 +58,8 @@ ci: tool-check
 
 # The derivative's mutant check is CI's longest job (a model build, then the runs of each
 # mutant), so it takes most of the cores, and the coverage check, which builds a model of its
-# own, runs beside it with the released configurations' lock and design. These targets take the
-# patched copies as CI has made them, so that no second make checks their stamps meanwhile.
+# own, runs beside it with the bench of odtu_slice. These targets take the derivative's copy as
+# CI has made it, so that no second make checks its stamp meanwhile.
 CI_MUTANT_CORES := 9
 CI_COVERAGE_CORES := 2
 
@@ -81,8 +73,7 @@ ci-coverage-n40:
 	signoff run signoff/$(N40).toml --only coverage -j $(CI_COVERAGE_CORES) --out build/signoff/coverage-$(N40)
 
 ci-function-released:
-	signoff run signoff/$(RELEASE_CONFIG).toml --only lock,design --out build/signoff/function-$(RELEASE_CONFIG)
-	signoff run signoff/$(DESIGN).toml --only lock,design --out build/signoff/function
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench -j 1 --out build/signoff/function
 
 # The derivative's floorplan and scan check with its bad case, its channel check with its bad
 # cases, and its spare check on the placed database.
@@ -90,8 +81,8 @@ ci-n40-flow: $(N40_TIMING_OUT)
 	+$(MAKE) --no-print-directory CONFIG=$(N40) check-layout check-layout-bad
 	+$(MAKE) --no-print-directory n40-check-channels n40-check-channels-bad n40-check-spares-place
 
-# Release 1.0 through placement, its placed DEF against the released checksum, and the bad case.
-ci-released-flow: check-placed-1.0 check-placed-1.0-bad
+# odtu_slice through placement, its placed DEF against the released checksum, and the bad case.
+ci-released-flow: check-placed check-placed-bad
 
 # The sign-off command's own equivalence and structure checks on the derivative's placed
 # netlist, which see the netlist with its scan ports as written.
@@ -102,7 +93,7 @@ ci-n40-equiv: $(N40_PLACE_OUT)
 ci-n40-early: $(N40_PLACE_OUT)
 	signoff run signoff/$(N40).toml --early $(N40_PLACE_DIR)/$(DESIGN).def -j $(THREADS) --out build/signoff/early-$(N40)
 
-# Release 1.0's early run, kept for work on the released layout.
+# The early run of odtu_slice.
 early: $(PLACE_OUT)
 	signoff run signoff/$(DESIGN).toml --early $(FLOW_DIR)/place/$(DESIGN).def -j $(THREADS) --out build/signoff/early
 
@@ -111,11 +102,10 @@ early: $(PLACE_OUT)
 # hand-off folder, then its own checks and the sign-off command, the current release first. One
 # configuration runs after the other, since a whole sign-off run takes most of the machine. Its
 # failures are the next work.
-SIGNOFF_CONFIGS := $(RELEASE_CONFIG) $(DESIGN)
+SIGNOFF_CONFIGS := $(DESIGN) $(N40)
 OWN_CHECKS := check-rules check-rules-bad check-clock check-clock-bad scan-flush scan-flush-bad \
   xprop xprop-bad reset-probes reset-probes-bad check-handoff check-handoff-bad integration-trial integration-trial-bad
 OWN_CHECKS_odtu_slice := check-layout check-layout-bad $(OWN_CHECKS)
-OWN_CHECKS_odtu_slice_eco1 := $(OWN_CHECKS) eco1-bench-bad eco1-check-clock-spacing eco1-check-clock-spacing-bad
 OWN_CHECKS_odtu_slice_n40 := check-layout check-layout-bad $(OWN_CHECKS) n40-check-spares n40-check-spares-bad \
   n40-equivalence-final n40-equivalence-bad
 

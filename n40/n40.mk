@@ -1,7 +1,7 @@
 # DERIVATIVE ODTU_SLICE_N40
-# Release 1.1's function with the channel count of n40/settings.mk, laid out anew. Its source is
-# a patched copy of rtl/, tb/ and design.json, and everything of this configuration is built
-# under N40_DIR. No stage of releases 1.0 and 1.1 reads the settings file.
+# The block with the channel count of n40/settings.mk, laid out anew. Its source is a copy of
+# rtl/, tb/ and design.json, and everything of this configuration is built under N40_DIR. No
+# stage of odtu_slice reads the settings file.
 N40 := odtu_slice_n40
 N40_SETTINGS := n40/settings.mk
 include $(N40_SETTINGS)
@@ -9,18 +9,16 @@ include $(N40_SETTINGS)
 N40_DIR := build/$(N40)
 N40_SRC := $(N40_DIR)/src
 N40_FLOW_DIR := $(N40_DIR)/flow
-N40_PATCHES := eco/odtu_slice_eco1_1_rtl.patch eco/odtu_slice_eco1_2_bench.patch $(sort $(wildcard n40/$(N40)_*.patch))
 N40_DESIGN := $(N40_DIR)/design.json
 N40_RTL_LIST := $(N40_DIR)/rtl_files.txt
 N40_TOP_RTL := $(N40_SRC)/rtl/$(DESIGN).sv
 N40_COPIED := design.json $(sort $(wildcard rtl/*.sv tb/*.sv tb/models/*.sv))
 N40_CHANNEL_CHECK := python3 n40/check_channels.py --channels $(N40_CHANNELS)
 
-# PATCHED COPY
-# Release 1.1's patches, then the derivative's own, in name order and with no fuzz. The channel
-# count then replaces the top's N_CHAN default, which every module below takes from the top, and
-# the copy is refused unless that default equals the setting.
-$(N40_DIR)/source.sha256: $(N40_PATCHES) $(N40_COPIED) $(N40_SETTINGS) eco/relocate_design.py n40/check_channels.py FORCE
+# COPY
+# The channel count replaces the top's N_CHAN default, which every module below takes from the
+# top, and the copy is refused unless that default equals the setting.
+$(N40_DIR)/source.sha256: $(N40_COPIED) $(N40_SETTINGS) eco/relocate_design.py n40/check_channels.py FORCE
 	@mkdir -p $(@D)
 	@{ sha256sum $(filter-out FORCE,$^); echo 'N_CHAN=$(N40_CHANNELS)'; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(N40) source: inputs changed"; fi
@@ -28,10 +26,6 @@ $(N40_DIR)/source.sha256: $(N40_PATCHES) $(N40_COPIED) $(N40_SETTINGS) eco/reloc
 $(N40_DESIGN) $(N40_RTL_LIST) &: $(N40_DIR)/source.sha256
 	@rm -rf $(N40_SRC) $(N40_DESIGN) && mkdir -p $(N40_SRC)
 	cp -r rtl tb design.json $(N40_SRC)/
-	@for patch in $(N40_PATCHES); do \
-	  echo "applying $$patch"; \
-	  patch -s -p1 --fuzz=0 --no-backup-if-mismatch -d $(N40_SRC) < $$patch || { echo "$$patch does not apply"; exit 1; }; \
-	done
 	sed -i 's/^\( *parameter int N_CHAN = \)[0-9][0-9]*$$/\1$(N40_CHANNELS)/' $(N40_TOP_RTL)
 	$(N40_CHANNEL_CHECK) --rtl $(N40_TOP_RTL)
 	python3 eco/relocate_design.py --design $(N40_SRC)/design.json --copy $(N40_SRC) --out $(N40_DESIGN) \
@@ -41,7 +35,7 @@ n40-source: $(N40_DESIGN)
 
 # SYNTHESIS
 # The flow's synthesis of the copy. N_CHAN is given from the settings, because the make variable
-# of that name holds release 1.0's count. A netlist whose per-channel registers do not match the
+# of that name holds the count of odtu_slice. A netlist whose per-channel registers do not match the
 # setting is removed, so the build stops there.
 N40_SYNTH_DIR := $(N40_FLOW_DIR)/synth
 N40_SYNTH_OUT := $(N40_SYNTH_DIR)/$(DESIGN).v
@@ -62,8 +56,8 @@ $(N40_SYNTH_OUT): $(N40_SYNTH_DIR)/inputs.sha256 $(N40_RTL_LIST)
 n40-synth: $(N40_SYNTH_OUT)
 
 # CHANNEL COUNT
-# The copy and its netlist against the setting. The same check must fail on release 1.0's RTL
-# and netlist (32 channels) against the setting, and on the derivative's netlist against 32.
+# The copy and its netlist against the setting. The same check must fail on the RTL and netlist
+# of odtu_slice (32 channels) against the setting, and on the derivative's netlist against 32.
 N40_CHECK_DIR := $(N40_DIR)/checks
 
 n40-check-channels: $(N40_SYNTH_OUT)
@@ -72,7 +66,7 @@ n40-check-channels: $(N40_SYNTH_OUT)
 n40-check-channels-bad: $(SYNTH_OUT) $(N40_SYNTH_OUT)
 	@mkdir -p $(N40_CHECK_DIR)
 	@if $(N40_CHANNEL_CHECK) --rtl rtl/$(DESIGN).sv --netlist $(SYNTH_OUT) > $(N40_CHECK_DIR)/channels_bad.log 2>&1; then \
-	  echo "the channel check passed release 1.0's RTL and netlist"; exit 1; fi
+	  echo "the channel check passed the RTL and netlist of odtu_slice"; exit 1; fi
 	@grep -E '^(MISS|channels:)' $(N40_CHECK_DIR)/channels_bad.log
 	@grep -q '^MISS rtl: N_CHAN default 32, setting $(N40_CHANNELS)$$' $(N40_CHECK_DIR)/channels_bad.log \
 	  && grep -q '^MISS netlist: u_regs.cfg_chan_enable: channels 32 to $(shell expr $(N40_CHANNELS) - 1) absent' \
@@ -98,9 +92,9 @@ n40-synth-units: $(N40_RTL_LIST)
 .PHONY: n40-synth-units
 
 # LAYOUT
-# Release 1.0's stage scripts on the derivative's netlist, each stage under N40_FLOW_DIR with a
+# The stage scripts of odtu_slice on the derivative's netlist, each stage under N40_FLOW_DIR with a
 # content stamp of its own. The rows and sites and the spare pitch of the settings reach the
-# scripts through the environment, whose defaults are release 1.0's, and each is part of its
+# scripts through the environment, whose defaults are those of odtu_slice, and each is part of its
 # stage's stamp.
 N40_FLOORPLAN_DIR := $(N40_FLOW_DIR)/floorplan
 N40_PLACE_DIR := $(N40_FLOW_DIR)/place
@@ -159,7 +153,7 @@ $(N40_ECO_OUT): $(N40_ECO_DIR)/inputs.sha256
 $(N40_ECO_DIR)/$(DESIGN).def: $(N40_ECO_OUT) ;
 
 # Both modes on the placed layout, failing on an unconstrained endpoint or a constraint that
-# matches nothing, as release 1.0's timing does.
+# matches nothing, as the timing of odtu_slice does.
 $(N40_TIMING_OUT) &: $(N40_TIMING_DIR)/inputs.sha256
 	@rm -f $(N40_TIMING_OUT)
 	for mode in func shift; do \
@@ -209,7 +203,7 @@ n40-check-spares-bad: $(N40_ECO_OUT)
 
 # READ SCHEDULER AFTER THE CLOCK TREE
 # Setup at SS into the read scheduler's registers on the clock stage's database, with the tree
-# propagated, beside release 1.0's at the same stage.
+# propagated, beside that of odtu_slice at the same stage.
 N40_SCHED_DIR := $(N40_DIR)/checks/sched
 unit_paths = STAGE_DB=$(1) CLOCK_TREE_BUILT=1 UNIT_CELLS='u_read_sched.*' UNIT_REPORT=$(2).txt \
   $(call run_layout,flow/unit_paths.tcl) > $(2).log 2>&1 || { tail -5 $(2).log; exit 1; }; \
@@ -218,7 +212,7 @@ unit_paths = STAGE_DB=$(1) CLOCK_TREE_BUILT=1 UNIT_CELLS='u_read_sched.*' UNIT_R
 n40-sched-paths: $(N40_CTS_OUT) $(CTS_OUT) flow/unit_paths.tcl
 	@mkdir -p $(N40_SCHED_DIR)
 	@$(call unit_paths,$(N40_CTS_OUT),$(N40_SCHED_DIR)/$(N40),$(N40))
-	@$(call unit_paths,$(CTS_OUT),$(N40_SCHED_DIR)/$(DESIGN),release 1.0)
+	@$(call unit_paths,$(CTS_OUT),$(N40_SCHED_DIR)/$(DESIGN),$(DESIGN))
 
 .PHONY: n40-check-spares n40-check-spares-bad n40-sched-paths
 

@@ -62,8 +62,7 @@ xprop-bad: $(SOURCE_DIR)/design.json
 # The bench with probes bound into the four reset synchronizers and the handshake, on the reset
 # tests: the flop that drives each reset tree may see a change only on its own clock edge, and
 # the core may never perform more accesses than the ring handed over. A run must end with no
-# miss but those of T (check group period), which releases 1.0 and 1.1 miss after a reset and
-# which the bench's own check lists; they do not stop the run.
+# miss and with the bench passing.
 PROBE_DIR := $(CHECKS_DIR)/probes
 PROBE_TESTS := reset_race,reset_phase ring_reset,ring_reset_short core_reset
 probe_file_list = { $(call design_files,$(1)); \
@@ -77,8 +76,7 @@ reset-probes: $(SOURCE_DIR)/design.json
 	  $(call run_four_state,$(PROBE_DIR)/$$test.f,odtu_slice_tb,1) > $(PROBE_DIR)/$$test.log 2>&1; \
 	  grep -E '^(CHECK probes|MISMATCH|BENCH)' $(PROBE_DIR)/$$test.log | head -5; \
 	  grep -q '^CHECK probes [1-9][0-9]* checks 0 failures' $(PROBE_DIR)/$$test.log || status=1; \
-	  grep -q '^BENCH PASS' $(PROBE_DIR)/$$test.log || { grep -q '^BENCH FAIL' $(PROBE_DIR)/$$test.log \
-	    && ! grep -E '^MISMATCH' $(PROBE_DIR)/$$test.log | grep -vq '^MISMATCH period '; } || status=1; \
+	  grep -q '^BENCH PASS' $(PROBE_DIR)/$$test.log || status=1; \
 	done; exit $$status
 
 # The same run must fail on a copy of the RTL whose reset synchronizer lets the pin clear the
