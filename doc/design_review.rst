@@ -187,8 +187,8 @@ worked through the design as it stood and given a directed test, a probe or a la
      - none
      - Already in the design: the loop counts the core cycles of every multiframe and
        divides by that count, and channels start one multiframe after it is known. The
-       specification now bounds the change of that count between multiframes to 0.2%
-       (0.4% empties a one-slot channel).
+       specification bounds the change of that count (*Interface of odtu_slice*, "Rate
+       word").
      - ``test=full_rate,density_step`` (four multiframes at 100% valid with a 20-slot and
        a one-slot channel at Cm 952, then steps of 0.2% up and down)
    * - R17

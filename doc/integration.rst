@@ -425,7 +425,7 @@ Open weaknesses
 ---------------
 
 * The loop corrects each channel's fill once a multiframe, so the multiframe period may
-  change by at most 0.2% between multiframes (0.4% empties a one-slot channel).
+  change only as slowly as *Interface of odtu_slice*, "Rate word", allows.
 * Chip wire ends beside the block's own wire ends on the neighbouring tracks are avoided
   only by the chip's router, from the metal that the abstract shows.
 * A chip via at a reserved crossing keeps the deck's V6 spacing to the block's own vias by

@@ -126,7 +126,9 @@ Input stream
 
 Each cycle with ``rx_valid`` high carries the same frame position of both OPUCs, one
 16-byte word per lane. Cycles with ``rx_valid`` low carry nothing, and there is no
-back-pressure. A frame has four rows of 239 words per lane. Word 0 of a row holds
+back-pressure. The gaps are spread over the multiframe: at every cycle, the valid cycles
+since the multiframe start differ by at most 32 from their even share, the cycles since
+that start × 19,120 / T. A frame has four rows of 239 words per lane. Word 0 of a row holds
 columns 1 to 16 of the row, the overhead. Words 1 to 238 are payload. Within a word,
 column 1 is on the top byte (bits 127:120 of the lane) and column 16 on the bottom byte,
 and bit 1 of an octet in G.709 numbering is the octet's most significant bit.
@@ -186,10 +188,12 @@ Frame, row and word counters advance on every valid cycle. An alignment error is
 * ``rx_somf`` on a frame that the counters do not number 0;
 * an OMFI byte, in either lane, that differs from the frame counter.
 
-On ``rx_sof`` the counters move to row 1 word 0, and on ``rx_somf`` the frame counter
-moves to 0, in every state. After a core reset the slice acquires alignment at the first
-``rx_somf``, with no error counted. An error while aligned loses alignment, counts one
-in ``ALIGN_LOSS`` and squelches every channel. Alignment is regained at the multiframe
+On ``rx_sof`` the counters move to row 1 word 0 of the next frame, and on ``rx_somf`` the
+frame counter moves to 0, in every state. After a core reset the first ``rx_sof`` starts
+frame 0, and the slice acquires alignment at the first ``rx_somf``, with no error
+counted. An error while aligned loses alignment, counts one
+in ``ALIGN_LOSS`` and squelches every channel. ``ALIGN_LOSS`` counts the loss in the cycle
+after bit 0 of ``GLOBAL_STATUS`` falls. Alignment is regained at the multiframe
 start that ends the second whole multiframe with no error. The loop then measures the
 period over the next whole multiframe, so channels start again one multiframe after the
 regain. A multiframe start is the first payload word of frame 0 while aligned.
@@ -198,7 +202,9 @@ GMP overhead
 ------------
 
 The Cm and ΣC8D of an LO ODU are taken from the justification control bytes of its
-highest slot. Those received in multiframe m apply to multiframe m + 1. The layout
+highest slot. Those received in multiframe m apply to multiframe m + 1. JC bytes are
+decoded, and their failures counted, at the counters' positions whether or not alignment
+is held. The layout
 follows ITU-T G.709, clause 20.4 and Annex D:
 
 .. list-table::
@@ -275,14 +281,15 @@ While the channel is synchronized, each multiframe's JC1 to JC3 update the expec
 as follows:
 
 * CRC-6 good and II = DI: the received C1 to C10 are the new Cm.
-* CRC-6 good and II ≠ DI: the received bits are compared with the expected Cm. If they
-  differ by one of the four patterns of the table, that change is applied. Otherwise the
-  Cm is kept and the channel loses synchronization.
+* CRC-6 good and II ≠ DI: the received bits are compared with the expected Cm. If C1 to
+  C10, II and DI match one of the four change rows of the table, that change is applied.
+  Otherwise the Cm is kept and the channel loses synchronization.
 * CRC-6 bad: JC1 (C1 to C6) and JC2 (C7 to C10 with II and DI) are checked separately
   against the expected Cm, each for one of the five rows of the table without the last.
   If only one octet holds a valid pattern, or both hold the same one, that change is
   applied. Otherwise the Cm is kept and the channel loses synchronization.
-* A decoded Cm above 952 is not applied, and the channel loses synchronization.
+* A change that takes Cm above 952 or below 0 is not applied, and the channel loses
+  synchronization.
 
 An unsynchronized channel, and a channel just enabled, waits for a multiframe whose JC
 has a good CRC-6, II = DI and a Cm of 952 or less. That Cm is taken and the channel is
@@ -367,8 +374,10 @@ slice.
   channel's pending credits exceed its fill count.
 * An MSI mismatch is described below.
 
+Where an overflow or underflow depends on a few cycles, either outcome may be seen.
+
 Disabling a channel drops its words at once, with no event, and enabling it again starts
-from an empty FIFO with the GMP sink unsynchronized.
+from an empty FIFO with the GMP sink unsynchronized and with no ΣC8D accepted.
 
 MSI check
 ~~~~~~~~~
@@ -381,7 +390,7 @@ that is enabled and not waiting. A later matching MSI clears the mismatch state.
 byte is compared.
 
 The mismatch state (``SLOT_STATUS`` bit 8) changes only when the slot's PSI byte arrives,
-once a multiframe:
+once every 256 frames, as the MFAS comes round:
 
 * A used slot (``SLOT_CFG`` bit 31 set) takes the outcome of the compare: 1 on a mismatch,
   0 on a match.
@@ -396,9 +405,9 @@ once a multiframe:
   state and alarm go on as before; only the squelch needs an enabled channel.
 
 The state is thus always the outcome of the last PSI byte received, and software that
-changes a slot's configuration finds the outcome for the new configuration one
-multiframe later, the same wait as for any compare. The status summary counts no slot
-that is not used, so a state that lingers on such a slot never raises bit 1 of
+changes a slot's configuration finds the outcome for the new configuration at the slot's
+next PSI byte, at most 256 frames later, the same wait as for any compare. The status
+summary counts no slot that is not used, so a state that lingers on such a slot never raises bit 1 of
 ``GLOBAL_STATUS``.
 
 FIFOs
@@ -453,10 +462,10 @@ a channel, which waits for a measured period.
 
 Because T is measured in every multiframe, R follows the valid density of the input from
 77% of cycles up to every cycle. R is set from the multiframe before, so T may change by at
-most 0.2% from one multiframe to the next (38 cycles at 19,120). A deframer whose gaps
-follow a fixed clock ratio changes T by a few cycles. A larger step moves each slot's fill
-by about 952 words times the step before the loop can follow, and from 0.4% a one-slot
-channel can empty or overflow its FIFO, which squelches it.
+most 0.2% (38 cycles at 19,120) over any ten multiframes. A deframer whose gaps follow a
+fixed clock ratio changes T by a few cycles. A faster change moves each slot's fill by
+about 952 words times the change before the loop can follow, and a one-slot channel can
+then empty or overflow its FIFO, which squelches it.
 
 Credits
 ~~~~~~~
@@ -530,6 +539,8 @@ new frame.
      -
      - data bits 31:24, 23:16, 15:8, 7:0
 
+The data bytes of a response with status 1 or 2 carry no value.
+
 Each node takes a whole frame in and then decides:
 
 * a response, or a request with a non-zero hop count, is sent on after its last byte,
@@ -550,7 +561,8 @@ not ready if the reset kept the core from taking it, and with its result if the 
 it after the reset ended. An access that the core performed just before a core reset,
 whose answer had not yet reached the node, is also answered as not ready. The reset
 clears its effect, and the master repeats it. Apart from that repeat, a reset of either
-side never makes a register access happen twice or without a request.
+side never makes a register access happen twice or without a request. A request under way
+when the ring resets is performed once or not at all, and its answer is lost.
 
 Register map
 ~~~~~~~~~~~~
@@ -611,7 +623,7 @@ channel numbers of ``N_CHAN`` and above also answer with status 2.
    * - 0x240 + c
      - ``CHAN_STATUS``
      - RO
-     - 1:0 state; 2 GMP synchronized; 24:16 fill count
+     - 1:0 state; 2 GMP synchronized (0 while disabled); 24:16 fill count
    * - 0x280 + c
      - ``CHAN_RATE``
      - RO
@@ -619,11 +631,12 @@ channel numbers of ``N_CHAN`` and above also answer with status 2.
    * - 0x2C0 + c
      - ``CHAN_CM``
      - RO
-     - 9:0 expected Cm of the GMP sink; 25:16 Cm in use this multiframe
+     - 9:0 expected Cm of the GMP sink; 25:16 Cm of the stuff decisions, loaded at the end
+       of round 951 for the next multiframe
    * - 0x300 + c
      - ``CHAN_CND``
      - RO
-     - 17:0 ΣC8D last accepted; 30:24 CnD
+     - 17:0 ΣC8D last accepted; 30:24 CnD of the latest decode
    * - 0x340 + c
      - ``CHAN_EVENTS``
      - RC
@@ -639,8 +652,8 @@ registers (``SLOT_CFG``, ``CHAN_CFG``, ``LOOP_CFG``) read back what was written.
 
 Writes that are ignored:
 
-* a write to ``SLOT_CFG`` while the slot's present channel or its new channel is
-  enabled (with the used bit set in either the old or the new value);
+* a write to ``SLOT_CFG`` when the slot is used and its present channel is enabled, or
+  when the value written sets bit 31 and names an enabled channel;
 * a write to ``CHAN_CFG`` of an enabled channel, unless it clears the enable bit, in
   which case only the enable bit changes.
 
@@ -756,7 +769,8 @@ Core reset alone
   ignored, a word in cycle 4 or later is taken in, and alignment is acquired at the next
   ``rx_somf``. Every cause of the status summary is cleared, so the first read of
   ``GLOBAL_STATUS`` after the reset returns zero in bits 4:1. Bit 2 sets again as soon
-  as a channel is enabled.
+  as a channel is enabled. ``SLOT_STATUS``, ``SLOT_JC_A`` and ``SLOT_JC_B`` read 0 until
+  their bytes next arrive.
 
 Ring reset alone
   Clears the ring node only. ``ring_out_valid`` stays low and ``ring_in*`` is ignored.

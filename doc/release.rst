@@ -407,7 +407,7 @@ Open and unchecked
 * The register files have typical views only, so timing through them, power and IR drop
   are estimates, and the GDS holds no layout for them.
 * The loop corrects each channel's fill once a multiframe, so the multiframe period may
-  change by at most 0.2% between multiframes.
+  change only as slowly as *Interface of odtu_slice*, "Rate word", allows.
 * Two mutants survive the bench: a status counter that differs only after 254 underflows
   of one channel, beyond any run, and the reset term of the handshake's settle flag, for
   which no run was written.

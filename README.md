@@ -137,7 +137,7 @@ Open:
 * The bench has no check of the seven-cycle credit latency that *Interface of odtu_slice*
   gives; the scheduler runs check order and loss only.
 * The loop corrects each channel's fill once a multiframe, so the multiframe period may
-  change by at most 0.2% between multiframes (0.4% empties a one-slot channel).
+  change only as slowly as *Interface of odtu_slice*, "Rate word", allows.
 * Chip wires may end anywhere on a reserved track as far as the block's supply shapes go.
   Beside the block's own wire ends on the neighbouring tracks the chip's router must keep
   its ends away, from the metal that the abstract shows. Turns through a single V6 via
