@@ -157,7 +157,7 @@ A multiframe has 20 frames, numbered by the OMFI from 0 to 19.
    * - PSI
      - 4
      - 15
-     - PSI[MFAS], so PSI[B + 1] is the MSI of tributary slot B (1 to 20)
+     - PSI[MFAS], so PSI[2B] and PSI[2B + 1] are the MSI of tributary slot B (1 to 20)
    * - OMFI
      - 4
      - 16
@@ -223,20 +223,21 @@ follows ITU-T G.709, clause 20.4 and Annex D:
      - CRC-9 coefficients of x^1, x^0
      - CRC-6
    * - JC4
-     - parity, D1
+     - RES, D1
      - D2 to D7
    * - JC5
-     - parity, D10
+     - RES, D10
      - D11 to D16
    * - JC6
-     - parity, CRC-9 coefficient of x^8
+     - OP, CRC-9 coefficient of x^8
      - CRC-9 coefficients of x^7 to x^2
 
 C1 and D1 are the most significant bits. The CRC-6 has the generator
 x^6 + x^3 + x^2 + 1 and covers bits 3 to 8 of JC1 and JC2, taken in that order. The
 CRC-9 has the generator x^9 + x^3 + x^2 + 1 and covers D1 to D18. For both, a received
-block is good when the remainder of the protected bits followed by the CRC is zero. The
-parity bit of JC4, JC5 and JC6 makes the number of ones in its octet even.
+block is good when the remainder of the protected bits followed by the CRC is zero. Bit 1
+of JC4 and bit 1 of JC5 are reserved (RES), and bit 1 of JC6 (OP) is an odd parity over
+them, so the three bits hold an odd number of ones when OP is good.
 
 Cm decoding
 ~~~~~~~~~~~
@@ -301,10 +302,10 @@ Every CRC-6 failure of an enabled channel counts one in ``CHAN_GMP_ERR``.
 ΣC8D decoding
 ~~~~~~~~~~~~~
 
-When the CRC-9 and the three parity bits are good, D1 to D18 become the channel's
+When the CRC-9 and OP are good, D1 to D18 become the channel's
 ΣC8D, and CnD is the new ΣC8D minus the previous one, modulo 2^18, when the previous one
 was accepted in the last multiframe and the result is below 2 × ts. In every other case
-CnD is 0. A CRC-9 or parity failure keeps the previous ΣC8D and counts one in
+CnD is 0. A CRC-9 or OP failure keeps the previous ΣC8D and counts one in
 ``CHAN_GMP_ERR``.
 
 Timing of the Cm
@@ -382,32 +383,35 @@ from an empty FIFO with the GMP sink unsynchronized and with no ΣC8D accepted.
 MSI check
 ~~~~~~~~~
 
-When the PSI byte of a frame with MFAS mod 256 equal to B + 1 (B from 1 to 20) arrives,
-it is the received MSI of tributary slot B of that lane, slot s = 2(B - 1) + lane. It is
-stored in ``SLOT_STATUS``. A used slot whose received MSI differs from its configured
-one enters the mismatch state, sets its sticky alarm bit, and squelches its channel if
-that is enabled and not waiting. A later matching MSI clears the mismatch state. The whole
-byte is compared.
+The MSI of tributary slot B (1 to 20) of a lane, slot s = 2(B - 1) + lane, is the pair
+PSI[2B], PSI[2B + 1] of ITU-T G.709, clause 20.4.1: the PSI bytes of the frames with MFAS
+2B and 2B + 1. The slot's MSI arrives with PSI[2B + 1], when PSI[2B] of the same lane came
+in the frame before. The received MSI is the 16 bits of the pair, PSI[2B] in the upper
+byte, and it is stored in ``SLOT_STATUS``. A PSI[2B + 1] that does not follow PSI[2B] is
+not taken. A used slot whose received MSI differs from its configured one enters the
+mismatch state, sets its sticky alarm bit, and squelches its channel if that is enabled
+and not waiting. A later matching MSI clears the mismatch state. All 16 bits are
+compared.
 
-The mismatch state (``SLOT_STATUS`` bit 8) changes only when the slot's PSI byte arrives,
-once every 256 frames, as the MFAS comes round:
+The mismatch state (``SLOT_STATUS`` bit 8) changes only when the slot's MSI arrives, once
+every 256 frames, as the MFAS comes round:
 
 * A used slot (``SLOT_CFG`` bit 31 set) takes the outcome of the compare: 1 on a mismatch,
   0 on a match.
 * A slot that is not used has no expected MSI, so its state is cleared, and its alarm bit
   is left as it is. The received MSI is stored all the same.
-* Between two PSI bytes the state holds, whatever is written to the slot's configuration.
+* Between two arrivals the state holds, whatever is written to the slot's configuration.
   A slot that stops being used while in mismatch (its ``SLOT_CFG`` is written with bit 31
-  clear, which moves it out of its channel's slot list) keeps bit 8 set until its next PSI
-  byte, which clears it. A new expected MSI, or a slot that becomes used, is likewise
-  compared first at the slot's next PSI byte.
+  clear, which moves it out of its channel's slot list) keeps bit 8 set until its next
+  MSI, which clears it. A new expected MSI, or a slot that becomes used, is likewise
+  compared first at the slot's next MSI.
 * Disabling a channel leaves its slots used, so their MSIs are still compared and the
   state and alarm go on as before; only the squelch needs an enabled channel.
 
-The state is thus always the outcome of the last PSI byte received, and software that
-changes a slot's configuration finds the outcome for the new configuration at the slot's
-next PSI byte, at most 256 frames later, the same wait as for any compare. The status
-summary counts no slot that is not used, so a state that lingers on such a slot never raises bit 1 of
+The state is thus always the outcome of the last MSI received, and software that changes
+a slot's configuration finds the outcome for the new configuration at the slot's next
+MSI, at most 256 frames later, the same wait as for any compare. The status summary counts
+no slot that is not used, so a state that lingers on such a slot never raises bit 1 of
 ``GLOBAL_STATUS``.
 
 FIFOs
@@ -586,8 +590,7 @@ channel numbers of ``N_CHAN`` and above also answer with status 2.
      - ``GLOBAL_STATUS``
      - RO
      - 0 aligned; 1 MSI attention; 2 GMP attention; 3 channel events; 4 alignment losses;
-       31:16 T, the last multiframe period in cycles (saturates at 0xFFFF). Bits 4:1 from
-       release 1.1, see below
+       31:16 T, the last multiframe period in cycles (saturates at 0xFFFF)
    * - 0x002
      - ``ALIGN_LOSS``
      - RC
@@ -603,11 +606,11 @@ channel numbers of ``N_CHAN`` and above also answer with status 2.
    * - 0x100 + s
      - ``SLOT_CFG``
      - RW
-     - 5:0 channel; 13:8 next slot; 23:16 expected MSI; 31 used
+     - 5:0 channel; 13:8 next slot; 29:14 expected MSI; 31 used
    * - 0x140 + s
      - ``SLOT_STATUS``
      - RO, W1C
-     - 7:0 received MSI; 8 mismatch state; 9 MSI alarm (sticky, write 1 to clear)
+     - 8 mismatch state; 9 MSI alarm (sticky, write 1 to clear); 29:14 received MSI
    * - 0x180 + s
      - ``SLOT_JC_A``
      - RO
@@ -645,7 +648,7 @@ channel numbers of ``N_CHAN`` and above also answer with status 2.
    * - 0x380 + c
      - ``CHAN_GMP_ERR``
      - RC
-     - 15:0 CRC-6 failures; 31:16 CRC-9 or parity failures (each saturating)
+     - 15:0 CRC-6 failures; 31:16 CRC-9 or OP failures (each saturating)
 
 RC registers are cleared by any write. W1C bits are cleared by writing 1. Configuration
 registers (``SLOT_CFG``, ``CHAN_CFG``, ``LOOP_CFG``) read back what was written.
@@ -662,8 +665,8 @@ An ignored write sets ``CFG_ERROR`` and is still answered with status 0.
 Forty channels
 ~~~~~~~~~~~~~~
 
-Releases 1.0 to 1.4 are built with ``N_CHAN`` = 32, and the derivative ``odtu_slice_n40``
-with ``N_CHAN`` = 40. Everything in this document holds for both; at 40 channels only this
+``odtu_slice`` is built with ``N_CHAN`` = 32, and the derivative ``odtu_slice_n40`` with
+``N_CHAN`` = 40. Everything in this document holds for both; at 40 channels only this
 changes:
 
 * ``ID`` reads 0x0D7C_0128 (0x0D7C_0120 at 32).
@@ -673,15 +676,12 @@ changes:
   0x3A7. Channel numbers 40 to 63 answer with status 2, as 32 to 63 do at 32 channels.
 * Forty channels of one slot each can take all 40 slots.
 * Bits 2 and 3 of ``GLOBAL_STATUS`` take in all 40 channels.
-* T and the start condition follow section "Rate word" in the derivative; releases 1.0 to
-  1.4 load T at every multiframe start (*Releases of odtu_slice*, release 1.4).
 
 Status summary
 ~~~~~~~~~~~~~~
 
-From release 1.1, bits 4:1 of ``GLOBAL_STATUS`` tell the ring master in one read whether
-any other register needs its attention. Release 1.0 reads zero in bits 15:1. A bit holds no
-state of its own. It is set while its condition holds:
+Bits 4:1 of ``GLOBAL_STATUS`` tell the ring master in one read whether any other register
+needs its attention. A bit holds no state of its own. It is set while its condition holds:
 
 .. list-table::
    :header-rows: 1
@@ -699,7 +699,7 @@ state of its own. It is set while its condition holds:
      - ``ALIGN_LOSS`` is not zero
 
 Bit 1 takes in the mismatch state because a write of 1 clears the alarm while the mismatch
-lasts, and the alarm is set again only when the slot's PSI byte next arrives. Bit 4 is
+lasts, and the alarm is set again only when the slot's MSI next arrives. Bit 4 is
 needed beside bit 0 because an alignment loss that is regained between two reads counts
 no channel event. A slot that is not used counts for nothing, whatever its alarm bit holds.
 A channel enabled with no slots never synchronizes, so it holds bit 2 set while it stays
