@@ -11,6 +11,7 @@ module odtu_cdc_handshake
   input  logic [REG_DATA_BITS-1:0]    ring_request_wdata,
   output logic                        ring_core_ready,
   output logic                        ring_response,         // pulse, access done
+  output logic                        ring_response_not_ready,
   output logic [1:0]                  ring_response_status,
   output logic [REG_DATA_BITS-1:0]    ring_response_rdata,
 
@@ -63,13 +64,16 @@ module odtu_cdc_handshake
 
   // Every request toggle is answered by the core: by the access, or as not ready when the
   // core absorbed it in a reset. The ring side therefore waits for the answer even across a
-  // core reset, since only the core knows whether it took the access.
+  // core reset, since only the core knows whether it took the access. A core reset may set
+  // the not-ready flag while the node samples it, so the flag goes to the node alone and is
+  // never combined with the answer on this side.
   logic ack_not_ready;
 
-  assign ring_core_ready      = !core_rst_ring;
-  assign ring_response        = request_open && (ack_ring == request_toggle);
-  assign ring_response_status = ack_not_ready ? 2'd1 : access_status;
-  assign ring_response_rdata  = access_rdata;
+  assign ring_core_ready         = !core_rst_ring;
+  assign ring_response           = request_open && (ack_ring == request_toggle);
+  assign ring_response_not_ready = ack_not_ready;
+  assign ring_response_status    = access_status;
+  assign ring_response_rdata     = access_rdata;
 
   always_ff @(posedge ring_clk) begin
     if (ring_rst) begin

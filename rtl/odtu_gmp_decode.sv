@@ -85,19 +85,25 @@ module odtu_gmp_decode
   logic                     request_clear;
   logic [5:0]               request_chan;
   logic [N_CHAN-1:0]        hits;
+  logic [N_CHAN-1:0]        has_slots;
   logic [N_CHAN-1:0]        frame_hits;
+  logic [N_CHAN-1:0]        live_hits;
   logic [5:0]               hit_chan;
 
+  // A channel with no slots is never decoded, since its last slot field may name another
+  // channel's slot. A decode still waiting when its channel is given no slots is skipped.
   always_comb begin
     for (int c = 0; c < N_CHAN; c++) begin
-      frame_hits[c] = cfg_chan_enable[c] && (cfg_chan_last[c][5:1] == pending_frame);
+      has_slots[c]  = cfg_chan_ts[c] != '0;
+      frame_hits[c] = cfg_chan_enable[c] && has_slots[c] && (cfg_chan_last[c][5:1] == pending_frame);
     end
+    live_hits = hits & has_slots;
   end
 
   always_comb begin
     hit_chan = '0;
     for (int c = N_CHAN - 1; c >= 0; c--) begin
-      if (hits[c]) begin
+      if (live_hits[c]) begin
         hit_chan = 6'(c);
       end
     end
@@ -142,7 +148,7 @@ module odtu_gmp_decode
             op              <= request_clear ? OP_CLEAR : OP_READ;
             op_chan         <= request_chan;
             state           <= READ;
-          end else if (hits != '0) begin
+          end else if (live_hits != '0) begin
             hits[hit_chan] <= 1'b0;
             op             <= OP_DECODE;
             op_chan        <= hit_chan;
@@ -173,7 +179,7 @@ module odtu_gmp_decode
   end
 
   // CONTEXT MACRO
-  // Word layout: C8D sum on 17:0, CRC-6 failures on 33:18, CRC-9 or parity failures on 49:34.
+  // Word layout: C8D sum on 17:0, CRC-6 failures on 33:18, CRC-9 or OP failures on 49:34.
   logic        read_enable;
   logic [5:0]  read_addr;
   logic [63:0] read_data;
@@ -190,7 +196,7 @@ module odtu_gmp_decode
       write_addr   <= '0;
       write_data   <= '0;
     end else begin
-      read_enable  <= (state == IDLE) && (request_pending || hits != '0);
+      read_enable  <= (state == IDLE) && (request_pending || live_hits != '0);
       read_addr    <= request_pending ? request_chan : hit_chan;
       write_enable <= (state == INIT) || (state == CHECK);
       write_addr   <= (state == INIT) ? init_addr : op_chan;
@@ -280,7 +286,9 @@ module odtu_gmp_decode
 
   assign inverted    = {received_cm ^ expected_cm, ii, di};
   assign cm_crc_good = crc6_good({jc1[5:0], jc2[5:0], jc3[5:0]});
-  assign sigma_good  = crc9_good({received_sigma, jc6[6:0], jc3[7:6]}) && !(^jc4) && !(^jc5) && !(^jc6);
+
+  // Bit 1 (the MSB) of JC4 and JC5 is RES and bit 1 of JC6 is OP, their odd parity.
+  assign sigma_good  = crc9_good({received_sigma, jc6[6:0], jc3[7:6]}) && (jc4[7] ^ jc5[7] ^ jc6[7]);
 
   always_comb begin
     full_valid = 1'b1;

@@ -14,7 +14,7 @@ module odtu_oh_extract
 
   // CONFIGURATION
   input  logic [N_SLOT-1:0]      cfg_slot_used,
-  input  logic [N_SLOT-1:0][7:0] cfg_slot_msi,
+  input  logic [N_SLOT-1:0][15:0] cfg_slot_msi,
 
   // JUSTIFICATION CONTROL
   output logic                   jc_done,
@@ -22,7 +22,7 @@ module odtu_oh_extract
   output logic [N_SLOT-1:0][47:0] jc_bytes,
 
   // MSI
-  output logic [N_SLOT-1:0][7:0] msi_rx,
+  output logic [N_SLOT-1:0][15:0] msi_rx,
   output logic [N_SLOT-1:0]      msi_bad,
   output logic [N_SLOT-1:0]      msi_alarm_set,
   output logic [1:0]             msi_event,         // mismatch on a used slot, by lane
@@ -102,27 +102,57 @@ module odtu_oh_extract
   end
 
   // PSI
-  // The PSI byte of row 4 is the MSI of slot B when MFAS mod 256 is B + 1, B from 1 to 20.
+  // The PSI byte of row 4 is PSI[MFAS]. Slot B of a lane, B from 1 to 20, takes its MSI
+  // {PSI[2B], PSI[2B + 1]} as PSI[2B + 1] arrives, only if PSI[2B] came in the frame before.
+  logic            psi_now;
+  logic [1:0][6:0] psi_pair;
+  logic [1:0]      psi_first;
   logic [1:0]      psi_hit;
   logic [1:0][5:0] psi_slot;
   logic [1:0]      psi_mismatch;
+  logic            first_clk;
+  logic [1:0][7:0] first_byte;                      // PSI byte of the frame before
+  logic [1:0]      first_open;                      // that byte was PSI[2B]
+  logic [1:0][4:0] first_pair;                      // its B - 1
 
   always_comb begin
+    psi_now = st_overhead & (st_row == 2'd3);
     for (int lane = 0; lane < 2; lane++) begin
-      logic [7:0] slot_pair;
-      slot_pair = mfas[lane] - 8'd2;
-      psi_hit[lane] = st_overhead & (st_row == 2'd3) & (slot_pair < 8'(SLOTS_PER_LANE));
-      psi_slot[lane] = {slot_pair[4:0], lane[0]};
-      psi_mismatch[lane] = cfg_slot_used[psi_slot[lane]] & (column15[lane] != cfg_slot_msi[psi_slot[lane]]);
+      psi_pair[lane] = mfas[lane][7:1] - 7'd1;
+      psi_first[lane] = !mfas[lane][0] & (psi_pair[lane] < 7'(SLOTS_PER_LANE));
+      psi_hit[lane] = psi_now & mfas[lane][0] & (psi_pair[lane] < 7'(SLOTS_PER_LANE)) & first_open[lane]
+                      & (first_pair[lane] == psi_pair[lane][4:0]);
+      psi_slot[lane] = {psi_pair[lane][4:0], lane[0]};
+      psi_mismatch[lane] = cfg_slot_used[psi_slot[lane]]
+                           & ({first_byte[lane], column15[lane]} != cfg_slot_msi[psi_slot[lane]]);
+    end
+  end
+
+  odtu_clock_gate u_first_gate (
+    .clk         (clk),
+    .enable      (rst | psi_now),
+    .test_enable (scan_en),
+    .clk_gated   (first_clk)
+  );
+
+  always_ff @(posedge first_clk) begin
+    if (rst) begin
+      first_byte <= '0;
+      first_open <= '0;
+      first_pair <= '0;
+    end else begin
+      first_byte <= column15;
+      first_open <= psi_first;
+      first_pair <= {psi_pair[1][4:0], psi_pair[0][4:0]};
     end
   end
 
   // MSI CAPTURE
   for (genvar slot = 0; slot < N_SLOT; slot++) begin : g_msi_slot
-    logic       msi_clk;
-    logic       msi_here;
-    logic [7:0] msi_byte;
-    logic       mismatch;
+    logic        msi_clk;
+    logic        msi_here;
+    logic [15:0] msi_word;
+    logic        mismatch;
 
     assign msi_here = psi_hit[slot % 2] & (psi_slot[slot % 2] == 6'(slot));
 
@@ -135,15 +165,15 @@ module odtu_oh_extract
 
     always_ff @(posedge msi_clk) begin
       if (rst) begin
-        msi_byte <= '0;
+        msi_word <= '0;
         mismatch <= 1'b0;
       end else begin
-        msi_byte <= column15[slot % 2];
+        msi_word <= {first_byte[slot % 2], column15[slot % 2]};
         mismatch <= psi_mismatch[slot % 2];
       end
     end
 
-    assign msi_rx[slot] = msi_byte;
+    assign msi_rx[slot] = msi_word;
     assign msi_bad[slot] = mismatch;
 
     always_ff @(posedge clk) begin

@@ -21,7 +21,7 @@ module odtu_regs
   output logic [N_SLOT-1:0]                 cfg_slot_used,
   output logic [N_SLOT-1:0][5:0]            cfg_slot_chan,
   output logic [N_SLOT-1:0][5:0]            cfg_slot_next,
-  output logic [N_SLOT-1:0][7:0]            cfg_slot_msi,
+  output logic [N_SLOT-1:0][15:0]           cfg_slot_msi,
   output logic [N_CHAN-1:0]                 cfg_chan_enable,
   output logic [N_CHAN-1:0][5:0]            cfg_chan_first,
   output logic [N_CHAN-1:0][5:0]            cfg_chan_last,
@@ -32,7 +32,7 @@ module odtu_regs
   // DATAPATH STATUS
   input  logic                              aligned,
   input  logic                              align_loss,
-  input  logic [N_SLOT-1:0][7:0]            msi_rx,
+  input  logic [N_SLOT-1:0][15:0]           msi_rx,
   input  logic [N_SLOT-1:0]                 msi_bad,
   input  logic [N_SLOT-1:0]                 msi_alarm_set,
   input  logic [N_SLOT-1:0][47:0]           jc_bytes,
@@ -90,13 +90,13 @@ module odtu_regs
   logic [5:0]               index;
   logic                     write;
   logic [31:0]              wdata;
-  logic [20:0]              wdata_used;                 // bits 31, 23:16, 13:8 and 5:0
+  logic [28:0]              wdata_used;                 // bits 31, 29:8 and 5:0
   logic                     listed;
   logic                     listed_next;
   logic [5:0]               access_group;
   logic [5:0]               access_index;
 
-  assign wdata        = {wdata_used[20], 7'd0, wdata_used[19:12], 2'd0, wdata_used[11:6], 2'd0, wdata_used[5:0]};
+  assign wdata        = {wdata_used[28], 1'b0, wdata_used[27:6], 2'd0, wdata_used[5:0]};
   assign access_group = access_addr[11:6];
   assign access_index = access_addr[5:0];
 
@@ -164,10 +164,10 @@ module odtu_regs
         endcase
       end
       GROUP_SLOT_CFG: begin
-        read_value = {cfg_slot_used[index], 7'd0, cfg_slot_msi[index], 2'd0, cfg_slot_next[index], 2'd0, cfg_slot_chan[index]};
+        read_value = {cfg_slot_used[index], 1'b0, cfg_slot_msi[index], cfg_slot_next[index], 2'd0, cfg_slot_chan[index]};
       end
       GROUP_SLOT_STATUS: begin
-        read_value = {22'd0, msi_alarm[index], msi_bad[index], msi_rx[index]};
+        read_value = {2'd0, msi_rx[index], 4'd0, msi_alarm[index], msi_bad[index], 8'd0};
       end
       GROUP_SLOT_JC_A: begin
         read_value = {8'd0, jc_bytes[index][47:24]};
@@ -229,8 +229,6 @@ module odtu_regs
       ctx_clear        <= 1'b0;
       ctx_chan         <= '0;
       access_done      <= 1'b0;
-      access_status    <= '0;
-      access_rdata     <= '0;
     end else begin
       ctx_request <= 1'b0;
       access_done <= 1'b0;
@@ -240,7 +238,7 @@ module odtu_regs
             group  <= access_group;
             index  <= access_index;
             write  <= access_write;
-            wdata_used <= {access_wdata[31], access_wdata[23:16], access_wdata[13:8], access_wdata[5:0]};
+            wdata_used <= {access_wdata[31], access_wdata[29:8], access_wdata[5:0]};
             listed <= listed_next;
             stage  <= SELECT;
           end
@@ -261,25 +259,34 @@ module odtu_regs
         end
 
         APPLY: begin
-          access_done   <= 1'b1;
-          access_status <= listed ? 2'd0 : 2'd2;
-          access_rdata  <= listed ? read_held : '0;
-          stage         <= IDLE;
+          access_done <= 1'b1;
+          stage       <= IDLE;
         end
 
         default: begin
           if (ctx_ack) begin
-            access_done   <= 1'b1;
-            access_status <= 2'd0;
-            if (group == GROUP_CHAN_CND) begin
-              access_rdata <= {1'b0, gmp_cnd[index], 6'd0, ctx_sigma};
-            end else begin
-              access_rdata <= {ctx_crc9_errors, ctx_crc6_errors};
-            end
-            stage <= IDLE;
+            access_done <= 1'b1;
+            stage       <= IDLE;
           end
         end
       endcase
+    end
+  end
+
+  // ANSWER
+  // No reset here: the ring node may sample the answer as a core reset begins, so it changes
+  // only when an access completes.
+  always_ff @(posedge clk) begin
+    if (!rst && stage == APPLY) begin
+      access_status <= listed ? 2'd0 : 2'd2;
+      access_rdata  <= listed ? read_held : '0;
+    end else if (!rst && stage == CONTEXT && ctx_ack) begin
+      access_status <= 2'd0;
+      if (group == GROUP_CHAN_CND) begin
+        access_rdata <= {1'b0, gmp_cnd[index], 6'd0, ctx_sigma};
+      end else begin
+        access_rdata <= {ctx_crc9_errors, ctx_crc6_errors};
+      end
     end
   end
 
@@ -368,10 +375,10 @@ module odtu_regs
       .clk_gated   (msi_clk)
     );
 
-    logic       used;
-    logic [5:0] chan;
-    logic [5:0] next;
-    logic [7:0] msi;
+    logic        used;
+    logic [5:0]  chan;
+    logic [5:0]  next;
+    logic [15:0] msi;
 
     always_ff @(posedge table_clk) begin
       if (rst) begin
@@ -389,7 +396,7 @@ module odtu_regs
       if (rst) begin
         msi <= '0;
       end else begin
-        msi <= wdata[23:16];
+        msi <= wdata[29:14];
       end
     end
 

@@ -18,6 +18,7 @@ module odtu_ring_node
   output logic [REG_DATA_BITS-1:0]    request_wdata,
   input  logic                        core_ready,
   input  logic                        response,             // pulse
+  input  logic                        response_not_ready,
   input  logic [1:0]                  response_status,
   input  logic [REG_DATA_BITS-1:0]    response_rdata
 );
@@ -50,6 +51,7 @@ module odtu_ring_node
   logic                          keep_frame;
   logic                          store;
   logic [FRAME_BYTES-1:0][7:0]   frame;
+  logic                          not_ready;             // the frame is a not-ready response
   logic [2:0]                    send_count;
 
   assign store = listening && in_valid && (state == IDLE) && (byte_count == '0 || keep_frame);
@@ -92,6 +94,7 @@ module odtu_ring_node
     if (rst) begin
       state      <= IDLE;
       frame      <= '0;
+      not_ready  <= 1'b0;
       send_count <= '0;
     end else begin
       case (state)
@@ -105,6 +108,7 @@ module odtu_ring_node
         end
 
         DECIDE: begin
+          not_ready <= for_us && !core_ready;
           if (!for_us) begin
             if (!is_response) begin
               frame[0][3:0] <= hops - 4'd1;
@@ -118,10 +122,13 @@ module odtu_ring_node
           end
         end
 
-        // The core answers every access, as not ready if a reset absorbed it.
+        // The core answers every access, as not ready if a reset absorbed it. Status and data
+        // are taken as they are, since only the flag may change as a core reset begins, and
+        // the flag replaces them on the way out.
         WAIT: begin
           if (response) begin
-            frame[0] <= {1'b1, is_write, response_status, hops};
+            not_ready <= response_not_ready;
+            frame[0]  <= {1'b1, is_write, response_status, hops};
             if (!is_write) begin
               frame[3] <= response_rdata[31:24];
               frame[4] <= response_rdata[23:16];
@@ -144,13 +151,25 @@ module odtu_ring_node
   end
 
   // OUTPUT REGISTERS
+  // A not-ready response carries status 1 and zero data bytes.
+  logic [7:0] send_byte;
+
+  always_comb begin
+    send_byte = frame[send_count];
+    if (not_ready && send_count == '0) begin
+      send_byte[5:4] = 2'd1;
+    end else if (not_ready && send_count >= 3'd3) begin
+      send_byte = '0;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       ring_out_valid <= 1'b0;
       ring_out       <= '0;
     end else begin
       ring_out_valid <= (state == SEND);
-      ring_out       <= (state == SEND) ? frame[send_count] : 8'd0;
+      ring_out       <= (state == SEND) ? send_byte : 8'd0;
     end
   end
 

@@ -56,7 +56,7 @@ module odtu_slice
   logic [N_SLOT-1:0]              cfg_slot_used;
   logic [N_SLOT-1:0][5:0]         cfg_slot_chan;
   logic [N_SLOT-1:0][5:0]         cfg_slot_next;
-  logic [N_SLOT-1:0][7:0]         cfg_slot_msi;
+  logic [N_SLOT-1:0][15:0]        cfg_slot_msi;
   logic [N_CHAN-1:0]              cfg_chan_enable;
   logic [N_CHAN-1:0][5:0]         cfg_chan_first;
   logic [N_CHAN-1:0][5:0]         cfg_chan_last;
@@ -75,7 +75,7 @@ module odtu_slice
   logic                           jc_done;
   logic [4:0]                     jc_frame;
   logic [N_SLOT-1:0][47:0]        jc_bytes;
-  logic [N_SLOT-1:0][7:0]         msi_rx;
+  logic [N_SLOT-1:0][15:0]        msi_rx;
   logic [N_SLOT-1:0]              msi_bad;
   logic [N_SLOT-1:0]              msi_alarm_set;
 
@@ -345,6 +345,7 @@ module odtu_slice
   logic [REG_DATA_BITS-1:0]           ring_request_wdata;
   logic                               ring_core_ready;
   logic                               ring_response;
+  logic                               ring_response_not_ready;
   logic [1:0]                         ring_response_status;
   logic [REG_DATA_BITS-1:0]           ring_response_rdata;
   logic                               reg_access_valid;
@@ -379,31 +380,33 @@ module odtu_slice
     .request_wdata        (ring_request_wdata),
     .core_ready           (ring_core_ready),
     .response             (ring_response),
+    .response_not_ready   (ring_response_not_ready),
     .response_status      (ring_response_status),
     .response_rdata       (ring_response_rdata)
   );
 
   odtu_cdc_handshake u_cdc (
-    .ring_clk             (ring_clk),
-    .ring_rst             (ring_rst),
-    .ring_request         (ring_request),
-    .ring_request_write   (ring_request_write),
-    .ring_request_addr    (ring_request_addr),
-    .ring_request_wdata   (ring_request_wdata),
-    .ring_core_ready      (ring_core_ready),
-    .ring_response        (ring_response),
-    .ring_response_status (ring_response_status),
-    .ring_response_rdata  (ring_response_rdata),
-    .core_clk             (core_clk),
-    .core_rst             (core_rst),
-    .scan_mode            (scan_mode),
-    .access_valid         (reg_access_valid),
-    .access_write         (reg_access_write),
-    .access_addr          (reg_access_addr),
-    .access_wdata         (reg_access_wdata),
-    .access_done          (reg_access_done),
-    .access_status        (reg_access_status),
-    .access_rdata         (reg_access_rdata)
+    .ring_clk                (ring_clk),
+    .ring_rst                (ring_rst),
+    .ring_request            (ring_request),
+    .ring_request_write      (ring_request_write),
+    .ring_request_addr       (ring_request_addr),
+    .ring_request_wdata      (ring_request_wdata),
+    .ring_core_ready         (ring_core_ready),
+    .ring_response           (ring_response),
+    .ring_response_not_ready (ring_response_not_ready),
+    .ring_response_status    (ring_response_status),
+    .ring_response_rdata     (ring_response_rdata),
+    .core_clk                (core_clk),
+    .core_rst                (core_rst),
+    .scan_mode               (scan_mode),
+    .access_valid            (reg_access_valid),
+    .access_write            (reg_access_write),
+    .access_addr             (reg_access_addr),
+    .access_wdata            (reg_access_wdata),
+    .access_done             (reg_access_done),
+    .access_status           (reg_access_status),
+    .access_rdata            (reg_access_rdata)
   );
 
   odtu_regs #(

@@ -251,7 +251,10 @@ module odtu_slot_demux
 
       enable = cfg_chan_enable[c];
       active = (chan_state[c] == STATE_FILLING) | (chan_state[c] == STATE_RUNNING);
-      start_now[c] = st_mf_boundary & (chan_state[c] == STATE_WAITING) & enable & sync_active[c] & !chan_bad[c] & period_valid;
+      // The sync latched for the multiframe may predate the channel's present configuration,
+      // so a channel with no slots is kept from starting here as well.
+      start_now[c] = st_mf_boundary & (chan_state[c] == STATE_WAITING) & enable & (cfg_chan_ts[c] != '0) & sync_active[c]
+                     & !chan_bad[c] & period_valid;
       writing = active | start_now[c];
 
       // one decision a round, at the first word
