@@ -77,5 +77,5 @@ reason = "the request frame is held by the ring node until the acknowledge, and 
 [[crossing]]
 scheme = "qualified"
 from = ["u_regs.access_rdata", "u_regs.access_status", "u_cdc.ack_not_ready"]
-to = ["u_ring_node.frame"]
+to = ["u_ring_node.frame", "u_ring_node.not_ready"]
 reason = "the core changes its answer only when it completes an access, which needs a new request, and the ring node takes the answer only on the synchronized acknowledge toggle; a core reset changes ack_not_ready alone, and the node forms the status and data of its response from its own copy of that bit, so either value gives a legal answer"
