@@ -63,16 +63,16 @@
     "seconds": 55,
     "plusargs": [
       "+test=workload",
-      "+test=burst",
-      "+test=wide77,all_channels",
+      "+test=burst,gmp_op",
+      "+test=wide77,all_channels,msi_pairs",
       "+test=wide100,loop",
       "+test=single,jc_layout",
       "+test=config,empty_channel,channels",
       "+test=squelch,fill_limit",
-      "+test=align",
+      "+test=align,empty_slots",
       "+test=core_reset,reset_values,status_reset",
       "+test=ring_reset,ring_reset_short,pairs",
-      "+test=reset_race,reset_phase,reset_toggle,summary",
+      "+test=reset_race,reset_phase,reset_toggle,summary,answer_reset",
       "+test=full_rate,density_step"
     ]
   },

@@ -58,12 +58,15 @@ package odtu_model;
   localparam int JC_JC1_BIT    = 2;   // one C bit of JC1 inverted, JC2 still valid
   localparam int JC_JC2_BIT    = 3;   // one C bit of JC2 inverted, JC1 still valid
   localparam int JC_BOTH_BITS  = 4;   // one C bit in each of JC1 and JC2 inverted
-  localparam int JC_CRC9_BIT   = 5;   // one CRC-9 bit of JC6 inverted with its parity kept
-  localparam int JC_PARITY_BIT = 6;   // parity bit of JC5 inverted
+  localparam int JC_CRC9_BIT   = 5;   // one CRC-9 bit of JC6 inverted
+  localparam int JC_PARITY_BIT = 6;   // RES bit of JC5 inverted, so OP fails
   localparam int JC_BAD_CHANGE = 7;   // good CRC-6, II set, inversion pattern of no row
   localparam int JC_SPLIT      = 8;   // bad CRC-6, JC1 and JC2 each valid for a different row
   localparam int JC_JC1_AT     = 16;  // 16 + b: bit b of JC1 inverted (b from 0 to 5)
   localparam int JC_JC2_AT     = 24;  // 24 + b: bit b of JC2 inverted (b from 0 to 5)
+
+  // Bit 1 of JC4, JC5 and JC6 as {RES, RES, OP}, odd in total when good
+  localparam logic [2:0] OH_BITS_G709 = 3'b001;
 
   // C1 is bit 9
   function automatic logic [9:0] change_mask(int change);
@@ -144,7 +147,8 @@ package odtu_model;
     logic [7:0] jc6;
   } jc_t;
 
-  function automatic jc_t jc_pack(logic [9:0] c, logic [1:0] flags, logic [17:0] sigma);
+  function automatic jc_t jc_pack(logic [9:0] c, logic [1:0] flags, logic [17:0] sigma,
+                                  logic [2:0] oh_bits = OH_BITS_G709);
     jc_t        jc;
     logic [5:0] crc_c;
     logic [8:0] crc_d;
@@ -153,19 +157,20 @@ package odtu_model;
     jc.jc1 = {sigma[10:9], c[9:4]};
     jc.jc2 = {sigma[1:0], c[3:0], flags};
     jc.jc3 = {crc_d[1:0], crc_c};
-    jc.jc4 = {^sigma[17:11], sigma[17:11]};
-    jc.jc5 = {^sigma[8:2], sigma[8:2]};
-    jc.jc6 = {^crc_d[8:2], crc_d[8:2]};
+    jc.jc4 = {oh_bits[2], sigma[17:11]};
+    jc.jc5 = {oh_bits[1], sigma[8:2]};
+    jc.jc6 = {oh_bits[0], crc_d[8:2]};
     return jc;
   endfunction
 
-  function automatic jc_t jc_encode(int cm_prev, int change, int cm_next, logic [17:0] sigma);
+  function automatic jc_t jc_encode(int cm_prev, int change, int cm_next, logic [17:0] sigma,
+                                    logic [2:0] oh_bits = OH_BITS_G709);
     logic [9:0] c;
     if (change == CHANGE_NEW)
       c = cm_next[9:0];
     else
       c = cm_prev[9:0] ^ change_mask(change);
-    return jc_pack(c, change_flags(change), sigma);
+    return jc_pack(c, change_flags(change), sigma, oh_bits);
   endfunction
 
   function automatic jc_t jc_corrupt(jc_t jc, int kind, int cm_prev);
@@ -179,15 +184,12 @@ package odtu_model;
         out.jc1[0] = ~out.jc1[0];
         out.jc2[3] = ~out.jc2[3];
       end
-      JC_CRC9_BIT: begin
-        out.jc6[3] = ~out.jc6[3];
-        out.jc6[7] = ~out.jc6[7];
-      end
+      JC_CRC9_BIT:   out.jc6[3] = ~out.jc6[3];
       JC_PARITY_BIT: out.jc5[7] = ~out.jc5[7];
       JC_BAD_CHANGE: begin
         logic [17:0] sigma;
         sigma = {jc.jc4[6:0], jc.jc1[7:6], jc.jc5[6:0], jc.jc2[7:6]};
-        out = jc_pack(cm_prev[9:0] ^ 10'b00_0000_0011, 2'b10, sigma);
+        out = jc_pack(cm_prev[9:0] ^ 10'b00_0000_0011, 2'b10, sigma, {jc.jc4[7], jc.jc5[7], jc.jc6[7]});
       end
       JC_SPLIT: begin
         logic [9:0] high;
@@ -438,7 +440,7 @@ package odtu_model;
       bit          good;
       rx     = jc_sigma(jc);
       crc_rx = {jc.jc6[6:0], jc.jc3[7:6]};
-      good   = crc9(rx) == crc_rx && !(^jc.jc4) && !(^jc.jc5) && !(^jc.jc6);
+      good   = crc9(rx) == crc_rx && (jc.jc4[7] ^ jc.jc5[7] ^ jc.jc6[7]);
       if (!good) begin
         crc9_errors++;
         cnd        = 0;
@@ -474,8 +476,9 @@ package odtu_model;
     int          cm_src[MAX_MF];
     int          change_src[MAX_MF];  // encoding forced for the JC sent in a multiframe, -1 automatic
     int          jc_error[MAX_MF];
-    bit          sigma_bad[MAX_MF];    // one CRC-9 bit inverted on top, parity kept
+    bit          sigma_bad[MAX_MF];    // one CRC-9 bit inverted on top
     logic [17:0] sigma_src[MAX_MF];
+    logic [2:0]  oh_src[MAX_MF];       // bit 1 of JC4, JC5 and JC6
 
     gmp_sink     sink;
     int          expect_overflow;
@@ -503,6 +506,7 @@ package odtu_model;
         jc_error[m]   = JC_CLEAN;
         sigma_bad[m]  = 1'b0;
         sigma_src[m]  = 18'(1000 * num + m * sigma_step);
+        oh_src[m]     = OH_BITS_G709;
       end
     endfunction
 
@@ -536,7 +540,7 @@ package odtu_model;
       m      = mf % MAX_MF;
       n      = (mf + 1) % MAX_MF;
       change = change_src[m] >= 0 ? change_src[m] : change_for(cm_src[m], cm_src[n]);
-      jc     = jc_encode(cm_src[m], change, cm_src[n], sigma_src[m]);
+      jc     = jc_encode(cm_src[m], change, cm_src[n], sigma_src[m], oh_src[m]);
       jc     = jc_corrupt(jc, jc_error[m], cm_src[m]);
       if (sigma_bad[m])
         jc = jc_corrupt(jc, JC_CRC9_BIT, cm_src[m]);
@@ -557,7 +561,7 @@ package odtu_model;
     // Called as the JC of the highest slot arrives; returns 1 on a loss of synchronization.
     function bit receive_jc(jc_t jc);
       bit lost;
-      if (!enabled)
+      if (!enabled || ts == 0)
         return 0;
       lost = sink.decode_cm(jc);
       sink.decode_sigma(jc, ts);
@@ -587,6 +591,21 @@ package odtu_model;
       return next_data_round(0, cm_src[mf % MAX_MF]);
     endfunction
   endclass
+
+  // MSI OF A TRIBUTARY SLOT
+  // Bit 1 availability and bit 9 occupation of G.709, with the tributary port in bits 2 to 8
+  // and 10 to 16. MSI bit 1 is bit 15 here.
+  function automatic logic [15:0] msi_word(bit unavailable, bit allocated, int port);
+    return {unavailable, port[13:7], allocated, port[6:0]};
+  endfunction
+
+  function automatic logic [31:0] slot_cfg_word(bit used, logic [15:0] msi, int next, int chan);
+    return {used, 1'b0, msi, 6'(next), 2'b00, 6'(chan)};
+  endfunction
+
+  function automatic logic [31:0] slot_status_word(bit alarm, bit mismatch, logic [15:0] msi);
+    return {2'b00, msi, 4'b0000, alarm, mismatch, 8'h00};
+  endfunction
 
   // STATUS SUMMARY
   // GLOBAL_STATUS bits 4:1 from the same state that the slot, channel and alignment registers show

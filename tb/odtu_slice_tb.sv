@@ -125,10 +125,11 @@ module odtu_slice_tb;
   int          gen_word;
   int          gen_mf;
   int          gen_frames_sent;
-  int          mfas_mode;              // 0 counting, 1 OMFI + 2 in every multiframe, 2 counting then shifted
+  int          mfas_mode;              // 0 counting, 1 OMFI + 2 and 20 more in odd multiframes, 2 counting then shifted, 3 pairs
+  int          msi_pairs [10];         // mode 3: frames 2k and 2k + 1 carry the MSI of slot pair msi_pairs[k]
   int          mfas_mf;
   int          mfas_frame;
-  int          mfas_shift;             // added to OMFI + 2 in mode 2
+  int          mfas_shift;             // added to OMFI + 2 in mode 2, multiframe phase in mode 1
   logic [7:0]  gen_mfas;
   jc_t         frame_jc [2];
   int          valid_mode;
@@ -165,9 +166,13 @@ module odtu_slice_tb;
   // SLICE STATE EXPECTED BY THE MODEL
   int          cfg_slot_chan [N_SLOT];
   bit          cfg_slot_used [N_SLOT];
-  logic [7:0]  cfg_slot_msi [N_SLOT];
+  logic [15:0] cfg_slot_msi [N_SLOT];
   int          cfg_slot_next [N_SLOT];
-  logic [7:0]  rx_msi [N_SLOT];
+  logic [15:0] rx_msi [N_SLOT];
+  int          psi_prev_mfas [2];      // MFAS of the lane's last PSI byte, -1 when none counts
+  logic [7:0]  psi_prev_byte [2];
+  bit          psi_frame_clean;        // the frame began after the core reset had ended
+  longint      core_release_cycle;
   bit          msi_mismatch [N_SLOT];
   bit          msi_alarm [N_SLOT];
   bit          bench_aligned;
@@ -241,13 +246,14 @@ module odtu_slice_tb;
   longint      window_cycles;
   longint      window_valid;
 
-  function automatic logic [7:0] msi_of(int chan);
-    return 8'h40 | 8'(chan);
+  // Tributary port chan + 1 in the first byte and 64 + chan in the second
+  function automatic logic [15:0] msi_of(int chan);
+    return msi_word(1'b0, 1'b1, ((chan + 1) << 7) | (64 + chan));
   endfunction
 
   // JC CODEWORDS OF THE SECOND GENERATOR
   // Each case is a reference codeword, a test codeword and the register values that follow
-  localparam int LAYOUT_CASES = 30;
+  localparam int LAYOUT_CASES = 32;
 
   task automatic read_layout(output logic [47:0] layout [3 * LAYOUT_CASES]);
     for (int i = 0; i < 3 * LAYOUT_CASES; i++)
@@ -331,7 +337,15 @@ module odtu_slice_tb;
     sink.decode_sigma(jc_encode(0, CHANGE_NONE, 0, 18'd113), 3);
     check(sink.cnd == 0 && sink.sigma == 113, group, "no CnD after a failed multiframe");
     sink.decode_sigma(jc_corrupt(jc_encode(0, CHANGE_NONE, 0, 18'd114), JC_PARITY_BIT, 0), 3);
-    check(sink.sigma == 113 && sink.crc9_errors == 2, group, "parity error keeps sigma");
+    check(sink.sigma == 113 && sink.crc9_errors == 2, group, "OP error keeps sigma");
+    sink.decode_sigma(jc_encode(0, CHANGE_NONE, 0, 18'd115, 3'b111), 3);
+    sink.decode_sigma(jc_encode(0, CHANGE_NONE, 0, 18'd116, 3'b100), 3);
+    check(sink.sigma == 116 && sink.cnd == 1 && sink.crc9_errors == 2, group, "RES set with OP odd");
+    sink.decode_sigma(jc_encode(0, CHANGE_NONE, 0, 18'd117, 3'b000), 3);
+    sink.decode_sigma(jc_encode(0, CHANGE_NONE, 0, 18'd118, 3'b011), 3);
+    check(sink.sigma == 116 && sink.crc9_errors == 4, group, "even count in bit 1 of JC4 to JC6");
+    jc = jc_encode(0, CHANGE_NONE, 0, 18'h3FFFF);
+    check(jc.jc4[7] == 1'b0 && jc.jc5[7] == 1'b0 && jc.jc6[7] == 1'b1, group, "RES 0 and OP 1 by default");
 
     check(feed_forward(952, 1, 0, 19120) == 64'd835_350, group, "feed-forward rate");
   endtask
@@ -370,12 +384,35 @@ module odtu_slice_tb;
     return !pattern_in_gap;
   endfunction
 
-  function automatic logic [7:0] msi_sent(int slot);
+  function automatic logic [15:0] msi_sent(int slot);
     if (msi_override[slot] >= 0)
-      return 8'(msi_override[slot]);
+      return 16'(msi_override[slot]);
     if (src_chan[slot] >= 0)
       return msi_of(src_chan[slot]);
-    return 8'h80;
+    return 16'h8000;
+  endfunction
+
+  // PSI[MFAS]: PSI[2B] and PSI[2B + 1] carry the MSI of tributary slot B
+  function automatic logic [7:0] psi_byte(int lane);
+    logic [15:0] msi;
+    if (gen_mfas >= 2 && gen_mfas <= 41) begin
+      msi = msi_sent(2 * (int'(gen_mfas) / 2 - 1) + lane);
+      return gen_mfas[0] ? msi[7:0] : msi[15:8];
+    end
+    if (gen_mfas == 0)
+      return 8'h22;
+    return gen_mfas ^ 16'hA5A5;
+  endfunction
+
+  // Multiframes of one parity carry the MSIs of slots 0 to 19 in mode 1, the others those of
+  // slots 20 to 39 (with mfas_shift 0)
+  function automatic int msi_parity(int slot);
+    return slot / 2 >= 10;
+  endfunction
+
+  function automatic void set_msi_pairs(int pairs [10]);
+    mfas_mode = 3;
+    msi_pairs = pairs;
   endfunction
 
   // A slot that carries no channel's JC sends a pattern and its complement in turn, so that
@@ -394,8 +431,11 @@ module odtu_slice_tb;
 
   function automatic void frame_begin();
     int slot;
+    psi_frame_clean = core_rst_n && cycle > core_release_cycle + 4;
     if (mfas_mode == 1)
-      gen_mfas = 8'(gen_frame + 2);
+      gen_mfas = 8'(gen_frame + 2 + 20 * ((gen_mf + mfas_shift) % 2));
+    else if (mfas_mode == 3)
+      gen_mfas = 8'(2 * msi_pairs[gen_frame / 2] + 2 + gen_frame % 2);
     else if (mfas_mode == 2 && (gen_mf > mfas_mf || (gen_mf == mfas_mf && gen_frame >= mfas_frame)))
       gen_mfas = 8'(gen_frame + 2 + mfas_shift);
     else
@@ -434,15 +474,10 @@ module odtu_slice_tb;
         col[15] = frame_jc[lane].jc3;
       end
       default: begin
-        if (gen_mfas >= 2 && gen_mfas <= 21)
-          col[14] = msi_sent(2 * (int'(gen_mfas) - 2) + lane);
-        else if (gen_mfas == 0)
-          col[14] = 8'h22;
-        else
-          col[14] = gen_mfas ^ 8'hA5;
+        col[14] = psi_byte(lane);
         col[15] = 8'(gen_frame);
         if (gen_mf == inj_omfi_mf && gen_frame == inj_omfi_frame && lane == inj_omfi_lane)
-          col[15] = 8'(gen_frame) ^ 8'h05;
+          col[15] = 8'(gen_frame) ^ 16'h0505;
       end
     endcase
     for (int i = 0; i < 16; i++)
@@ -616,15 +651,26 @@ module odtu_slice_tb;
     end
   endfunction
 
+  // The MSI of a slot arrives with PSI[2B + 1] when PSI[2B] came in the lane's frame before
   function automatic void psi_arrived();
-    int         slot;
-    int         chan;
-    logic [7:0] msi;
-    if (gen_mfas < 2 || gen_mfas > 21)
-      return;
+    int          slot;
+    int          chan;
+    int          prev;
+    logic [15:0] msi;
+    logic [7:0]  psi;
     for (int lane = 0; lane < 2; lane++) begin
-      slot = 2 * (int'(gen_mfas) - 2) + lane;
-      msi  = msi_sent(slot);
+      psi = psi_byte(lane);
+      if (!psi_frame_clean || !core_rst_n) begin
+        psi_prev_mfas[lane] = -1;
+        continue;
+      end
+      msi  = {psi_prev_byte[lane], psi};
+      prev = psi_prev_mfas[lane];
+      psi_prev_mfas[lane] = int'(gen_mfas);
+      psi_prev_byte[lane] = psi;
+      if (gen_mfas < 3 || gen_mfas > 41 || !gen_mfas[0] || prev != int'(gen_mfas) - 1)
+        continue;
+      slot = 2 * (int'(gen_mfas) / 2 - 1) + lane;
       rx_msi[slot] = msi;
       if (!cfg_slot_used[slot]) begin
         msi_mismatch[slot] = 1'b0;
@@ -902,6 +948,25 @@ module odtu_slice_tb;
   always @(negedge ring_rst_n)
     ring_taken = 0;
 
+  always @(posedge core_rst_n)
+    core_release_cycle = cycle;
+
+  // REGISTER ANSWER
+  // The node may sample the answer in any cycle until it has taken it, so the answer registers
+  // change only with access_done, never under a core reset.
+  logic [31:0] answer_rdata;
+  logic [1:0]  answer_status;
+
+  always @(negedge core_clk) begin
+    if (bench_started && !$isunknown({answer_rdata, answer_status})
+        && (dut.u_regs.access_rdata !== answer_rdata || dut.u_regs.access_status !== answer_status))
+      check(dut.u_regs.access_done === 1'b1, "answer_stable",
+            $sformatf("access_rdata %h status %0d became %h status %0d without access_done", answer_rdata, answer_status,
+                      dut.u_regs.access_rdata, dut.u_regs.access_status));
+    answer_rdata  = dut.u_regs.access_rdata;
+    answer_status = dut.u_regs.access_status;
+  end
+
   always @(negedge core_clk)
     if (probe_accesses != access_seen) begin
       access_seen  = probe_accesses;
@@ -963,6 +1028,9 @@ module odtu_slice_tb;
           $sformatf("bad response %h to %s of 0x%03h", frame, write ? "write" : "read", addr));
     if (write && response.status == RING_DONE)
       check(response.data == data, "ring_access", $sformatf("write response data %h, wrote %h", response.data, data));
+    if (response.status == RING_NOT_READY)
+      check(response.data == 0, "ring_access", $sformatf("not-ready response to %s of 0x%03h carries data %h",
+                                                         write ? "write" : "read", addr, response.data));
     status = response.status;
     rdata  = response.data;
   endtask
@@ -1045,7 +1113,7 @@ module odtu_slice_tb;
     for (int i = 0; i < ch.ts; i++) begin
       slot = ch.slots[i];
       next = ch.slots[(i + 1) % ch.ts];
-      reg_write(REG_SLOT_CFG + 12'(slot), {1'b1, 7'b0, msi_of(chan), 2'b00, 6'(next), 2'b00, 6'(chan)});
+      reg_write(REG_SLOT_CFG + 12'(slot), slot_cfg_word(1'b1, msi_of(chan), next, chan));
       cfg_slot_chan[slot] = chan;
       cfg_slot_used[slot] = 1'b1;
       cfg_slot_msi[slot]  = msi_of(chan);
@@ -1076,8 +1144,8 @@ module odtu_slice_tb;
     enable_channel(chan);
   endtask
 
-  task automatic write_slot_cfg(int slot, bit used, int chan, int next, logic [7:0] msi);
-    reg_write(REG_SLOT_CFG + 12'(slot), {used, 7'b0, msi, 2'b00, 6'(next), 2'b00, 6'(chan)});
+  task automatic write_slot_cfg(int slot, bit used, int chan, int next, logic [15:0] msi);
+    reg_write(REG_SLOT_CFG + 12'(slot), slot_cfg_word(used, msi, next, chan));
     cfg_slot_used[slot] = used;
     cfg_slot_chan[slot] = chan;
     cfg_slot_msi[slot]  = msi;
@@ -1319,13 +1387,13 @@ module odtu_slice_tb;
   endtask
 
   function automatic logic [31:0] slot_status_model(int slot);
-    return {22'b0, msi_alarm[slot], msi_mismatch[slot], rx_msi[slot]};
+    return slot_status_word(msi_alarm[slot], msi_mismatch[slot], rx_msi[slot]);
   endfunction
 
   // SLOT_STATUS against a value given by the test, which the model must give too
-  task automatic expect_slot_status(int slot, bit alarm, bit mismatch, logic [7:0] msi, string group, string what);
+  task automatic expect_slot_status(int slot, bit alarm, bit mismatch, logic [15:0] msi, string group, string what);
     logic [31:0] expected;
-    expected = {22'b0, alarm, mismatch, msi};
+    expected = slot_status_word(alarm, mismatch, msi);
     check(slot_status_model(slot) == expected, "model", $sformatf("%s: model %h, expected %h", what,
                                                                   slot_status_model(slot), expected));
     expect_reg(REG_SLOT_STATUS + 12'(slot), expected, 32'hFFFF_FFFF, group, what);
@@ -1333,7 +1401,7 @@ module odtu_slice_tb;
 
   task automatic check_slot_model(int slot, string group);
     wait_clear_of(slot / 2);
-    expect_reg(REG_SLOT_STATUS + 12'(slot), {22'b0, msi_alarm[slot], msi_mismatch[slot], rx_msi[slot]}, 32'hFFFF_FFFF,
+    expect_reg(REG_SLOT_STATUS + 12'(slot), slot_status_word(msi_alarm[slot], msi_mismatch[slot], rx_msi[slot]), 32'hFFFF_FFFF,
                group, $sformatf("SLOT_STATUS %0d", slot));
     check_slot_jc(slot, group);
   endtask
@@ -1365,13 +1433,13 @@ module odtu_slice_tb;
     slots_ahead(slots, 1'b1);
     foreach (slots[i]) begin
       s = slots[i];
-      expected = {1'b1, 7'b0, cfg_slot_msi[s], 2'b00, 6'(cfg_slot_next[s]), 2'b00, 6'(cfg_slot_chan[s])};
+      expected = slot_cfg_word(1'b1, cfg_slot_msi[s], cfg_slot_next[s], cfg_slot_chan[s]);
       expect_reg(REG_SLOT_CFG + 12'(s), expected, 32'hFFFF_FFFF, group, $sformatf("SLOT_CFG %0d", s));
       if (with_jc) begin
         check_slot_model(s, group);
       end else begin
         wait_clear_of(s / 2);
-        expect_reg(REG_SLOT_STATUS + 12'(s), {22'b0, msi_alarm[s], msi_mismatch[s], rx_msi[s]}, 32'hFFFF_FFFF,
+        expect_reg(REG_SLOT_STATUS + 12'(s), slot_status_word(msi_alarm[s], msi_mismatch[s], rx_msi[s]), 32'hFFFF_FFFF,
                    group, $sformatf("SLOT_STATUS %0d", s));
       end
     end
@@ -1433,12 +1501,14 @@ module odtu_slice_tb;
     for (int s = 0; s < N_SLOT; s++) begin
       cfg_slot_used[s] = 1'b0;
       cfg_slot_chan[s] = 0;
-      cfg_slot_msi[s]  = 8'h00;
+      cfg_slot_msi[s]  = 16'h0000;
       cfg_slot_next[s] = 0;
-      rx_msi[s]        = 8'h00;
+      rx_msi[s]        = 16'h0000;
       msi_mismatch[s]  = 1'b0;
       msi_alarm[s]     = 1'b0;
     end
+    for (int lane = 0; lane < 2; lane++)
+      psi_prev_mfas[lane] = -1;
     for (int c = 0; c < MAX_CHAN; c++) begin
       if (chans[c] != null) begin
         chans[c].disable_chan();
@@ -1487,6 +1557,8 @@ module odtu_slice_tb;
     gen_mf        = 0;
     gen_frames_sent = 0;
     gen_mfas      = 8'h00;
+    psi_frame_clean = 1'b0;
+    core_release_cycle = 0;
     valid_cycles  = 0;
     ring_busy     = 1'b0;
     ring_byte_count = 0;
@@ -1719,20 +1791,6 @@ module odtu_slice_tb;
           $sformatf("channel %0d GMP sync %0d, model %0d", chan, data[2], chans[chan].sink.synced));
   endtask
 
-  function automatic void set_half_msi(int nums[$], bit upper, bit wrong);
-    foreach (nums[i])
-      if ((nums[i] >= n_chan / 2) == upper)
-        foreach (chans[nums[i]].slots[k])
-          msi_override[chans[nums[i]].slots[k]] = wrong ? int'(msi_of(nums[i]) ^ 8'hFF) : -1;
-  endfunction
-
-  task automatic read_half_msi(bit upper);
-    for (int slot = 0; slot < N_SLOT; slot++)
-      if ((src_chan[slot] >= n_chan / 2) == upper)
-        expect_reg(REG_SLOT_STATUS + 12'(slot), {22'b0, msi_alarm[slot], msi_mismatch[slot], rx_msi[slot]},
-                   32'hFFFF_FFFF, "msi_bits", $sformatf("SLOT_STATUS %0d", slot));
-  endtask
-
   // GMP error counts of one half cleared, each in the multiframe of a JC that changed its Cm and
   // after that JC's decode, with its context, Cm, CnD and synchronization read back
   task automatic clear_half_after_jc(int nums[$], bit upper, int mf);
@@ -1785,9 +1843,12 @@ module odtu_slice_tb;
     int upper;
     int sync_m;
     int free_m;
+    int wrong_mf [N_SLOT];
+    int restarted;
     bit odd;
     // Channels below N_SLOT - n_chan take two slots, so every slot is used at 32 and at 40
     // channels. At 40 the one-slot formula alone places every channel.
+    restarted = 0;
     for (int c = 0; c < n_chan; c++) begin
       list.delete();
       if (c < N_SLOT - n_chan) begin
@@ -1850,36 +1911,43 @@ module odtu_slice_tb;
     wait_cycles(300);
     clear_events_of_parity(nums, 1, "clear");
 
-    // A wrong MSI on every slot of the lower half in base + 5 and of the upper half in base + 6,
-    // so the channels stop one slot pair after another. Each wrong MSI is read back before its
-    // slot's PSI comes again, so every bit of every slot is seen at 0 and at 1.
-    wait_frame(base + 5, 0);
-    set_half_msi(nums, 0, 1'b1);
-    wait_cycles(300);
-    foreach (nums[i])
-      if (start_rate_mf[nums[i]] == base + 5)
-        check_start_rate(nums[i], "rate");
-    wait_frame(base + 6, 0);
-    set_half_msi(nums, 0, 1'b0);
-    set_half_msi(nums, 1, 1'b1);
-    read_half_msi(0);
-    wait_frame(base + 7, 0);
-    set_half_msi(nums, 1, 1'b0);
-    read_half_msi(1);
-    foreach (nums[i])
-      if (start_rate_mf[nums[i]] == base + 7)
-        check_start_rate(nums[i], "rate");
+    // A wrong MSI on every slot, in the multiframe that carries the slot's MSI: in base + 5 or
+    // base + 6 for the lower half, in base + 6 or base + 7 for the upper half, so the channels
+    // stop one slot pair after another. Each wrong MSI is read back in the next multiframe,
+    // before the slot's MSI comes again, so every bit of every slot is seen at 0 and at 1.
+    for (int s = 0; s < N_SLOT; s++) begin
+      wrong_mf[s] = base + 5 + (src_chan[s] >= n_chan / 2);
+      if (wrong_mf[s] % 2 != msi_parity(s))
+        wrong_mf[s]++;
+    end
+    for (int m = base + 5; m <= base + 8; m++) begin
+      wait_frame(m, 0);
+      for (int s = 0; s < N_SLOT; s++)
+        msi_override[s] = wrong_mf[s] == m ? int'(msi_of(src_chan[s]) ^ 16'hFFFF) : -1;
+      wait_cycles(300);
+      foreach (nums[i])
+        if (start_rate_mf[nums[i]] == m)
+          check_start_rate(nums[i], "rate");
+      for (int s = 0; s < N_SLOT; s++)
+        if (wrong_mf[s] == m - 1)
+          expect_reg(REG_SLOT_STATUS + 12'(s), slot_status_model(s), 32'hFFFF_FFFF, "msi_bits",
+                     $sformatf("SLOT_STATUS %0d", s));
+    end
     check_loop_rates("loop");
 
-    // Every channel holds an MSI stop: the even channel numbers cleared
+    // Every channel holds an MSI stop: the even channel numbers cleared. A lower channel whose
+    // slots all had their wrong MSI in base + 5 runs again from base + 8.
     foreach (nums[i]) begin
       odd = $countones(nums[i]) % 2 == 1;
       check(chans[nums[i]].expect_msi == 1 && chans[nums[i]].expect_gmp_loss == (odd ? 0 : 1), "bench",
             $sformatf("channel %0d: %0d MSI stops and %0d synchronization losses", nums[i], chans[nums[i]].expect_msi,
                       chans[nums[i]].expect_gmp_loss));
-      if (nums[i] < n_chan / 2)
-        check_running(nums[i], base + 7, "channels");
+      if (chans[nums[i]].state == STATE_ACTIVE) begin
+        check_running(nums[i], base + 8, "channels");
+        restarted++;
+      end
     end
+    check(restarted > 0, "bench", "no channel ran again after its wrong MSI");
     clear_events_of_parity(nums, 0, "clear", 1'b0);
     check_model_end("channels_end", 1'b0);
   endtask
@@ -2089,6 +2157,18 @@ module odtu_slice_tb;
     check_gmp_errors(chan, "gmp");
   endtask
 
+  // Counting MFAS from the first frame: slot s has its MSI in frame 2 (s div 2) + 1 of the run
+  task automatic clear_pattern_slots(int from, int to);
+    int frames;
+    for (int s = from; s < to; s++) begin
+      if (s == 37)
+        continue;
+      frames = 2 * (s / 2) + 2;
+      wait_frame(frames / MF_FRAMES, frames % MF_FRAMES);
+      write_slot_cfg(s, 1'b0, 0, 0, 16'h0000);
+    end
+  endtask
+
   // One single-slot channel alone, with the register and ring checks around it
   task automatic test_single();
     logic [31:0] data;
@@ -2173,9 +2253,13 @@ module odtu_slice_tb;
       pattern_chan = (s * 7 + 3) % n_chan;
       if (pattern_chan == 9)
         pattern_chan = 10;
-      data = {1'b1, 7'h55, 8'(s * 5 + 1), 2'b11, 6'(39 - s), 2'b10, 6'(pattern_chan)};
+      data = {1'b1, 1'b1, 16'(s * 2869 + 1), 6'(39 - s), 2'b10, 6'(pattern_chan)};
       reg_write(REG_SLOT_CFG + 12'(s), data);
-      expect_reg(REG_SLOT_CFG + 12'(s), data & 32'h80FF_3F3F, 32'hFFFF_FFFF, "readback", $sformatf("SLOT_CFG %0d", s));
+      cfg_slot_used[s] = 1'b1;
+      cfg_slot_chan[s] = pattern_chan;
+      cfg_slot_msi[s]  = data[29:14];
+      cfg_slot_next[s] = 39 - s;
+      expect_reg(REG_SLOT_CFG + 12'(s), data & 32'hBFFF_FF3F, 32'hFFFF_FFFF, "readback", $sformatf("SLOT_CFG %0d", s));
     end
     for (int c = 0; c < n_chan; c++) begin
       if (c == 9)
@@ -2191,13 +2275,9 @@ module odtu_slice_tb;
     reg_write(REG_ID, 32'h1234_5678);
     expect_reg(REG_ID, ID_BASE + 32'(n_chan), 32'hFFFF_FFFF, "readback", "ID after a write");
 
-    // Clear the pattern configuration again, each slot once its MSI of multiframe 0 has come
-    for (int s = 0; s < 40; s++) begin
-      if (s == 37)
-        continue;
-      wait_frame(0, s / 2 + 1);
-      reg_write(REG_SLOT_CFG + 12'(s), 32'h0);
-    end
+    // Clear the pattern configuration again, each slot once its MSI has come. Slots 0 to 19
+    // have theirs in multiframe 0, the others in multiframe 1.
+    clear_pattern_slots(0, 20);
     for (int c = 0; c < n_chan; c++)
       if (c != 9)
         reg_write(REG_CHAN_CFG + 12'(c), 32'h0);
@@ -2209,34 +2289,23 @@ module odtu_slice_tb;
     check_global("status");
 
     // Ignored configuration writes
-    expected = {1'b1, 7'b0, msi_of(9), 2'b00, 6'd37, 2'b00, 6'd9};
-    reg_write(REG_SLOT_CFG + 12'd37, {1'b1, 7'b0, 8'h77, 2'b00, 6'd37, 2'b00, 6'd9});
+    expected = slot_cfg_word(1'b1, msi_of(9), 37, 9);
+    reg_write(REG_SLOT_CFG + 12'd37, slot_cfg_word(1'b1, 16'h7777, 37, 9));
     expect_reg(REG_SLOT_CFG + 12'd37, expected, 32'hFFFF_FFFF, "cfg_error", "SLOT_CFG of an enabled channel");
     expect_reg(REG_CFG_ERROR, 1, 32'hFFFF_FFFF, "cfg_error", "CFG_ERROR after a slot write");
     reg_write(REG_CFG_ERROR, 0);
     expect_reg(REG_CFG_ERROR, 1, 32'hFFFF_FFFF, "cfg_error", "CFG_ERROR after writing 0");
     reg_write(REG_CFG_ERROR, 1);
     expect_reg(REG_CFG_ERROR, 0, 32'hFFFF_FFFF, "cfg_error", "CFG_ERROR after writing 1");
-    reg_write(REG_SLOT_CFG + 12'd36, {1'b1, 7'b0, msi_of(9), 2'b00, 6'd37, 2'b00, 6'd9});
-    expect_reg(REG_SLOT_CFG + 12'd36, 0, 32'hFFFF_FFFF, "cfg_error", "SLOT_CFG moved into an enabled channel");
+    reg_write(REG_SLOT_CFG + 12'd16, slot_cfg_word(1'b1, msi_of(9), 37, 9));
+    expect_reg(REG_SLOT_CFG + 12'd16, 0, 32'hFFFF_FFFF, "cfg_error", "SLOT_CFG moved into an enabled channel");
     expect_reg(REG_CFG_ERROR, 1, 32'hFFFF_FFFF, "cfg_error", "CFG_ERROR after a move");
     reg_write(REG_CFG_ERROR, 1);
     reg_write(REG_CHAN_CFG + 12'd9, {1'b1, 9'b0, 6'd2, 2'b00, 6'd37, 2'b00, 6'd36});
     expect_reg(REG_CHAN_CFG + 12'd9, chan_cfg_word(9, 1'b1), 32'hFFFF_FFFF, "cfg_error", "CHAN_CFG of an enabled channel");
     expect_reg(REG_CFG_ERROR, 1, 32'hFFFF_FFFF, "cfg_error", "CFG_ERROR after a channel write");
     reg_write(REG_CFG_ERROR, 1);
-
-    // The pattern slots were used when their MSI of 0x80 came in multiframe 0, so each holds a
-    // mismatch and its alarm until the alarm is written with 1. No MSI comes again in this run.
-    for (int s = 0; s < 40; s++) begin
-      if (s == 37)
-        continue;
-      expect_reg(REG_SLOT_STATUS + 12'(s), 32'h0000_0380, 32'hFFFF_FFFF, "msi_alarm", $sformatf("SLOT_STATUS %0d", s));
-      reg_write(REG_SLOT_STATUS + 12'(s), 32'h0000_0200);
-      expect_reg(REG_SLOT_STATUS + 12'(s), 32'h0000_0180, 32'hFFFF_FFFF, "msi_alarm",
-                 $sformatf("SLOT_STATUS %0d after writing 1 to the alarm", s));
-    end
-    check(gen_mf == 1, "bench", "MSI alarm checks ran into mf 2");
+    clear_pattern_slots(20, 40);
 
     wait_frame(2, 0);
     wait_cycles(300);
@@ -2244,8 +2313,22 @@ module odtu_slice_tb;
     check_chan_cnd(9, "cnd");
     check_slot_jc(37, "slot_jc");
     check_slot_jc(36, "slot_jc");
-    expect_reg(REG_SLOT_STATUS + 12'd37, {22'b0, 1'b0, 1'b0, msi_of(9)}, 32'hFFFF_FFFF, "msi", "SLOT_STATUS 37");
-    wait_frame(2, 6);
+    expect_reg(REG_SLOT_STATUS + 12'd37, slot_status_word(1'b0, 1'b0, msi_of(9)), 32'hFFFF_FFFF, "msi", "SLOT_STATUS 37");
+
+    // The pattern slots were used when their MSI of 0x8000 came, so each holds a mismatch and
+    // its alarm until the alarm is written with 1. No MSI comes again in this run.
+    for (int s = 0; s < 40; s++) begin
+      if (s == 37)
+        continue;
+      expect_reg(REG_SLOT_STATUS + 12'(s), slot_status_word(1'b1, 1'b1, 16'h8000), 32'hFFFF_FFFF, "msi_alarm",
+                 $sformatf("SLOT_STATUS %0d", s));
+      reg_write(REG_SLOT_STATUS + 12'(s), 32'h0000_0200);
+      msi_alarm[s] = 1'b0;
+      expect_reg(REG_SLOT_STATUS + 12'(s), slot_status_word(1'b0, 1'b1, 16'h8000), 32'hFFFF_FFFF, "msi_alarm",
+                 $sformatf("SLOT_STATUS %0d after writing 1 to the alarm", s));
+    end
+    check(gen_mf == 2, "bench", "MSI alarm checks ran into mf 3");
+
     check_running(9, 1, "single");
     check_events(9, "events");
     check_gmp_errors(9, "gmp");
@@ -2254,10 +2337,10 @@ module odtu_slice_tb;
     $display("NOTE words of channel 9 at least %0d cycles apart", chk_min_gap[9]);
 
     // rx_sof missing at a frame start
-    inj_sof_mf    = 2;
-    inj_sof_frame = gen_frame + 1;
+    inj_sof_mf    = gen_mf + (gen_frame + 2) / MF_FRAMES;
+    inj_sof_frame = (gen_frame + 1) % MF_FRAMES;
     inj_sof_kind  = 2;
-    wait_frame(2, inj_sof_frame + 1);
+    wait_frame(inj_sof_mf, inj_sof_frame + 1);
     expect_reg(REG_ALIGN_LOSS, 1, 32'hFFFF_FFFF, "align", "ALIGN_LOSS after a missing rx_sof");
     check_global("align");
     check_chan_status(9, 1, "align");
@@ -2278,7 +2361,8 @@ module odtu_slice_tb;
   task automatic test_config();
     int nums [6]  = '{1, 2, 8, 16, 20, 24};
     int start [6] = '{1, 3, 3, 2, 2, 2};
-    mfas_mode = 1;
+    // MSIs of slot pairs 5 and 6 come in frames 5 and 7, of pairs 17 to 19 in frames 15 to 19
+    set_msi_pairs('{0, 1, 5, 6, 2, 3, 4, 17, 18, 19});
     add_channel(1,  '{0, 1, 2}, 952, 1);
     add_channel(2,  '{10, 13, 16}, 800, 2);
     add_channel(8,  '{20, 27}, 500, 1);
@@ -2292,7 +2376,7 @@ module odtu_slice_tb;
     setup_channel(12);
     write_slots(16);
     setup_channel(28);
-    write_slot_cfg(38, 1'b0, 28, 38, 8'h5A);
+    write_slot_cfg(38, 1'b0, 28, 38, 16'h5A5A);
     stream_start();
 
     // Channel 28 keeps its slots when it is disabled before its start
@@ -2316,8 +2400,8 @@ module odtu_slice_tb;
 
     // Wrong MSI on the middle slot of channel 2
     wait_frame(1, 5);
-    msi_override[13] = msi_of(2) ^ 8'h10;
-    wait_frame(1, 7);
+    msi_override[13] = msi_of(2) ^ 16'h1010;
+    wait_frame(1, 8);
     msi_override[13] = -1;
 
     // Enabled again after a disable, with an increment in the next JC
@@ -2328,20 +2412,20 @@ module odtu_slice_tb;
     check(gen_mf == 1 && gen_frame < 13, "bench", "channel 8 enabled after its JC");
 
     wait_frame(1, 10);
-    expect_reg(REG_SLOT_STATUS + 12'd13, {22'b0, 1'b1, 1'b1, msi_of(2) ^ 8'h10}, 32'hFFFF_FFFF, "msi",
+    expect_reg(REG_SLOT_STATUS + 12'd13, slot_status_word(1'b1, 1'b1, msi_of(2) ^ 16'h1010), 32'hFFFF_FFFF, "msi",
                "SLOT_STATUS 13 after a wrong MSI");
-    expect_reg(REG_SLOT_STATUS + 12'd10, {22'b0, 1'b0, 1'b0, msi_of(2)}, 32'hFFFF_FFFF, "msi", "SLOT_STATUS 10");
+    expect_reg(REG_SLOT_STATUS + 12'd10, slot_status_word(1'b0, 1'b0, msi_of(2)), 32'hFFFF_FFFF, "msi", "SLOT_STATUS 10");
     check_chan_status(2, 1, "msi");
     check_chan_status(12, 0, "disable");
 
     // Wrong MSIs on both slots of the disabled channel 28, then slot 37 no longer used
-    msi_override[34] = int'(msi_of(28) ^ 8'h20);
-    msi_override[37] = int'(msi_of(28) ^ 8'h04);
+    msi_override[34] = int'(msi_of(28) ^ 16'h2020);
+    msi_override[37] = int'(msi_of(28) ^ 16'h0404);
     wait_frame(1, 19);
-    expect_slot_status(34, 1'b1, 1'b1, msi_of(28) ^ 8'h20, "msi_state", "SLOT_STATUS 34 of a disabled channel");
-    expect_slot_status(37, 1'b1, 1'b1, msi_of(28) ^ 8'h04, "msi_state", "SLOT_STATUS 37 of a disabled channel");
+    expect_slot_status(34, 1'b1, 1'b1, msi_of(28) ^ 16'h2020, "msi_state", "SLOT_STATUS 34 of a disabled channel");
+    expect_slot_status(37, 1'b1, 1'b1, msi_of(28) ^ 16'h0404, "msi_state", "SLOT_STATUS 37 of a disabled channel");
     write_slot_cfg(37, 1'b0, 28, 34, msi_of(28));
-    expect_slot_status(37, 1'b1, 1'b1, msi_of(28) ^ 8'h04, "msi_state", "SLOT_STATUS 37 right after it left use");
+    expect_slot_status(37, 1'b1, 1'b1, msi_of(28) ^ 16'h0404, "msi_state", "SLOT_STATUS 37 right after it left use");
     msi_override[34] = -1;
 
     wait_frame(2, 0);
@@ -2351,19 +2435,19 @@ module odtu_slice_tb;
     check_start_rate(24, "rate");
     check_chan_status(8, 1, "status");
 
-    wait_frame(2, 7);
-    expect_reg(REG_SLOT_STATUS + 12'd13, {22'b0, 1'b1, 1'b0, msi_of(2)}, 32'hFFFF_FFFF, "msi",
+    wait_frame(2, 8);
+    expect_reg(REG_SLOT_STATUS + 12'd13, slot_status_word(1'b1, 1'b0, msi_of(2)), 32'hFFFF_FFFF, "msi",
                "SLOT_STATUS 13 after a matching MSI");
     reg_write(REG_SLOT_STATUS + 12'd13, 32'h0);
-    expect_reg(REG_SLOT_STATUS + 12'd13, {22'b0, 1'b1, 1'b0, msi_of(2)}, 32'hFFFF_FFFF, "msi", "alarm after writing 0");
+    expect_reg(REG_SLOT_STATUS + 12'd13, slot_status_word(1'b1, 1'b0, msi_of(2)), 32'hFFFF_FFFF, "msi", "alarm after writing 0");
     reg_write(REG_SLOT_STATUS + 12'd13, 32'h0000_0200);
-    expect_reg(REG_SLOT_STATUS + 12'd13, {22'b0, 1'b0, 1'b0, msi_of(2)}, 32'hFFFF_FFFF, "msi", "alarm after writing 1");
-    expect_slot_status(38, 1'b0, 1'b0, 8'h80, "msi_state", "SLOT_STATUS 38, not used, expecting another MSI");
+    expect_reg(REG_SLOT_STATUS + 12'd13, slot_status_word(1'b0, 1'b0, msi_of(2)), 32'hFFFF_FFFF, "msi", "alarm after writing 1");
+    expect_slot_status(38, 1'b0, 1'b0, 16'h8000, "msi_state", "SLOT_STATUS 38, not used, expecting another MSI");
 
     // Slot 34 matches again, and the wrong MSI of slot 37, now unused, clears its state
     wait_frame(2, 19);
     expect_slot_status(34, 1'b1, 1'b0, msi_of(28), "msi_state", "SLOT_STATUS 34 of a disabled channel after a matching MSI");
-    expect_slot_status(37, 1'b1, 1'b0, msi_of(28) ^ 8'h04, "msi_state", "SLOT_STATUS 37 after its next PSI byte");
+    expect_slot_status(37, 1'b1, 1'b0, msi_of(28) ^ 16'h0404, "msi_state", "SLOT_STATUS 37 after its next PSI byte");
 
     wait_frame(3, 0);
     wait_cycles(300);
@@ -2391,11 +2475,12 @@ module odtu_slice_tb;
     add_channel(9, '{30, 31, 32, 33, 34, 35, 36}, 900, 3);
     nums = '{3, 6, 9};
     add_spread_channels(nums, 9, 1);
-    // From frame 3 of mf 3 the PSI of slot pairs 9 to 19 comes in frames 3 to 13
+    // From frame 3 of mf 3 the MFAS is 20 and counts on, so the MSI of slot pair p from 9 to 16
+    // comes in frame 2p - 14
     mfas_mode  = 2;
     mfas_mf    = 3;
     mfas_frame = 3;
-    mfas_shift = 6;
+    mfas_shift = 15;
     setup_staggered(nums);
 
     wait_frame(1, 3);
@@ -2424,16 +2509,16 @@ module odtu_slice_tb;
     end
     check(gen_mf == 2, "bench", "overflow read-out ran into the next multiframe");
 
-    // A wrong MSI on the lowest slot of each channel in pairs 9 to 19
+    // A wrong MSI on the lowest slot of each channel in pairs 9 to 16
     wait_frame(3, 2);
     foreach (nums[i]) begin
       chk_tolerant[nums[i]] = 1'b0;
       msi_frame[nums[i]] = -1;
       foreach (chans[nums[i]].slots[k]) begin
         pair = chans[nums[i]].slots[k] / 2;
-        if (msi_frame[nums[i]] < 0 && pair >= mfas_frame + mfas_shift) begin
-          msi_frame[nums[i]] = pair - mfas_shift;
-          msi_override[chans[nums[i]].slots[k]] = msi_of(nums[i]) ^ 8'h81;
+        if (msi_frame[nums[i]] < 0 && pair >= 9 && pair <= 16) begin
+          msi_frame[nums[i]] = 2 * pair - 14;
+          msi_override[chans[nums[i]].slots[k]] = msi_of(nums[i]) ^ 16'h8181;
         end
       end
     end
@@ -2588,7 +2673,8 @@ module odtu_slice_tb;
     add_channel(30, '{25, 26, 28}, cms[9], steps[9]);
     add_channel(31, '{36, 38, 39}, cms[10], steps[10]);
     add_channel(23, '{30}, cms[11], steps[11]);
-    mfas_mode  = 1;
+    // MSI of slot 0 in frame 1, of slot 33 in frame 17
+    set_msi_pairs('{0, 1, 2, 5, 6, 9, 11, 12, 16, 18});
     valid_mode = VALID_SPREAD;
     gap_junk   = 1'b1;
     foreach (nums[i])
@@ -2625,12 +2711,12 @@ module odtu_slice_tb;
 
     // Wrong MSI on slot 0 as channel 12 fills
     wait_frame(base, 19);
-    msi_override[0] = msi_of(12) ^ 8'h24;
+    msi_override[0] = msi_of(12) ^ 16'h2424;
     wait_frame(base + 1, 0);
     wait_cycles(300);
     foreach (nums[i])
       check_start_rate(nums[i], "rate");
-    wait_frame(base + 1, 1);
+    wait_frame(base + 1, 2);
     msi_override[0] = -1;
 
     for (int m = base + 1; m <= base + 4; m++) begin
@@ -2652,8 +2738,8 @@ module odtu_slice_tb;
       // Wrong MSI on slot 33 of channel 20 as it runs
       if (m == base + 1) begin
         wait_frame(m, 15);
-        msi_override[33] = msi_of(20) ^ 8'h01;
-        wait_frame(m, 17);
+        msi_override[33] = msi_of(20) ^ 16'h0101;
+        wait_frame(m, 18);
         msi_override[33] = -1;
       end
     end
@@ -2704,7 +2790,7 @@ module odtu_slice_tb;
     // Table writes of enabled channels are ignored. The writes go in while the channels wait
     // for their start and the reads once they run, so that both fit at 40 channels.
     for (int s = 0; s < N_SLOT; s++)
-      reg_write(REG_SLOT_CFG + 12'(s), {1'b1, 7'b0, 8'hA5, 2'b00, 6'(s), 2'b00, 6'((cfg_slot_chan[s] + 1) % n_chan)});
+      reg_write(REG_SLOT_CFG + 12'(s), slot_cfg_word(1'b1, 16'hA5A5, s, (cfg_slot_chan[s] + 1) % n_chan));
     foreach (nums[i])
       reg_write(REG_CHAN_CFG + 12'(nums[i]), chan_cfg_word(nums[i], 1'b1) ^ 32'h0001_0101);
     expect_reg(REG_CFG_ERROR, 1, 32'hFFFF_FFFF, "cfg_error", "CFG_ERROR after table writes");
@@ -2712,12 +2798,12 @@ module odtu_slice_tb;
 
     wait_frame(base + 1, 0);
     for (int s = 0; s < N_SLOT; s++)
-      msi_override[s] = msi_of(src_chan[s]) ^ 8'h08;
+      msi_override[s] = msi_of(src_chan[s]) ^ 16'h0808;
     wait_cycles(300);
     foreach (nums[i])
       check_start_rate(nums[i], "rate");
     for (int s = 0; s < N_SLOT; s++)
-      expect_reg(REG_SLOT_CFG + 12'(s), {1'b1, 7'b0, cfg_slot_msi[s], 2'b00, 6'(cfg_slot_next[s]), 2'b00, 6'(cfg_slot_chan[s])},
+      expect_reg(REG_SLOT_CFG + 12'(s), slot_cfg_word(1'b1, cfg_slot_msi[s], cfg_slot_next[s], cfg_slot_chan[s]),
                  32'hFFFF_FFFF, "cfg_error", $sformatf("SLOT_CFG %0d after an ignored write", s));
     foreach (nums[i])
       expect_reg(REG_CHAN_CFG + 12'(nums[i]), chan_cfg_word(nums[i], 1'b1), 32'hFFFF_FFFF, "cfg_error",
@@ -3150,7 +3236,8 @@ module odtu_slice_tb;
     valid_mode = VALID_SPREAD;
     for (int m = 0; m < MAX_MF; m++)
       mf_gaps[m] = 20 + 37 * (m % 7);
-    mfas_mode = 1;
+    // MSI of slot 2 in frame 1 of every multiframe
+    set_msi_pairs('{1, 0, 2, 3, 4, 5, 6, 7, 8, 9});
 
     // With core_rst_n rising one cycle later the request meets the core's settling cycles and
     // is answered not ready, so the same lineup below is taken in the earliest cycle.
@@ -3315,8 +3402,8 @@ module odtu_slice_tb;
     // waits for the core. The slot is unused, so the write is taken, and the two values differ
     // in every field but the used bit.
     foreach (phases[k]) begin
-      old_value = {1'b0, 7'b0, 8'h5A ^ 8'(k), 2'b00, 6'h05, 2'b00, 6'd10};
-      new_value = old_value ^ 32'h00FF_3F1F;
+      old_value = slot_cfg_word(1'b0, 16'h5A5A ^ 16'(k), 6'h05, 10);
+      new_value = old_value ^ 32'h3FFF_3F1F;
       reg_write(addr, old_value);
       fork
         ring_send(ring_request(1'b1, 0, addr, new_value));
@@ -3366,7 +3453,7 @@ module odtu_slice_tb;
     // Core reset while the write waits for the core or for its response. The reset clears the
     // slot, so afterwards it holds either 0 or the whole new value.
     foreach (phases[k]) begin
-      new_value = {1'b0, 7'b0, 8'hA5 ^ 8'(k), 2'b00, 6'h3A, 2'b00, 6'd21};
+      new_value = slot_cfg_word(1'b0, 16'hA5A5 ^ 16'(k), 6'h3A, 21);
       accesses = probe_accesses;
       fork
         ring_access(1'b1, addr, new_value, first_status, first_data);
@@ -3389,7 +3476,7 @@ module odtu_slice_tb;
     // Core reset as the node decides on a write, so that some request meets the first ring
     // cycle in which the node sees the core's reset end
     foreach (phases[k]) begin
-      new_value = {1'b0, 7'b0, 8'h3C ^ 8'(k), 2'b00, 6'h11, 2'b00, 6'd12};
+      new_value = slot_cfg_word(1'b0, 16'h3C3C ^ 16'(k), 6'h11, 12);
       accesses = probe_accesses;
       fork
         ring_access(1'b1, addr, new_value, first_status, first_data);
@@ -3479,7 +3566,7 @@ module odtu_slice_tb;
       repeat (3) @(posedge ring_clk);
       ring_rx_q.delete();
       ring_access(1'b0, REG_SLOT_CFG + 12'(slots[k]), '0, status, data);
-      check(status == RING_DONE && data == {1'b1, 7'b0, msi_of(chan), 2'b00, 6'(slots[k]), 2'b00, 6'(chan)},
+      check(status == RING_DONE && data == slot_cfg_word(1'b1, msi_of(chan), slots[k], chan),
             "ring_reset_short", $sformatf("%.2f ns reset %.2f ns after an edge: first access status %0d, SLOT_CFG %h",
                                           widths[k], offsets[k], status, data));
       expect_reg(REG_CHAN_CFG + 12'(chan), chan_cfg_word(chan, 1'b1), 32'hFFFF_FFFF, "ring_reset_short",
@@ -3493,7 +3580,7 @@ module odtu_slice_tb;
       expect_reg(REG_CFG_ERROR, 0, 32'hFFFF_FFFF, "ring_reset_short",
                  $sformatf("CFG_ERROR after a %.2f ns reset %.2f ns after an edge", widths[k], offsets[k]));
       expect_reg(REG_LOOP_CFG, LOOP_CFG_RESET, 32'hFFFF_FFFF, "ring_reset_short", "LOOP_CFG");
-      expect_reg(REG_SLOT_CFG + 12'(slots[k]), {1'b1, 7'b0, msi_of(chan), 2'b00, 6'(slots[k]), 2'b00, 6'(chan)},
+      expect_reg(REG_SLOT_CFG + 12'(slots[k]), slot_cfg_word(1'b1, msi_of(chan), slots[k], chan),
                  32'hFFFF_FFFF, "ring_reset_short", $sformatf("SLOT_CFG %0d", slots[k]));
     end
 
@@ -3695,7 +3782,8 @@ module odtu_slice_tb;
 
   // Codewords of the second generator in the JC of single-slot channels, a reference in one
   // multiframe and the test codeword in the next. A wrong MSI keeps every channel waiting, so
-  // only their GMP sinks act.
+  // only their GMP sinks act. The MSIs of all slots take the first two multiframes, so the
+  // codewords begin in the second, and a channel whose MSI comes only then runs until it does.
   task automatic test_jc_layout();
     logic [47:0] layout [3 * LAYOUT_CASES];
     logic [47:0] expected;
@@ -3714,11 +3802,11 @@ module odtu_slice_tb;
     mfas_mode = 1;
     for (int i = 0; i < LAYOUT_CASES; i++) begin
       add_channel(i, '{i}, 952, 1);
-      msi_override[i] = msi_of(i) ^ 8'hFF;
+      msi_override[i] = msi_of(i) ^ 16'hFFFF;
       setup_channel(i);
     end
     stream_start();
-    base = gen_mf;
+    base = gen_mf + 1;
     for (int i = 0; i < LAYOUT_CASES; i++) begin
       jc_forced[i][base % MAX_MF]       = 1'b1;
       jc_force[i][base % MAX_MF]        = layout[3 * i];
@@ -3909,6 +3997,199 @@ module odtu_slice_tb;
     check_model_end("pairs_end", 1'b0, 1'b0);
   endtask
 
+  // Sources that keep to G.709: RES and OP in bit 1 of JC4 to JC6 in every legal combination,
+  // and a C8D sum that grows by a CnD below 2 x ts in every multiframe. Each multiframe's sum
+  // must be taken with its step as CnD, and only a bad OP may fail, once, keeping the sum.
+  task automatic test_gmp_op();
+    int          nums [3]     = '{3, 21, 30};
+    int          steps [3]    = '{1, 1, 3};
+    logic [2:0]  oh_bits [3][3] = '{'{3'b001, 3'b100, 3'b000}, '{3'b111, 3'b011, 3'b010}, '{3'b010, 3'b111, 3'b001}};
+    int          base;
+    int          order [$];
+    int          chan;
+    int          k;
+    int          cnd;
+    bit          bad;
+    bit          taken;
+    logic [17:0] sigma;
+    logic [31:0] data;
+    add_channel(3, '{5}, 952, steps[0]);
+    add_channel(21, '{26}, 952, steps[1]);
+    add_channel(30, '{12, 39}, 952, steps[2]);
+    foreach (nums[i])
+      setup_channel(nums[i]);
+    stream_start();
+    base = gen_mf;
+    foreach (nums[i])
+      for (int k = 0; k < 3; k++)
+        chans[nums[i]].oh_src[(base + k) % MAX_MF] = oh_bits[i][k];
+
+    // Each channel read after the decode of its JC and before the next
+    order = '{0, 1, 2};
+    order.sort() with (chans[nums[item]].last_slot());
+    for (int m = base; m < base + 3; m++) begin
+      foreach (order[j]) begin
+        k     = order[j];
+        chan  = nums[k];
+        bad   = !(^oh_bits[k][m - base]);
+        taken = m > base && ^oh_bits[k][m - base - 1];
+        sigma = chans[chan].sigma_src[(bad ? m - 1 : m) % MAX_MF];
+        cnd   = !bad && taken ? steps[k] : 0;
+        wait_frame(m, chans[chan].last_slot() / 2 + 2);
+        wait_clear_of(chans[chan].last_slot() / 2);
+        reg_read(REG_CHAN_CND + 12'(chan), data);
+        check(data[17:0] == sigma && int'(data[30:24]) == cnd, "gmp_op",
+              $sformatf("mf %0d channel %0d with bit 1 of JC4 to JC6 %b: CHAN_CND %h, expected sum %h and CnD %0d",
+                        m - base, chan, oh_bits[k][m - base], data, sigma, cnd));
+        check_chan_cnd(chan, "gmp_op");
+        check_gmp_errors(chan, "gmp_op");
+      end
+    end
+    wait_frame(base + 2, 17);
+    foreach (nums[i]) begin
+      check(chans[nums[i]].sink.crc9_errors == (nums[i] == 30 ? 0 : 1) && chans[nums[i]].sink.crc6_errors == 0, "bench",
+            $sformatf("channel %0d: %0d CRC-9 or OP failures in the model", nums[i], chans[nums[i]].sink.crc9_errors));
+      check_running(nums[i], base + 1, "gmp_op");
+      check_events(nums[i], "gmp_op");
+    end
+  endtask
+
+  // Every slot used with its channel disabled, expecting the MSI of its tributary slot B as
+  // G.709 writes it (available, allocated, tributary port B), which the source sends in
+  // PSI[2B] and PSI[2B + 1] of each lane. Slot 33 carries a running channel. The multiframes
+  // alternate between tributary slots 11 to 20 and 1 to 10, from 11 to 20.
+  task automatic test_msi_pairs();
+    int          changed [5] = '{23, 28, 33, 39, 29};
+    int          base;
+    logic [15:0] msi;
+    logic [15:0] expected [N_SLOT];
+    add_channel(6, '{33}, 952, 1);
+    for (int s = 0; s < N_SLOT; s++) begin
+      expected[s]     = msi_word(1'b0, 1'b1, s / 2 + 1);
+      msi_override[s] = int'(expected[s]);
+      if (s != 33)
+        write_slot_cfg(s, 1'b1, 0, s, expected[s]);
+    end
+    reg_write(REG_SLOT_CFG + 12'd33, slot_cfg_word(1'b1, expected[33], 33, 6));
+    cfg_slot_used[33] = 1'b1;
+    cfg_slot_chan[33] = 6;
+    cfg_slot_msi[33]  = expected[33];
+    cfg_slot_next[33] = 33;
+    enable_channel(6);
+    stream_restart();
+    base       = gen_mf;
+    mfas_mode  = 1;
+    mfas_shift = (base + 1) % 2;
+    gen_on     = 1'b1;
+
+    // Slots 20 to 39 read in base + 1, slots 0 to 19 in base + 2, each between two of its MSIs
+    wait_frame(base + 1, 0);
+    for (int s = 20; s < N_SLOT; s++)
+      expect_slot_status(s, 1'b0, 1'b0, expected[s], "msi_pairs", $sformatf("SLOT_STATUS %0d", s));
+    check_chan_status(6, 3, "msi_pairs");
+
+    // Tributary slot 15 of lane 0 (slot 28) to tributary port 77, one bit of the second byte of
+    // slot 39 and of the first byte of slot 23, and the port of the running channel's slot
+    wait_frame(base + 2, 0);
+    msi_override[28] = int'(msi_word(1'b0, 1'b1, 77));
+    msi_override[39] = int'(expected[39] ^ 16'h0080);
+    msi_override[23] = int'(expected[23] ^ 16'h8000);
+    msi_override[33] = int'(msi_word(1'b0, 1'b1, 7));
+    for (int s = 0; s < 20; s++)
+      expect_slot_status(s, 1'b0, 1'b0, expected[s], "msi_pairs", $sformatf("SLOT_STATUS %0d", s));
+    check(gen_mf == base + 2 && gen_frame < 3, "bench", "SLOT_STATUS reads ran into the MSI of slot 23");
+    check_running(6, base + 1, "msi_pairs");
+
+    wait_frame(base + 3, 0);
+    expect_slot_status(28, 1'b1, 1'b1, msi_word(1'b0, 1'b1, 77), "msi_pairs", "SLOT_STATUS 28 with tributary port 77");
+    expect_slot_status(39, 1'b1, 1'b1, expected[39] ^ 16'h0080, "msi_pairs", "SLOT_STATUS 39 with bit 9 of its MSI changed");
+    expect_slot_status(23, 1'b1, 1'b1, expected[23] ^ 16'h8000, "msi_pairs", "SLOT_STATUS 23 with bit 1 of its MSI changed");
+    expect_slot_status(33, 1'b1, 1'b1, msi_word(1'b0, 1'b1, 7), "msi_pairs", "SLOT_STATUS 33 of the running channel");
+    expect_slot_status(29, 1'b0, 1'b0, expected[29], "msi_pairs", "SLOT_STATUS 29, tributary slot 15 of lane 1");
+    check(chans[6].expect_msi == 1, "bench", "channel 6 not stopped by its MSI in the model");
+    check_chan_status(6, 1, "msi_pairs");
+    check_events(6, "msi_pairs");
+    check_global("msi_pairs");
+  endtask
+
+  // Channels enabled with no slots beside running channels: one naming slot 11, whose JC
+  // channel 4 takes, and one naming slot 0, whose JC channel 2 takes. Neither may
+  // synchronize, start or count in three multiframes.
+  task automatic test_empty_slots();
+    int          empty [2] = '{7, 9};
+    int          base;
+    logic [31:0] data;
+    add_channel(4, '{11}, 952, 1);
+    add_channel(2, '{0}, 952, 1);
+    setup_channel(4);
+    setup_channel(2);
+    expect_reg(REG_CHAN_CFG + 12'd4, 32'h8001_0B0B, 32'hFFFF_FFFF, "empty_slots", "CHAN_CFG 4");
+    stream_start();
+    base = gen_mf;
+    wait_frame(base + 1, 0);
+    wait_cycles(300);
+    check_chan_status(4, 3, "empty_slots");
+
+    foreach (empty[i]) begin
+      chans[empty[i]] = new(empty[i], 952, 0);
+      chans[empty[i]].enable();
+    end
+    reg_write(REG_CHAN_CFG + 12'd7, 32'h8000_0B0B);
+    reg_write(REG_CHAN_CFG + 12'd9, 32'h8000_0000);
+    wait_frame(base + 4, 1);
+    foreach (empty[i]) begin
+      expect_reg(REG_CHAN_STATUS + 12'(empty[i]), 32'h0000_0001, 32'hFFFF_FFFF, "empty_slots",
+                 $sformatf("CHAN_STATUS %0d", empty[i]));
+      expect_reg(REG_CHAN_GMP_ERR + 12'(empty[i]), 0, 32'hFFFF_FFFF, "empty_slots", $sformatf("CHAN_GMP_ERR %0d", empty[i]));
+      expect_reg(REG_CHAN_CND + 12'(empty[i]), 0, 32'hFFFF_FFFF, "empty_slots", $sformatf("CHAN_CND %0d", empty[i]));
+      expect_reg(REG_CHAN_CM + 12'(empty[i]), 0, 32'hFFFF_FFFF, "empty_slots", $sformatf("CHAN_CM %0d", empty[i]));
+      expect_reg(REG_CHAN_EVENTS + 12'(empty[i]), 0, 32'hFFFF_FFFF, "empty_slots", $sformatf("CHAN_EVENTS %0d", empty[i]));
+    end
+    reg_read(REG_GLOBAL_STATUS, data);
+    check(data[2], "empty_slots", $sformatf("GLOBAL_STATUS %h with two channels enabled and no slots", data));
+    check_global("empty_slots");
+    check_running(4, base + 1, "empty_slots");
+    check_running(2, base + 1, "empty_slots");
+    check_events(4, "empty_slots");
+    check_events(2, "empty_slots");
+    check_gmp_errors(4, "empty_slots");
+  endtask
+
+  // A core reset after the core has answered a read of ID and before the node has taken the
+  // answer, at several delays from the core's answer. The answer must come as not ready or
+  // as ID, and the answer registers must not change under the reset.
+  task automatic test_answer_reset();
+    int          status;
+    int          done;
+    logic [31:0] data;
+    done = 0;
+    for (int delay = 0; delay < 4; delay++) begin
+      fork
+        ring_access(1'b0, REG_ID, '0, status, data);
+        begin
+          do
+            @(posedge core_clk);
+          while (dut.u_regs.access_done !== 1'b1);
+          repeat (delay) @(posedge core_clk);
+          @(negedge core_clk);
+          reset_cycle = cycle;
+          core_rst_n  = 1'b0;
+          core_reset_model();
+          wait_cycles(2);
+          core_rst_n        = 1'b1;
+          core_reset_settle = 2;
+        end
+      join
+      check(status == RING_NOT_READY || (status == RING_DONE && data == ID_BASE + 32'(n_chan)), "answer_reset",
+            $sformatf("read of ID with a core reset %0d cycles after the core's answer: status %0d data %h", delay,
+                      status, data));
+      done += status == RING_DONE;
+      repeat (8) @(negedge ring_clk);
+      expect_reg(REG_ID, ID_BASE + 32'(n_chan), 32'hFFFF_FFFF, "answer_reset", "ID after the reset");
+    end
+    $display("NOTE reads of ID across a core reset after the core's answer: %0d of 4 answered done", done);
+  endtask
+
   // STATUS SUMMARY
   function automatic logic [3:0] model_summary();
     return status_summary(cfg_slot_used, msi_alarm, msi_mismatch, chans, align_losses);
@@ -3940,7 +4221,7 @@ module odtu_slice_tb;
 
   // Each summary bit set and cleared by its cause, alone and with others, then a ring reset and
   // a core reset in traffic, each followed by a read as early as the slice takes one. The PSI
-  // of slot pair f comes in frame f of every multiframe.
+  // of slot pairs 1, 4, 15 and 19 comes in frames 1, 3, 15 and 19 of every multiframe.
   task automatic test_summary();
     int          last;
     int          base;
@@ -3948,7 +4229,7 @@ module odtu_slice_tb;
     int          tries;
     logic [31:0] data;
     last = n_chan - 1;
-    mfas_mode = 1;
+    set_msi_pairs('{1, 4, 0, 2, 3, 5, 6, 15, 7, 19});
     add_channel(12, '{2}, 952, 1);
     add_channel(5, '{8, 9}, 952, 1);
     add_channel(last, '{30}, 700, 2);
@@ -3956,7 +4237,7 @@ module odtu_slice_tb;
     check_summary(4'b0000, "before any configuration");
 
     // Slot 2 is used by a channel that stays disabled, so its mismatch squelches nothing
-    msi_override[2] = msi_of(12) ^ 8'h21;
+    msi_override[2] = msi_of(12) ^ 16'h2121;
     write_slots(12);
     setup_channel(5);
     check_summary(4'b0010, "with channel 5 enabled and not synchronized");
@@ -3984,7 +4265,7 @@ module odtu_slice_tb;
     // Channels 5 and the last one run from base + 1
     wait_frame(base + 1, 2);
     check_summary(4'b0000, "after a matching MSI on slot 2");
-    msi_override[9] = msi_of(5) ^ 8'h44;
+    msi_override[9] = msi_of(5) ^ 16'h4444;
     wait_frame(base + 1, 5);
     check_summary(4'b0101, "after a wrong MSI squelched channel 5");
 
@@ -4016,7 +4297,7 @@ module odtu_slice_tb;
 
     // A wrong MSI squelches the last channel in frame 15 and an OMFI error loses alignment in
     // frame 16, so that every cause is present
-    msi_override[30] = msi_of(last) ^ 8'h12;
+    msi_override[30] = msi_of(last) ^ 16'h1212;
     inj_omfi_mf    = base + 1;
     inj_omfi_frame = 16;
     inj_omfi_lane  = 1;
@@ -4107,6 +4388,10 @@ module odtu_slice_tb;
         "channels":         test_channels();
         "pairs":            test_pairs();
         "all_channels":     test_all_channels();
+        "gmp_op":           test_gmp_op();
+        "msi_pairs":        test_msi_pairs();
+        "empty_slots":      test_empty_slots();
+        "answer_reset":     test_answer_reset();
         default:            check(0, "bench", {"unknown test ", tests[i]});
       endcase
     end

@@ -11,14 +11,18 @@ INVERTED = {"inc1": [1, 3, 5, 7, 9], "dec1": [1, 4, 6, 7, 10], "inc2": [2, 4, 5,
 INDICATION = {"none": (0, 0), "inc1": (1, 0), "dec1": (0, 1), "inc2": (1, 0), "dec2": (0, 1), "new": (1, 1)}
 DELTA = {"none": 0, "inc1": 1, "dec1": -1, "inc2": 2, "dec2": -2}
 
-# Where a single bit is flipped: octet number and bit number, bit 1 the most significant
+# Bits flipped in a good codeword, as octet number and bit number (bit 1 the most
+# significant), and whether the sink still accepts it. Both RES bits flipped leave OP good.
 FLIPS = {
-    "D8": [(1, 1)],
-    "D9": [(1, 2)],
-    "D17": [(2, 1)],
-    "D18": [(2, 2)],
-    "JC3 CRC-9 x^1": [(3, 1)],
-    "JC6 CRC-9 x^5 with its parity": [(6, 5), (6, 1)],
+    "D8": ([(1, 1)], False),
+    "D9": ([(1, 2)], False),
+    "D17": ([(2, 1)], False),
+    "D18": ([(2, 2)], False),
+    "JC3 CRC-9 x^1": ([(3, 1)], False),
+    "JC6 CRC-9 x^5": ([(6, 5)], False),
+    "JC4 RES": ([(4, 1)], False),
+    "JC6 OP": ([(6, 1)], False),
+    "JC4 and JC5 RES": ([(4, 1), (5, 1)], True),
 }
 
 
@@ -78,9 +82,10 @@ def encode(c, ii, di, sigma):
         jc[6][k + 2] = crc9[k]
     jc[3][1], jc[3][2] = crc9[7], crc9[8]
 
-    # Even parity in bit 1
-    for n in (4, 5, 6):
-        jc[n][1] = sum(jc[n][b] for b in range(2, 9)) % 2
+    # RES in bit 1 of JC4 and JC5, and OP, their odd parity, in bit 1 of JC6
+    jc[4][1] = 0
+    jc[5][1] = 0
+    jc[6][1] = 1 - (jc[4][1] + jc[5][1]) % 2
     return jc
 
 
@@ -89,7 +94,7 @@ def octets(jc):
 
 
 def sink_sigma_good(jc):
-    """The sink's view: the 27 bits with the CRC leave remainder 0, and every parity is even."""
+    """The sink's view: the 27 bits with the CRC leave remainder 0, and bit 1 of JC4 to JC6 holds an odd count."""
     block = ([jc[4][b] for b in range(2, 9)] + [jc[1][1], jc[1][2]] + [jc[5][b] for b in range(2, 9)]
              + [jc[2][1], jc[2][2]] + [jc[6][b] for b in range(2, 9)] + [jc[3][1], jc[3][2]])
     remainder = [0] * 9
@@ -98,8 +103,8 @@ def sink_sigma_good(jc):
         remainder = remainder[1:] + [bit]
         if carry:
             remainder = [r ^ t for r, t in zip(remainder, CRC9_TAPS)]
-    parity = all(sum(jc[n].values()) % 2 == 0 for n in (4, 5, 6))
-    return not any(remainder) and parity
+    op_good = (jc[4][1] + jc[5][1] + jc[6][1]) % 2 == 1
+    return not any(remainder) and op_good
 
 
 def c_bits(base, change):
@@ -118,7 +123,7 @@ def hex48(values):
     return f"{word:012x}"
 
 
-def case_line(name, ref_cm, base, change, sigma, prev_sigma, flips=()):
+def case_line(name, ref_cm, base, change, sigma, prev_sigma, flips=(), good=True):
     """Reference codeword, test codeword and what the registers hold after the test codeword."""
     reference = encode(ref_cm, 0, 0, prev_sigma)
     assert sink_sigma_good(reference)
@@ -127,7 +132,7 @@ def case_line(name, ref_cm, base, change, sigma, prev_sigma, flips=()):
     assert sink_sigma_good(test)
     for octet, bit in flips:
         test[octet][bit] ^= 1
-    assert not flips or not sink_sigma_good(test)
+    assert sink_sigma_good(test) == good
 
     # Synchronized on the reference, so a change is applied to its Cm
     expected_cm = base if change == "new" else ref_cm + DELTA[change]
@@ -163,9 +168,9 @@ def layout_lines():
         # Every other case follows a sigma one lower, so that CnD is 1
         prev_sigma = (sigma - 1) % (1 << 18) if n % 2 else (sigma + 0x100) % (1 << 18)
         lines.append(case_line(f"{change} from Cm {base}, sigma {sigma:05x}", ref_cm, base, change, sigma, prev_sigma))
-    for name, flips in FLIPS.items():
-        lines.append(case_line(f"{name} flipped", 700, 700, "none", 0x2D2D2, 0x2D2D1, flips))
-    for k in (1, 7, 8, 9, 10, 16, 17, 18):
+    for name, (flips, good) in FLIPS.items():
+        lines.append(case_line(f"{name} flipped", 700, 700, "none", 0x2D2D2, 0x2D2D1, flips, good))
+    for k in (1, 7, 8, 9, 10, 17, 18):
         sigma = 1 << (18 - k)
         lines.append(case_line(f"D{k} alone", 800, 800, "none", sigma, (sigma - 1) % (1 << 18)))
     return lines

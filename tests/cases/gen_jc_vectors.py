@@ -17,8 +17,9 @@ def remainder(message, length, poly, degree):
     return value
 
 
-def parity_octet(seven_bits):
-    return (bin(seven_bits).count("1") & 1) << 7 | seven_bits
+# Bit 1 of JC4 and JC5 reserved and sent as 0, bit 1 of JC6 the odd parity over them
+RES = 0
+OP = 1
 
 
 def jc_octets(c, flags, sigma):
@@ -27,9 +28,9 @@ def jc_octets(c, flags, sigma):
     jc1 = (sigma >> 9 & 3) << 6 | c >> 4
     jc2 = (sigma & 3) << 6 | (c & 15) << 2 | flags
     jc3 = (crc9 & 3) << 6 | crc6
-    jc4 = parity_octet(sigma >> 11 & 0x7F)
-    jc5 = parity_octet(sigma >> 2 & 0x7F)
-    jc6 = parity_octet(crc9 >> 2 & 0x7F)
+    jc4 = RES << 7 | sigma >> 11 & 0x7F
+    jc5 = RES << 7 | sigma >> 2 & 0x7F
+    jc6 = OP << 7 | crc9 >> 2 & 0x7F
     return [jc1, jc2, jc3, jc4, jc5, jc6]
 
 
