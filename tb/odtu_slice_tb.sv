@@ -2475,8 +2475,8 @@ module odtu_slice_tb;
     add_channel(9, '{30, 31, 32, 33, 34, 35, 36}, 900, 3);
     nums = '{3, 6, 9};
     add_spread_channels(nums, 9, 1);
-    // From frame 3 of mf 3 the MFAS is 20 and counts on, so the MSI of slot pair p from 9 to 16
-    // comes in frame 2p - 14
+    // From frame 3 of mf 3 the MFAS is 20 and counts on, so the MSI of slot pair p from 9 to 14
+    // comes in frame 2p - 14, early enough for the reads that follow each
     mfas_mode  = 2;
     mfas_mf    = 3;
     mfas_frame = 3;
@@ -2509,14 +2509,14 @@ module odtu_slice_tb;
     end
     check(gen_mf == 2, "bench", "overflow read-out ran into the next multiframe");
 
-    // A wrong MSI on the lowest slot of each channel in pairs 9 to 16
+    // A wrong MSI on the lowest slot of each channel in pairs 9 to 14
     wait_frame(3, 2);
     foreach (nums[i]) begin
       chk_tolerant[nums[i]] = 1'b0;
       msi_frame[nums[i]] = -1;
       foreach (chans[nums[i]].slots[k]) begin
         pair = chans[nums[i]].slots[k] / 2;
-        if (msi_frame[nums[i]] < 0 && pair >= 9 && pair <= 16) begin
+        if (msi_frame[nums[i]] < 0 && pair >= 9 && pair <= 14) begin
           msi_frame[nums[i]] = 2 * pair - 14;
           msi_override[chans[nums[i]].slots[k]] = msi_of(nums[i]) ^ 16'h8181;
         end
