@@ -951,22 +951,6 @@ module odtu_slice_tb;
   always @(posedge core_rst_n)
     core_release_cycle = cycle;
 
-  // REGISTER ANSWER
-  // The node may sample the answer in any cycle until it has taken it, so the answer registers
-  // change only with access_done, never under a core reset.
-  logic [31:0] answer_rdata;
-  logic [1:0]  answer_status;
-
-  always @(negedge core_clk) begin
-    if (bench_started && !$isunknown({answer_rdata, answer_status})
-        && (dut.u_regs.access_rdata !== answer_rdata || dut.u_regs.access_status !== answer_status))
-      check(dut.u_regs.access_done === 1'b1, "answer_stable",
-            $sformatf("access_rdata %h status %0d became %h status %0d without access_done", answer_rdata, answer_status,
-                      dut.u_regs.access_rdata, dut.u_regs.access_status));
-    answer_rdata  = dut.u_regs.access_rdata;
-    answer_status = dut.u_regs.access_status;
-  end
-
   always @(negedge core_clk)
     if (probe_accesses != access_seen) begin
       access_seen  = probe_accesses;
@@ -4155,21 +4139,23 @@ module odtu_slice_tb;
     check_gmp_errors(4, "empty_slots");
   endtask
 
-  // A core reset after the core has answered a read of ID and before the node has taken the
-  // answer, at several delays from the core's answer. The answer must come as not ready or
-  // as ID, and the answer registers must not change under the reset.
+  // A core reset at several delays after a ring read of ID has been sent, so that some fall
+  // after the core's answer and before the node has taken it. The answer must come as not
+  // ready with zero data or as ID. Whether the answer registers hold under the reset is seen
+  // only inside the design, by the probes of the reset probe runs.
   task automatic test_answer_reset();
-    int          status;
+    logic [55:0] frame;
+    ring_frame_t response;
     int          done;
-    logic [31:0] data;
     done = 0;
-    for (int delay = 0; delay < 4; delay++) begin
+    for (int delay = 4; delay <= 28; delay += 2) begin
+      while (ring_busy)
+        @(negedge ring_clk);
+      ring_busy = 1'b1;
+      ring_send(ring_request(1'b0, 0, REG_ID, '0));
       fork
-        ring_access(1'b0, REG_ID, '0, status, data);
+        ring_receive(frame, 400);
         begin
-          do
-            @(posedge core_clk);
-          while (dut.u_regs.access_done !== 1'b1);
           repeat (delay) @(posedge core_clk);
           @(negedge core_clk);
           reset_cycle = cycle;
@@ -4180,14 +4166,20 @@ module odtu_slice_tb;
           core_reset_settle = 2;
         end
       join
-      check(status == RING_NOT_READY || (status == RING_DONE && data == ID_BASE + 32'(n_chan)), "answer_reset",
-            $sformatf("read of ID with a core reset %0d cycles after the core's answer: status %0d data %h", delay,
-                      status, data));
-      done += status == RING_DONE;
+      ring_busy = 1'b0;
+      response = ring_decode(frame);
+      ring_responses++;
+      if (response.status != RING_NOT_READY)
+        ring_taken++;
+      check(frame != '0 && response.response && response.hop == 0 && response.addr == REG_ID
+            && ((response.status == RING_NOT_READY && response.data == 0)
+                || (response.status == RING_DONE && response.data == ID_BASE + 32'(n_chan))), "answer_reset",
+            $sformatf("read of ID with a core reset %0d core cycles after the request: response %h", delay, frame));
+      done += response.status == RING_DONE;
       repeat (8) @(negedge ring_clk);
       expect_reg(REG_ID, ID_BASE + 32'(n_chan), 32'hFFFF_FFFF, "answer_reset", "ID after the reset");
     end
-    $display("NOTE reads of ID across a core reset after the core's answer: %0d of 4 answered done", done);
+    $display("NOTE reads of ID across a core reset: %0d of 13 answered done", done);
   endtask
 
   // STATUS SUMMARY

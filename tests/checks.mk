@@ -60,11 +60,12 @@ xprop-bad: $(SOURCE_DIR)/design.json
 
 # RESET AND HANDSHAKE PROBES
 # The bench with probes bound into the four reset synchronizers and the handshake, on the reset
-# tests: the flop that drives each reset tree may see a change only on its own clock edge, and
-# the core may never perform more accesses than the ring handed over. A run must end with no
-# miss and with the bench passing.
+# tests: the flop that drives each reset tree may see a change only on its own clock edge, the
+# core may never perform more accesses than the ring handed over, and the core's answer to the
+# ring may change only with a completed access. A run must end with no miss and with the bench
+# passing.
 PROBE_DIR := $(CHECKS_DIR)/probes
-PROBE_TESTS := reset_race,reset_phase ring_reset,ring_reset_short core_reset
+PROBE_TESTS := reset_race,reset_phase ring_reset,ring_reset_short core_reset answer_reset
 probe_file_list = { $(call design_files,$(1)); \
   printf '%s\n' $(wildcard tb/models/*.sv) tests/models/asap7_clock_gate.sv $(BENCH_DIR)/odtu_model.sv $(BENCH_DIR)/odtu_slice_tb.sv \
   tests/cases/odtu_slice_probes.sv +test=$(2) $(3); }

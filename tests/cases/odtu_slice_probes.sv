@@ -93,6 +93,37 @@ module odtu_cdc_probe
 
 endmodule
 
+// REGISTER ANSWER
+// The ring node may sample the core's answer in any cycle until it has taken it, so the
+// answer registers may change only in the cycle of a completed access, never under a reset.
+module odtu_answer_probe
+  import odtu_model::*;
+(
+  input logic        clk,
+  input logic        access_done,
+  input logic [1:0]  access_status,
+  input logic [31:0] access_rdata
+);
+
+  logic [33:0] answer;
+
+  initial
+    probe_count++;
+
+  always @(negedge clk) begin
+    if (!$isunknown(answer) && {access_status, access_rdata} !== answer) begin
+      assert (access_done === 1'b1)
+      else begin
+        probe_failures++;
+        $display("MISMATCH answer_stable at %.3f ns: %m: answer %h became %h without a completed access", $realtime,
+                 answer, {access_status, access_rdata});
+      end
+    end
+    answer = {access_status, access_rdata};
+  end
+
+endmodule
+
 // Another version of the synchronizer names the data input of its last flop by defining
 // RESET_FLOP_INPUT.
 `ifndef RESET_FLOP_INPUT
@@ -112,4 +143,11 @@ bind odtu_cdc_handshake odtu_cdc_probe u_probe (
   .ring_request (ring_request),
   .core_clk     (core_clk),
   .access_valid (access_valid)
+);
+
+bind odtu_regs odtu_answer_probe u_answer_probe (
+  .clk           (clk),
+  .access_done   (access_done),
+  .access_status (access_status),
+  .access_rdata  (access_rdata)
 );
