@@ -63,7 +63,7 @@ plusargs.
      - The G.709 Annex D sink for each channel with a synchronized flag, and no data
        until synchronized.
      - ``test=burst`` (CRC error on an increment then another increment, enable then an
-       increment, ΣC8D CRC and parity errors, Cm read back and compared with the model)
+       increment, ΣC8D CRC-9 and OP errors, Cm read back and compared with the model)
    * - R6
      - Clock-gated flops never saw their synchronous reset, because gate enables are
        write strobes. After a core reset a channel kept its enable and rate over empty
@@ -215,7 +215,7 @@ worked through the design as it stood and given a directed test, a probe or a la
      - The sign-off IR drop and DRC checks; the reserved-track rule of ``make check-rules``
        with the spacing table, which fails on the earlier layout
    * - R19
-     - ΣC8D and its CRC-9 and parity need 30 bits, and JC4 to JC6 hold 24. Without the
+     - ΣC8D, its CRC-9, the RES bits and OP need 30 bits, and JC4 to JC6 hold 24. Without the
        position of every bit, an extractor and a model could share a wrong layout.
      - none
      - Already in the specification: every JC bit from ITU-T G.709 Annex D (D8, D9, D17,
