@@ -553,6 +553,13 @@ Each node takes a whole frame in and then decides:
   sends the frame on as a response with its status. A read returns the register's value
   in the data bytes, and a write returns the data written.
 
+A frame is passed on within 3 ring cycles of its last byte, counted in rising ``ring_clk``
+edges from the one that takes the last byte to the one that sends the first. At the
+functional clocks a request for this slice is answered within 16. Most are answered after 7
+or 8, and the longest wait is a read of ``CHAN_CND`` or ``CHAN_GMP_ERR`` just after a core
+reset, while the GMP decoder clears its channel contexts. A dropped frame is never
+answered, so the ring master needs a time-out.
+
 The ring carries one request at a time: the ring master sends the next request only
 after the response of the last has come back. A frame that arrives while the node holds
 or sends another is dropped.

@@ -921,6 +921,23 @@ module odtu_slice_tb;
   logic [55:0] ring_shift;
   int          ring_responses;
   bit          ring_reset_seen;
+  realtime     ring_first_time;
+  realtime     ring_rx_time[$];        // when each received frame's first byte was seen
+  realtime     ring_sent_time;         // when the last byte of the last single frame sent was driven
+  bit          ring_sent_answered;     // that frame was a request for this slice
+  int          ring_answer_min;
+  int          ring_answer_max;
+  int          ring_pass_max;
+
+  // Rising ring_clk edges from the one that samples the last byte of a frame to the one that
+  // sends the first byte that the node sends for it. Bytes are driven and seen on falling edges.
+  int          ring_answer_limit = 16;
+  int          ring_pass_limit   = 3;
+
+  initial begin
+    void'($value$plusargs("ring_answer_limit=%d", ring_answer_limit));
+    void'($value$plusargs("ring_pass_limit=%d", ring_pass_limit));
+  end
 
   always @(negedge ring_clk) begin
     if (bench_started) begin
@@ -933,8 +950,11 @@ module odtu_slice_tb;
       end else begin
         ring_shift = {ring_shift[47:0], ring_out};
         ring_byte_count++;
+        if (ring_byte_count == 1)
+          ring_first_time = $realtime;
         if (ring_byte_count == 7) begin
           ring_rx_q.push_back(ring_shift);
+          ring_rx_time.push_back(ring_first_time);
           ring_byte_count = 0;
         end
       end
@@ -963,6 +983,8 @@ module odtu_slice_tb;
       ring_in_valid = 1'b1;
       ring_in       = frame[8 * (bytes - i) - 1 -: 8];
     end
+    ring_sent_time     = bytes == 7 ? $realtime : -1.0;
+    ring_sent_answered = frame[55] == 1'b0 && frame[51:48] == 4'd0;
     @(negedge ring_clk);
     ring_in_valid = 1'b0;
     ring_in       = 8'h00;
@@ -974,7 +996,9 @@ module odtu_slice_tb;
 
   // Waits for one frame on ring_out; returns 0 on time-out
   task automatic ring_receive(output logic [55:0] frame, input int limit);
-    int waited;
+    int     waited;
+    realtime first;
+    int      latency;
     waited = 0;
     while (ring_rx_q.size() == 0 && waited < limit) begin
       @(negedge ring_clk);
@@ -985,6 +1009,21 @@ module odtu_slice_tb;
       return;
     end
     frame = ring_rx_q.pop_front();
+    first = ring_rx_time.pop_front();
+    if (ring_sent_time >= 0.0) begin
+      latency = int'((first - ring_sent_time) / RING_PERIOD) - 1;
+      if (ring_sent_answered) begin
+        check(latency <= ring_answer_limit, "ring_latency",
+              $sformatf("response %h began %0d ring cycles after the request's last byte", frame, latency));
+        ring_answer_min = ring_answer_min < 0 ? latency : (latency < ring_answer_min ? latency : ring_answer_min);
+        ring_answer_max = latency > ring_answer_max ? latency : ring_answer_max;
+      end else begin
+        check(latency <= ring_pass_limit, "ring_latency",
+              $sformatf("frame %h passed on %0d ring cycles after its last byte", frame, latency));
+        ring_pass_max = latency > ring_pass_max ? latency : ring_pass_max;
+      end
+      ring_sent_time = -1.0;
+    end
   endtask
 
   task automatic ring_access(input bit write, input logic [11:0] addr, input logic [31:0] data,
@@ -1548,6 +1587,10 @@ module odtu_slice_tb;
     ring_byte_count = 0;
     ring_shift    = '0;
     ring_responses = 0;
+    ring_answer_min = -1;
+    ring_answer_max = 0;
+    ring_pass_max   = 0;
+    ring_sent_time  = -1.0;
     ring_reset_seen = 1'b0;
     ring_break_until = 0.0;
     ring_taken    = 0;
@@ -1727,6 +1770,8 @@ module odtu_slice_tb;
     foreach (group_order[i])
       $display("CHECK %s %0d checks %0d failures", group_order[i], group_checks[group_order[i]],
                group_fails[group_order[i]]);
+    $display("NOTE ring: answers began %0d to %0d ring cycles after the request's last byte, frames passed on after at most %0d",
+             ring_answer_min, ring_answer_max, ring_pass_max);
     $display("RUN test=%s cycles=%0d valid=%0d words_out=%0d ring_responses=%0d", test_name, cycle, valid_cycles,
              words_out, ring_responses);
     failures = fail_count;
@@ -2222,6 +2267,7 @@ module odtu_slice_tb;
     repeat (100) @(negedge ring_clk);
     check(ring_rx_q.size() == 0, "ring_frames", "the second of two requests was answered");
     ring_rx_q.delete();
+    ring_rx_time.delete();
     expect_reg(REG_LOOP_CFG, 32'h0000_0305, 32'hFFFF_FFFF, "ring_frames", "LOOP_CFG after two requests");
     reg_write(REG_LOOP_CFG, LOOP_CFG_RESET);
 
@@ -2852,6 +2898,7 @@ module odtu_slice_tb;
       repeat (20) @(negedge ring_clk);
       check(ring_rx_q.size() == 0, "reset_toggle", $sformatf("core reset at step %0d: a second response", step));
       ring_rx_q.delete();
+      ring_rx_time.delete();
       done += first_status == RING_DONE;
     end
     $display("NOTE core resets across a write: %0d of 40 writes answered done", done);
@@ -2872,6 +2919,7 @@ module odtu_slice_tb;
       repeat (3) @(posedge ring_clk);
       repeat (30) @(negedge ring_clk);
       ring_rx_q.delete();
+      ring_rx_time.delete();
       reg_read(REG_CHAN_CFG + 12'(chan), data);
       check(data == 32'h8000_0000 || data == 32'h0, "reset_toggle",
             $sformatf("ring reset at step %0d: CHAN_CFG %0d reads %h", step, chan, data));
@@ -3329,6 +3377,7 @@ module odtu_slice_tb;
     join
     repeat (60) @(negedge ring_clk);
     ring_rx_q.delete();
+    ring_rx_time.delete();
     reg_read(REG_LOOP_CFG, data);
     check(data == LOOP_CFG_RESET || data == 32'h0000_0609, "ring_reset", $sformatf("LOOP_CFG %h", data));
     $display("NOTE write open across a ring reset %s", data == LOOP_CFG_RESET ? "was dropped" : "took place");
@@ -3400,6 +3449,7 @@ module odtu_slice_tb;
       // First byte in cycle 4 after ring_rst_n rises
       repeat (3) @(posedge ring_clk);
       ring_rx_q.delete();
+      ring_rx_time.delete();
       ring_access(1'b0, addr, '0, status, data);
       check(status == RING_DONE && (data == old_value || data == new_value), "reset_phase",
             $sformatf("ring reset at %.2f of a core period: first access status %0d, SLOT_CFG %h (wrote %h over %h)",
@@ -3422,6 +3472,7 @@ module odtu_slice_tb;
       check(ring_rx_q.size() == 0, "reset_phase", $sformatf("frame from cycle 3 after a ring reset at %.2f was answered",
                                                             phases[k]));
       ring_rx_q.delete();
+      ring_rx_time.delete();
       reg_read(REG_ID, data);
       check(data == ID_BASE + 32'(n_chan), "reset_phase", $sformatf("ID %h after the ignored frame", data));
     end
@@ -3549,6 +3600,7 @@ module odtu_slice_tb;
       // First byte in cycle 4 after ring_rst_n rises, the first cycle after the reset ends
       repeat (3) @(posedge ring_clk);
       ring_rx_q.delete();
+      ring_rx_time.delete();
       ring_access(1'b0, REG_SLOT_CFG + 12'(slots[k]), '0, status, data);
       check(status == RING_DONE && data == slot_cfg_word(1'b1, msi_of(chan), slots[k], chan),
             "ring_reset_short", $sformatf("%.2f ns reset %.2f ns after an edge: first access status %0d, SLOT_CFG %h",
