@@ -6,6 +6,32 @@ notes give what the chip needs to place, connect, time, power and test it. Figur
 run that made them. Figures that touch the register-file macros rest on their typical-only
 view and are estimates.
 
+Release 2.0
+-----------
+
+Release 2.0 repairs four faults of the RTL and takes in the T fix (*Releases of odtu_slice*,
+release 2.0), and lays both configurations out anew from one source: ``odtu_slice`` with 32
+channels and the derivative ``odtu_slice_n40`` with 40. The outline, the pins and their
+order, the supply pins, the clocks and the constraints of ``odtu_slice`` are those of release
+1.0, made by the same scripts. Everything else of the hand-off set is new and must be taken
+anew: the GDS, the abstract, the netlist, the Liberty views, the SPEF and the rule report.
+
+Software sees these changes:
+
+* ``SLOT_CFG`` holds the expected MSI of a tributary slot on bits 29:14 and ``SLOT_STATUS``
+  the received MSI on bits 29:14, 16 bits each, PSI[2B] in the upper byte. Bits 23:16 of
+  ``SLOT_CFG`` and 7:0 of ``SLOT_STATUS`` no longer hold an MSI. A slot's MSI is compared
+  when PSI[2B + 1] arrives after PSI[2B], once every 256 frames.
+* A ΣC8D is accepted when its CRC-9 and OP are good, so a G.709 source is no longer refused,
+  and ``CHAN_GMP_ERR`` bits 31:16 count CRC-9 or OP failures.
+* A channel enabled with no slots stays waiting and holds ``GLOBAL_STATUS`` bit 2.
+* T reads 0 after a core reset until a whole aligned multiframe has been measured, and keeps
+  its value across an alignment loss.
+* A not-ready response carries zero data bytes, and a read answered across a core reset comes
+  back as not ready or with the register's value.
+
+Release 2.0 has no release run yet; its figures are those of the README's table of targets.
+
 Release 1.4
 -----------
 

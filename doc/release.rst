@@ -1,6 +1,74 @@
 Releases of odtu_slice
 ======================
 
+Release 2.0
+-----------
+
+Release 2.0 repairs four faults of the RTL that releases 1.0 to 1.4 and the derivative
+shared, takes in the T fix, and lays both configurations out anew from one source. It is
+cut from commit 4937405. The chip team builds it from that commit with ``make signoff``
+and takes ``build/handoff/`` for ``odtu_slice`` and ``build/odtu_slice_n40/handoff/`` for
+the derivative. The outline, pins, clocks, constraints and stage scripts of ``odtu_slice``
+are those of release 1.0; its cells, layout and every view of the hand-off set but the
+constraints are new. The ECO of releases 1.1 to 1.4 is not part of it (``eco/`` runs at
+commit 532cc50).
+
+What changed
+~~~~~~~~~~~~
+
+* ΣC8D check (*Interface of odtu_slice*, "GMP overhead"). A received ΣC8D was accepted only
+  when its CRC-9 was good and each of JC4, JC5 and JC6 held an even number of ones, so a
+  G.709 source, whose bit 1 of JC4 and JC5 is RES and bit 1 of JC6 the odd parity OP over
+  them, was refused in about seven multiframes of eight. The decoder now takes the sum on a
+  good CRC-9 and a good OP and checks nothing else of those octets. Test ``gmp_op`` (in the
+  ``burst`` run).
+* MSI (*Interface of odtu_slice*, "MSI check" and register map). The MSI of tributary slot B
+  was read as PSI[B + 1] alone, so tributary slots 11 to 20 of each lane were never checked
+  and slots 1 to 10 were compared with a byte of another slot's pair. Each lane now takes
+  PSI[2B] and PSI[2B + 1] and compares all 16 bits; ``SLOT_CFG`` and ``SLOT_STATUS`` hold them
+  on bits 29:14. This changes the register map. Test ``msi_pairs`` (in the ``wide77`` run).
+* A channel enabled with no slots decoded the JC of the slot its last-slot field named and
+  started. It now stays waiting. Test ``empty_slots`` (in the ``align`` run).
+* Register answer under a core reset. A core reset cleared the register answer while the
+  ring node could be sampling it. The answer now changes only when an access completes, and
+  the node forms a not-ready response from its own copy of the not-ready bit. Test
+  ``answer_reset`` (in the ``reset_race`` run) with the reset probes' answer check.
+* T (*Interface of odtu_slice*, "Rate word"). The T erratum of releases 1.0 to 1.4 is
+  mended in both configurations: T reads 0 from a core reset until a whole aligned
+  multiframe has been measured and keeps its value across an alignment loss. The
+  ``period`` checks of ``align``, ``core_reset`` and ``reset_race`` pass.
+* The bench's source sends RES 0 and OP 1 and the MSI in G.709's two-byte layout, and its
+  model follows the interface in each of the above. The twelve bench runs grew from
+  1,632,775 to 1,888,078 cycles; the workload run, and with it the throughput figure, is
+  unchanged. The bench checks the ring node's timing bounds on every response.
+* The derivative is built from ``rtl/`` with its channel count alone, with no patch.
+
+Each test above fails on the RTL of release 1.4 and passes on release 2.0's; runs/repair-01
+gives the first error of each.
+
+Verdict
+~~~~~~~
+
+No release run of release 2.0 has ended. The sign-off command's checks were run with
+``--only`` on layouts of the mended RTL at 4 threads: for ``odtu_slice`` size, placement,
+routing, slack, constrained, exceptions, sdc, bench and power, and for ``odtu_slice_n40`` the
+same, each PASS with the figures of ``runs/signoff.csv``. The whole ``make signoff
+SIGNOFF_ARGS=--release`` was started on a clean checkout and stopped before its end. Release
+2.0 is therefore not signed off.
+
+Targets against the release figures
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The README's table of targets gives the figures of the record runs.
+
+Open and unchecked
+~~~~~~~~~~~~~~~~~~
+
+* The release run, CI on the release commit, and the derivative's mutant and coverage
+  figures.
+* The floorplan check of ``odtu_slice`` fails at 51.1% fill (*Plan of the odtu_slice block*, RTL
+  freeze).
+
 Release 1.4
 -----------
 

@@ -52,3 +52,6 @@ ci-06,2026-12-21,40,CI,,,,,,,,,fresh-clone CI with the derivative's function and
 release-1.4,2026-12-21,32,release run of both configurations,70188,+32.6,0.0,,+9.6,0,0,10999.0,SIGNOFF FAIL under the release bars on both configurations (26 and 25 checks passed) with every failed item a pending row of the T erratum; lock frozen goals record pass; own checks pass; clean checkout of 532cc50 in 168 min; DEF 45dbb4bf and 3df69206
 mutants-05,2026-12-21,40,mutant draws of the bench of bench-n40-01,,,,,,,,,derivative default 29\/30 20\/20; seed 61 29\/30 17\/20; seed 83 (never used) 24\/30 (fail) 17\/20; same source at 32 channels default 29\/30 20\/20
 drc-02,2026-12-21,32,sign-off DRC on 29 more draws of the release 1.4 layout,70188,,,,,,0,,default and 29 seeds each PASS with 0 violations; 258 of 260 windows covered; the windows of column 8 in rows 0 and 1 drawn by no seed up to 133
+repair-01,2026-12-22,32,sign-off checks with --only on the layout of the mended RTL,62063,+40.1,0.0,,+6.9,0,0,11423,release 2.0 RTL mends: size placement routing slack constrained exceptions sdc bench power pass at 4 threads; floorplan check fails at 51.1% fill (listed miss)
+route-n40-02,2026-12-22,40,sign-off checks with --only on the derivative's layout of the mended RTL,71514,+43.6,0.0,,+9.7,0,0,13053.2,eco stage hold -4.3 to +10.0; size placement routing slack constrained exceptions sdc bench power pass at 4 threads
+release-2.0,2026-12-22,32,release run of both configurations,,,,,,,,,started on a clean checkout of 4937405 and stopped before its end; no verdict
