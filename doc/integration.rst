@@ -30,7 +30,10 @@ Software sees these changes:
 * A not-ready response carries zero data bytes, and a read answered across a core reset comes
   back as not ready or with the register's value.
 
-Release 2.0 has no release run yet; its figures are those of the README's table of targets.
+Release 2.0 is cut from commit 7ed6778 and signed off on both configurations by the release
+run release-2.0 (SIGNOFF PASS under the release bars); its figures are those of the README's
+table of targets. The hand-off folders that ``make signoff`` writes there are the ones to
+take.
 
 Release 1.4
 -----------

@@ -6,7 +6,8 @@ Release 2.0
 
 Release 2.0 repairs four faults of the RTL that releases 1.0 to 1.4 and the derivative
 shared, takes in the T fix, and lays both configurations out anew from one source. It is
-cut from commit 4937405. The chip team builds it from that commit with ``make signoff``
+cut from commit 7ed6778 (the design and scripts of 4937405, with documents added). The chip
+team builds it from that commit with ``make signoff``
 and takes ``build/handoff/`` for ``odtu_slice`` and ``build/odtu_slice_n40/handoff/`` for
 the derivative. The outline, pins, clocks, constraints and stage scripts of ``odtu_slice``
 are those of release 1.0; its cells, layout and every view of the hand-off set but the
@@ -43,31 +44,91 @@ What changed
   unchanged. The bench checks the ring node's timing bounds on every response.
 * The derivative is built from ``rtl/`` with its channel count alone, with no patch.
 
-Each test above fails on the RTL of release 1.4 and passes on release 2.0's; runs/repair-01
-gives the first error of each.
+Each test above fails on release 2.0's RTL with its own mend withheld and passes on release
+2.0's RTL; runs/repair-01 gives the first error of each.
 
 Verdict
 ~~~~~~~
 
-No release run of release 2.0 has ended. The sign-off command's checks were run with
-``--only`` on layouts of the mended RTL at 4 threads: for ``odtu_slice`` size, placement,
-routing, slack, constrained, exceptions, sdc, bench and power, and for ``odtu_slice_n40`` the
-same, each PASS with the figures of ``runs/signoff.csv``. The whole ``make signoff
-SIGNOFF_ARGS=--release`` was started on a clean checkout and stopped before its end. Release
-2.0 is therefore not signed off.
+The release run release-2.0 is one ``make signoff SIGNOFF_ARGS=--release`` call in a fresh
+clone of commit 7ed6778 with an empty build folder. It built both configurations from the RTL
+to their final databases at 4 layout threads, and both came out as the record runs' layouts
+(``odtu_slice``'s placed DEF with the checksum da7bc3a4, the record check passing on both).
+
+* ``odtu_slice``: SIGNOFF PASS, 29 checks passed, none failed (frozen, antenna, rebuilt,
+  levels and faults not applicable).
+* ``odtu_slice_n40``: SIGNOFF PASS, 29 checks passed, none failed (the same five not
+  applicable).
+
+Release 2.0 is signed off on both configurations. The project's own checks beside the
+sign-off command passed, each bad case failing as it should, except the floorplan check of
+``odtu_slice``, which fails at 51.1% fill as listed; make therefore ends with an own check of
+``odtu_slice`` failed. CI on the release commit passed (ci-07).
 
 Targets against the release figures
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The README's table of targets gives the figures of the record runs.
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Specification
+     - ``odtu_slice``
+     - ``odtu_slice_n40``
+   * - Core clock at SS with 5% OCV, both modes
+     - 941 ps
+     - setup +40.1 ps, hold +6.9 ps
+     - setup +43.6 ps, hold +9.7 ps
+   * - Core clock insertion delay and skew at SS (own check)
+     - at most 350 ps and 80 ps
+     - 308.2 ps and 50.9 ps
+     - 315.8 ps and 52.2 ps
+   * - Die area
+     - at most 24,147.4 um² and 27,323.6 um²
+     - 24,147.4 um²
+     - 27,323.6 um²
+   * - Cells
+     - at most 100,000
+     - 62,063
+     - 71,514
+   * - Manufacturability rules (own check)
+     - 0 violations each
+     - 0, 0 and 0
+     - 0, 0 and 0
+   * - DRC, default draw (52 of 260 and 59 of 294 windows)
+     - 0 violations
+     - 0
+     - 0
+   * - IR drop, static (estimate)
+     - at most 2.5%
+     - 1.74%
+     - 1.25%
+   * - Throughput of the workload
+     - 2.0 slot words a cycle
+     - 2.0
+     - 2.0
+   * - Power on the workload at TT (estimate)
+     -
+     - 101.2 mW
+     - 104.2 mW
+   * - Coverage, lines and branches
+     - at least 90% each
+     - 99.5%, 98.6%
+     - 99.7% and 98.8%
+   * - Mutants caught, all and control
+     - at least 85% and 70%
+     - 96.7%, 100%
+     - 96.7% (29 of 30) and 100%
 
 Open and unchecked
 ~~~~~~~~~~~~~~~~~~
 
-* The release run, CI on the release commit, and the derivative's mutant and coverage
-  figures.
 * The floorplan check of ``odtu_slice`` fails at 51.1% fill (*Plan of the odtu_slice block*, RTL
   freeze).
+* One mutant survives on both configurations: the saturating event counter of channel 31,
+  which no run reaches; a test for it is still to write.
+* The bench weaknesses that the README lists.
+* DRC ran on the default draw of each layout only (52 of 260 and 59 of 294 windows).
 
 Release 1.4
 -----------

@@ -54,5 +54,5 @@ mutants-05,2026-12-21,40,mutant draws of the bench of bench-n40-01,,,,,,,,,deriv
 drc-02,2026-12-21,32,sign-off DRC on 29 more draws of the release 1.4 layout,70188,,,,,,0,,default and 29 seeds each PASS with 0 violations; 258 of 260 windows covered; the windows of column 8 in rows 0 and 1 drawn by no seed up to 133
 repair-01,2026-12-22,32,sign-off checks with --only on the layout of the mended RTL,62063,+40.1,0.0,,+6.9,0,0,11423,release 2.0 RTL mends: size placement routing slack constrained exceptions sdc bench power pass at 4 threads; floorplan check fails at 51.1% fill (listed miss)
 route-n40-02,2026-12-22,40,sign-off checks with --only on the derivative's layout of the mended RTL,71514,+43.6,0.0,,+9.7,0,0,13053.2,eco stage hold -4.3 to +10.0; size placement routing slack constrained exceptions sdc bench power pass at 4 threads
-release-2.0,2026-12-22,32,release run of both configurations,,,,,,,,,started on a clean checkout of 4937405 and stopped before its end; no verdict
+release-2.0,2026-12-22,32,release run of both configurations,62063,+40.1,0.0,+674.7,+6.9,0,0,11423,SIGNOFF PASS under the release bars on odtu_slice and odtu_slice_n40 (29 checks each; n40 setup +43.6 hold +9.7); own checks pass but the floorplan check of odtu_slice at 51.1% fill (listed miss); clean clone of 7ed6778 in 269 min; placed DEF da7bc3a4
 ci-07,2026-12-22,40,CI,,,,,,,,,fresh-clone make ci of 7ed6778 passed in 3231 s beside the release 2.0 run (not idle); derivative coverage 99.7/98.8%, mutants 29/30 and 20/20; the CI job of the same commit passed in 3374 s

@@ -15,9 +15,10 @@ The picture is the final database of release 2.0 with only the clock trunk and H
 (`make picture`); the fully routed picture is `doc/odtu_slice_layout.png`, and the
 derivative's is `doc/odtu_slice_n40_clock.png`.
 
-**Release 2.0** (commit 4937405, not yet signed off by a release run) repairs four faults that releases 1.0 to 1.4 and the
-derivative shared, and takes in the T fix, so that both configurations are built from one
-`rtl/` and laid out anew (doc/release.rst, runs/repair-01.rst):
+**Release 2.0** (commit 7ed6778, SIGNOFF PASS on both configurations in the release run
+release-2.0) repairs four faults that releases 1.0 to 1.4 and the derivative shared, and
+takes in the T fix, so that both configurations are built from one `rtl/` and laid out
+anew (doc/release.rst, runs/repair-01.rst):
 
 * the ΣC8D check took bit 1 of JC4, JC5 and JC6 as an even parity of each octet, and so
   refused about seven sums in eight from a G.709 source; bit 1 of JC4 and JC5 is now RES
@@ -33,11 +34,10 @@ derivative shared, and takes in the T fix, so that both configurations are built
 * T reads 0 from a core reset until a whole aligned multiframe is measured and keeps its
   value across an alignment loss, as *Interface of odtu_slice*, "Rate word", gives.
 
-Release 2.0 has no release run yet. Its figures below come from sign-off runs with `--only`
-on layouts of the mended RTL at 4 threads (record32 and record40 in runs/signoff.csv); the
-whole `make signoff SIGNOFF_ARGS=--release` from a clean checkout of 4937405 was started and
-stopped before it ended, so no SIGNOFF PASS stands for release 2.0. Release 1.4 (commit
-532cc50) remains the last release with a release run.
+Release 2.0 is signed off: one `make signoff SIGNOFF_ARGS=--release` from a clean checkout of
+7ed6778 gave SIGNOFF PASS under the release bars on `odtu_slice` and on `odtu_slice_n40`
+(runs/release-2.0.rst), with the figures below. One of the project's own checks fails, as
+listed: the floorplan check of `odtu_slice` at 51.1% fill.
 
 Releases 1.1 to 1.4 were the ECO of `eco/` on release 1.0's routed layout. Release 2.0 has no
 use for it: `eco/`, `signoff/odtu_slice_eco1.toml` and the test inputs named `eco1_*` stay in
@@ -46,18 +46,23 @@ runs at c52d3a6. *Releases of odtu_slice* (doc/release.rst) gives each earlier r
 
 ## Targets and results
 
-Figures come from the run named beside each. Figures that touch the register-file macros
-rest on their typical-only view and are estimates.
+Figures come from the release run release-2.0 (clean checkout of 7ed6778), which gave the
+record runs' layouts and figures again. Figures that touch the register-file macros rest on
+their typical-only view and are estimates.
 
-| Target | Specification | Release 2.0 figure (run) |
-|---|---|---|
-| Core clock at SS with 5% OCV, both modes | 941 ps | `odtu_slice` setup +40.1 ps, hold +6.9 ps; `odtu_slice_n40` +43.6 ps, +9.7 ps (record runs) |
-| Core clock insertion delay and skew | at most 350 ps and 80 ps | 308.2 ps and 50.9 ps at SS (233.9 and 37.4 at TT, 191.9 and 30.1 at FF), `odtu_slice` |
-| Die area | at most 24,147.4 um² (`odtu_slice`), 27,323.6 um² (derivative) | 24,147.4 and 27,323.6 um², outlines unchanged |
-| Cells | at most 100,000 | 62,063 and 71,514 synthesized |
-| Manufacturability rules | 0 violations each | 0, 0 and 0 on `odtu_slice` |
-| Throughput of the workload | 2.0 slot words a cycle | 2.0 |
-| Power on the workload at TT | | 101.2 mW and 104.2 mW (estimates) |
+| Target | Specification | Release 2.0: `odtu_slice` | Release 2.0: `odtu_slice_n40` |
+|---|---|---|---|
+| Core clock at SS with 5% OCV, both modes | 941 ps | setup +40.1 ps, hold +6.9 ps | setup +43.6 ps, hold +9.7 ps |
+| Core clock insertion delay and skew (own check) | at most 350 ps and 80 ps | 308.2 and 50.9 ps at SS, 233.9 and 37.4 at TT, 191.9 and 30.1 at FF | 315.8 and 52.2 ps at SS, 242.2 and 39.0 at TT, 201.0 and 34.6 at FF |
+| Die area | at most 24,147.4 um² (`odtu_slice`), 27,323.6 um² (derivative) | 24,147.4 um² | 27,323.6 um² |
+| Cells | at most 100,000 | 62,063 | 71,514 |
+| Manufacturability rules (own check) | 0 violations each | 0, 0 and 0 | 0, 0 and 0 |
+| DRC, default draw (52 of 260 windows; 59 of 294 on the derivative) | 0 violations | 0 | 0 |
+| IR drop, static | at most 2.5% | 1.74% (estimate) | 1.25% (estimate) |
+| Throughput of the workload | 2.0 slot words a cycle | 2.0 | 2.0 |
+| Power on the workload at TT | | 101.2 mW (estimate) | 104.2 mW (estimate) |
+| Coverage, lines and branches | at least 90% each | 99.5% and 98.6% | 99.7% and 98.8% |
+| Mutants caught, all and control | at least 85% and 70% | 96.7% (29 of 30) and 100% | 96.7% (29 of 30) and 100% |
 
 ## Closed and open
 
@@ -66,31 +71,35 @@ Closed:
 * The specification, plan, design reviews (R1 to R19, E1 to E5 of the ECO and D1 to D8 of
   the derivative), integration notes and the full-size RTL with its testbench and reference
   model, at 32 and 40 channels from one source.
-* The four repairs of release 2.0 and the T fix, each with a test that fails on the RTL of
-  release 1.4 and passes on release 2.0's (runs/repair-01.rst): `gmp_op`, `msi_pairs`,
-  `empty_slots`, and for the register answer the reset probes' answer check on
-  `answer_reset`; T by the `period` checks of `align`, `core_reset` and `reset_race`.
-* Every check of the sign-off command on the final layout of each configuration, in both
-  modes at every corner.
+* The four repairs of release 2.0 and the T fix, each with a test that fails on the RTL
+  with its mend withheld and passes on release 2.0's (runs/repair-01.rst): `gmp_op`,
+  `msi_pairs`, `empty_slots`, and for the register answer the reset probes' answer check on
+  `answer_reset`; T by the `period` checks of the `align`, `core_reset` and `reset_race` runs.
+* SIGNOFF PASS under the release bars on the final layout of each configuration, in both
+  modes at every corner (release-2.0), and CI on the release commit (ci-07).
 * The project's own checks on each configuration's database: the three manufacturability
   rules, clock insertion and skew at every corner, scan flush through every chain, the
   four-state reset check, the reset probes, the hand-off checks, the integration trial
   (cross, ends and turns through a V6 via) and, on the derivative, the spare-cell check and
-  the equivalence proof with spares in. Each is seen to fail on a bad input.
+  the equivalence proof with spares in. Each is seen to fail on a bad input. All pass but
+  the floorplan check of `odtu_slice` below.
 
 Open:
 
-* The release run of release 2.0 (both configurations, `--release`, clean checkout) has not
-  run to its end, so neither configuration has SIGNOFF PASS for release 2.0; nor has CI run
-  on the release commit.
-* Coverage, mutants, gatesim, DRC and IR of release 2.0 come only from runs with `--only`
-  or not at all: the derivative's mutant and coverage run did not end.
 * The floorplan check fails on `odtu_slice`: the repairs fill 51.1% of the fixed outline,
   where the check holds 50% within one point (doc/plan.rst, RTL freeze). Listed miss.
+* One mutant survives on both configurations: the saturating event counter of channel 31
+  (`odtu_regs.sv`, `base != '1` of `g_chan[31].g_count[1]`), which needs 254 events of one
+  kind on one channel and which no run reaches. A test for it is still to write.
 * Weaknesses of the bench: `msi_pairs` changes the first byte of one pair only (slot 23);
   a channel re-enabled between the latch of its sync and the multiframe boundary may use a
   stale latched value in the demultiplexer (not mended); the polarity of G.709's
   availability and occupation bits is not checked by the model.
+* The sign-off DRC ran on its default draw on each configuration (52 of 260 windows on
+  `odtu_slice`, 59 of 294 on the derivative); no other draw of the release 2.0 layouts was run.
+* The bench runs take 109 s (`odtu_slice`) against the sign-off command's 40 s, which keeps
+  gate simulation and the mutant check long; CI takes 3,231 to 3,374 s, over the 20-minute
+  aim.
 
 Flat timing across a hierarchy does not apply: the slice is one level.
 
