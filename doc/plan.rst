@@ -494,5 +494,6 @@ the 40 channels of ``n40/settings.mk``. That pass called for no further RTL chan
   (route-n40-01, signoff-n40-01).
 
 The outline is fixed with it, as derived above from synth-n40-01: a core of 206.388 x 127.980
-um (474 rows of 3,822 sites) in a die of 209.088 x 130.680 um, 27,323.6 um², 1.6:1. The frozen
+um (474 rows of 3,822 sites) in a die of 209.088 x 130.680 um, 27,323.6 um², 1.6:1, which the
+derivative's locked die-area goal holds at 27,323.7 um² (the area rounded up to the tenth). The frozen
 source synthesizes to 70,508 cells, which with the macros fill 49.2% of that core.

@@ -84,7 +84,7 @@ Targets against the release figures
      - 308.2 ps and 50.9 ps
      - 315.8 ps and 52.2 ps
    * - Die area
-     - at most 24,147.4 um² and 27,323.6 um²
+     - at most 24,147.4 um² and 27,323.7 um²
      - 24,147.4 um²
      - 27,323.6 um²
    * - Cells

@@ -54,7 +54,7 @@ their typical-only view and are estimates.
 |---|---|---|---|
 | Core clock at SS with 5% OCV, both modes | 941 ps | setup +40.1 ps, hold +6.9 ps | setup +43.6 ps, hold +9.7 ps |
 | Core clock insertion delay and skew (own check) | at most 350 ps and 80 ps | 308.2 and 50.9 ps at SS, 233.9 and 37.4 at TT, 191.9 and 30.1 at FF | 315.8 and 52.2 ps at SS, 242.2 and 39.0 at TT, 201.0 and 34.6 at FF |
-| Die area | at most 24,147.4 um² (`odtu_slice`), 27,323.6 um² (derivative) | 24,147.4 um² | 27,323.6 um² |
+| Die area | at most 24,147.4 um² (`odtu_slice`), 27,323.7 um² (derivative) | 24,147.4 um² | 27,323.6 um² |
 | Cells | at most 100,000 | 62,063 | 71,514 |
 | Manufacturability rules (own check) | 0 violations each | 0, 0 and 0 | 0, 0 and 0 |
 | DRC, default draw (52 of 260 windows; 59 of 294 on the derivative) | 0 violations | 0 | 0 |
