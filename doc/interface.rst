@@ -189,9 +189,9 @@ Frame, row and word counters advance on every valid cycle. An alignment error is
 * an OMFI byte, in either lane, that differs from the frame counter.
 
 On ``rx_sof`` the counters move to row 1 word 0 of the next frame, and on ``rx_somf`` the
-frame counter moves to 0, in every state. After a core reset the first ``rx_sof`` starts
-frame 0, and the slice acquires alignment at the first ``rx_somf``, with no error
-counted. An error while aligned loses alignment, counts one
+frame counter moves to 0, in every state. After a core reset the first valid word is
+row 1 word 0 of frame 0, and the slice acquires alignment at the first ``rx_somf``, with
+no error counted. An error while aligned loses alignment, counts one
 in ``ALIGN_LOSS`` and squelches every channel. ``ALIGN_LOSS`` counts the loss in the cycle
 after bit 0 of ``GLOBAL_STATUS`` falls. Alignment is regained at the multiframe
 start that ends the second whole multiframe with no error. The loop then measures the
