@@ -1,6 +1,36 @@
 Releases of odtu_slice
 ======================
 
+Release 2.1
+-----------
+
+Release 2.1 is release 2.0's design with the derivative's locked limits complete and one
+sentence of the interface corrected. Its ``rtl/``, constraints, stage scripts, bench and test
+inputs are those of release 2.0 (commit 7ed6778), so both configurations build to release
+2.0's databases. The chip team builds it from its release commit with ``make signoff`` and
+takes the same hand-off folders as for release 2.0.
+
+What changed
+~~~~~~~~~~~~
+
+* The locked limits of ``odtu_slice_n40`` carry the die-area goal of its fixed outline, at
+  most 27,323.7 um² (209.088 x 130.680 um, 27,323.6 um², rounded up to the tenth), so the
+  derivative's sign-off judges its die area as that of ``odtu_slice`` does. The sign-off
+  command's lock and goals checks on release 2.0's layout of the derivative: run
+  limits-n40-01.
+* *Interface of odtu_slice*, "Multiframe alignment": after a core reset the first valid word
+  is row 1 word 0 of frame 0, as the RTL has always done. A stream that starts inside a frame
+  after a core reset therefore has its first ``rx_sof`` out of place, starting frame 1;
+  before the first acquisition this decides only which bytes are decoded as JC. The RTL does
+  not change.
+
+Verdict
+~~~~~~~
+
+Release 2.1 is signed off only by its release run, release-2.1: one ``make signoff
+SIGNOFF_ARGS=--release`` in a fresh clone of its release commit with an empty build folder,
+whose record stands in runs/ when the run has ended.
+
 Release 2.0
 -----------
 

@@ -15,6 +15,12 @@ The picture is the final database of release 2.0 with only the clock trunk and H
 (`make picture`); the fully routed picture is `doc/odtu_slice_layout.png`, and the
 derivative's is `doc/odtu_slice_n40_clock.png`.
 
+**Release 2.1** is release 2.0's design and databases with the derivative's locked die-area
+goal (at most 27,323.7 um²) and the interface's rule for the first word after a core reset
+corrected (*Interface of odtu_slice*, "Multiframe alignment"); its release run is
+release-2.1, and until its record stands in runs/ the figures below are release 2.0's
+(doc/release.rst).
+
 **Release 2.0** (commit 7ed6778, SIGNOFF PASS on both configurations in the release run
 release-2.0) repairs four faults that releases 1.0 to 1.4 and the derivative shared, and
 takes in the T fix, so that both configurations are built from one `rtl/` and laid out
