@@ -455,6 +455,12 @@ package odtu_model;
     endfunction
   endclass
 
+  // EVENT COUNTS
+  // CHAN_EVENTS holds each count at 255
+  function automatic logic [7:0] event_count(int events);
+    return events > 255 ? 8'hFF : 8'(events);
+  endfunction
+
   // CHANNEL
   // Source side and expected slice side of one LO ODU. Multiframes are counted from the
   // first one that the bench sends after power-up and never restart.
@@ -522,6 +528,11 @@ package odtu_model;
 
     function int last_slot();
       return slots[ts - 1];
+    endfunction
+
+    function logic [31:0] events_word();
+      return {event_count(expect_gmp_loss), event_count(expect_msi), event_count(expect_underflow),
+              event_count(expect_overflow)};
     endfunction
 
     function int pos_of(int slot);

@@ -72,6 +72,7 @@ module odtu_slice_tb;
   int     group_checks[string];
   int     group_fails[string];
   bit     bench_started;
+  int     watchdog_us = 400;           // a longer test raises it
 
   function automatic void check(bit ok, string group, string msg);
     if (!group_checks.exists(group)) begin
@@ -1274,9 +1275,9 @@ module odtu_slice_tb;
     odtu_chan    ch;
     ch = chans[chan];
     reg_read(REG_CHAN_EVENTS + 12'(chan), data);
-    check(data == {8'(ch.expect_gmp_loss), 8'(ch.expect_msi), 8'(ch.expect_underflow), 8'(ch.expect_overflow)},
-          group, $sformatf("channel %0d events %h, expected gmp %0d msi %0d under %0d over %0d", chan, data,
-                           ch.expect_gmp_loss, ch.expect_msi, ch.expect_underflow, ch.expect_overflow));
+    check(data == ch.events_word(), group,
+          $sformatf("channel %0d events %h, expected gmp %0d msi %0d under %0d over %0d", chan, data,
+                    ch.expect_gmp_loss, ch.expect_msi, ch.expect_underflow, ch.expect_overflow));
   endtask
 
   task automatic check_gmp_errors(int chan, string group);
@@ -1785,8 +1786,9 @@ module odtu_slice_tb;
   endtask
 
   initial begin : watchdog
-    #400_000;
-    check(0, "watchdog", "run did not finish in 400 us");
+    while ($realtime < watchdog_us * 1000.0)
+      #(watchdog_us * 1000.0 - $realtime);
+    check(0, "watchdog", $sformatf("run did not finish in %0d us", watchdog_us));
     $display("BENCH FAIL");
     $error("watchdog expired");
     $finish;
@@ -2670,6 +2672,63 @@ module odtu_slice_tb;
       check_events(nums[i], "overflow");
     end
     check(gen_mf == base + 2, "bench", "overflow read-out ran into the next multiframe");
+  endtask
+
+  // Channels 31 and 0 underflow once in every multiframe: soon after each multiframe start,
+  // when both have started again, the stream stops for SATURATION_GAP cycles and they read
+  // their FIFOs dry. Every multiframe has the gap, so T stays at 20,120 cycles and the start
+  // rate meets the input, and neither channel fills up before the gap. CHAN_EVENTS is only
+  // read until the underflow count has held at 255 for three events, then written once, after
+  // which it must count from 0 again.
+  localparam int SATURATION_GAP    = 1000;
+  localparam int SATURATION_EVENTS = 258;
+
+  task automatic test_event_saturation();
+    int nums [$];
+    int base;
+    int mf;
+    nums = '{31, 0};
+    add_channel(31, '{38}, 952, 0);
+    add_channel(0, '{3, 16, 29}, 700, 0);
+    watchdog_us = int'(($realtime + (SATURATION_EVENTS + 8) * (MF_VALID + SATURATION_GAP) * period_ns) / 1000.0);
+
+    // The first multiframe has its gap too, so the first T measured is the one that follows
+    setup_staggered(nums);
+    base = gen_mf;
+    forced_gap = SATURATION_GAP;
+
+    for (int n = 1; n <= SATURATION_EVENTS + 2; n++) begin
+      // Started again at the multiframe start
+      mf = base + n;
+      wait_frame(mf, 0);
+      wait_cycles(300);
+      foreach (nums[i]) begin
+        check_running(nums[i], mf, "event_saturation");
+        check_start_rate(nums[i], "event_saturation");
+      end
+      check(gen_mf == mf && gen_frame == 0, "bench", "rate read-out ran into frame 1");
+
+      // Run dry in the gap
+      forced_gap = SATURATION_GAP;
+      while (forced_gap > 0)
+        @(negedge core_clk);
+      foreach (nums[i]) begin
+        chans[nums[i]].expect_underflow++;
+        squelch(nums[i]);
+      end
+      foreach (nums[i]) begin
+        check_chan_status(nums[i], 1, "event_saturation");
+        check_events(nums[i], "event_saturation");
+      end
+
+      // One write clears the counts
+      if (n == SATURATION_EVENTS)
+        foreach (nums[i]) begin
+          clear_chan_events(nums[i]);
+          check_events(nums[i], "event_saturation");
+        end
+    end
+    check_model_end("event_saturation", 1'b0);
   endtask
 
   // Twelve channels, most of them on channel numbers from 16 and slots from 16 up, whose Cm
@@ -4436,6 +4495,7 @@ module odtu_slice_tb;
         "msi_pairs":        test_msi_pairs();
         "empty_slots":      test_empty_slots();
         "answer_reset":     test_answer_reset();
+        "event_saturation": test_event_saturation();
         default:            check(0, "bench", {"unknown test ", tests[i]});
       endcase
     end
