@@ -61,9 +61,12 @@ tool-versions:
 
 # FOUR-STATE SIMULATION
 # $(call run_four_state,FILE_LIST,TOP,SEED) builds and runs a bench from an unknown power-up
-# state. It exits 1 on $error or a failed assertion.
+# state. It exits 1 on $error or a failed assertion. A run repeats exactly only at the same
+# SIMULATION_THREADS.
 FOUR_STATE_SIMULATOR := poppy
-run_four_state = $(FOUR_STATE_SIMULATOR) sim -f $(1) --top $(2) --seed $(3) --threads 4 --build-threads 4
+SIMULATION_THREADS ?= 4
+run_four_state = $(FOUR_STATE_SIMULATOR) sim -f $(1) --top $(2) --seed $(3) --threads $(SIMULATION_THREADS) \
+  --build-threads $(SIMULATION_THREADS)
 
 # INSTALLED TOOLS
 # Every tool the flow calls must be on the path before anything runs.
