@@ -94,4 +94,33 @@ reset-probes-bad: $(SOURCE_DIR)/design.json
 
 comma := ,
 
-.PHONY: scan-flush scan-flush-bad xprop xprop-bad reset-probes reset-probes-bad
+# UNDERFLOW COUNT SATURATION
+# The bench's test event_saturation, some 5.2 million cycles and too long for the sign-off
+# runs: channels 31 and 0 underflow once in each multiframe until CHAN_EVENTS has held the
+# underflow count at 255, and a write must clear it. The run must end with the bench passing.
+SATURATION_DIR := $(CHECKS_DIR)/saturation
+bench_file_list = { $(call design_files,$(1)); \
+  printf '%s\n' $(wildcard tb/models/*.sv) tests/models/asap7_clock_gate.sv $(BENCH_DIR)/odtu_model.sv $(BENCH_DIR)/odtu_slice_tb.sv \
+  +test=$(2); }
+
+event-saturation: $(SOURCE_DIR)/design.json
+	@mkdir -p $(SATURATION_DIR)
+	@$(call bench_file_list,$(SOURCE_DIR)/,event_saturation) > $(SATURATION_DIR)/files.f
+	@$(call run_four_state,$(SATURATION_DIR)/files.f,odtu_slice_tb,1) > $(SATURATION_DIR)/saturation.log 2>&1; status=$$?; \
+	  grep -E '^(MISMATCH|CHECK event_saturation|RUN|BENCH)' $(SATURATION_DIR)/saturation.log | head -8; \
+	  [ $$status -eq 0 ] && [ "$$(tail -n 1 $(SATURATION_DIR)/saturation.log)" = "BENCH PASS" ]
+
+# The same run must fail on a copy of the RTL whose underflow counter of channel 31 stops at 253.
+event-saturation-bad: $(SOURCE_DIR)/design.json
+	@rm -rf $(SATURATION_DIR)/bad && mkdir -p $(SATURATION_DIR)/bad
+	cp -r $(RTL_DIR) $(SATURATION_DIR)/bad/rtl
+	patch -s -d $(SATURATION_DIR)/bad -p1 < tests/cases/event_count_saturates_early.patch
+	@$(call bench_file_list,$(SATURATION_DIR)/bad/,event_saturation) > $(SATURATION_DIR)/bad/files.f
+	@if $(call run_four_state,$(SATURATION_DIR)/bad/files.f,odtu_slice_tb,1) > $(SATURATION_DIR)/bad/saturation.log 2>&1; then \
+	  echo "event saturation run passed an underflow count that stops at 253"; exit 1; fi
+	@grep -E '^(MISMATCH|BENCH)' $(SATURATION_DIR)/bad/saturation.log | head -4
+	@grep -q '^MISMATCH event_saturation cycle [0-9]* ([0-9]*): channel 31 events 0000fd00, expected gmp 0 msi 0 under 254 over 0$$' \
+	    $(SATURATION_DIR)/bad/saturation.log \
+	  && grep -q '^BENCH FAIL' $(SATURATION_DIR)/bad/saturation.log
+
+.PHONY: scan-flush scan-flush-bad xprop xprop-bad reset-probes reset-probes-bad event-saturation event-saturation-bad
