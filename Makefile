@@ -64,7 +64,7 @@ CI_MUTANT_CORES := 9
 CI_COVERAGE_CORES := 2
 
 ci-function:
-	+@$(MAKE) --no-print-directory -k -j 3 --output-sync=target ci-function-n40 ci-coverage-n40 ci-function-released
+	+@$(MAKE) --no-print-directory -k -j 3 --output-sync=target ci-function-n40 ci-coverage-n40 ci-saturation-n40
 
 ci-function-n40:
 	signoff run signoff/$(N40).toml --only lock,design,bench,mutants -j $(CI_MUTANT_CORES) --out build/signoff/function-$(N40)
@@ -74,6 +74,11 @@ ci-coverage-n40:
 
 ci-function-released:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench -j 1 --out build/signoff/function
+
+# The saturation run is too long for the sign-off bench, so it follows the bench of odtu_slice
+# on the same core.
+ci-saturation-n40: ci-function-released
+	+$(MAKE) --no-print-directory CONFIG=$(N40) SIMULATION_THREADS=1 event-saturation event-saturation-bad
 
 # The derivative's floorplan and scan check with its bad case, its channel check with its bad
 # cases, and its spare check on the placed database.
@@ -104,7 +109,8 @@ early: $(PLACE_OUT)
 # failures are the next work.
 SIGNOFF_CONFIGS := $(DESIGN) $(N40)
 OWN_CHECKS := check-rules check-rules-bad check-clock check-clock-bad scan-flush scan-flush-bad \
-  xprop xprop-bad reset-probes reset-probes-bad check-handoff check-handoff-bad integration-trial integration-trial-bad
+  xprop xprop-bad reset-probes reset-probes-bad event-saturation event-saturation-bad check-handoff check-handoff-bad \
+  integration-trial integration-trial-bad
 OWN_CHECKS_odtu_slice := check-layout check-layout-bad $(OWN_CHECKS)
 OWN_CHECKS_odtu_slice_n40 := check-layout check-layout-bad $(OWN_CHECKS) n40-check-spares n40-check-spares-bad \
   n40-equivalence-final n40-equivalence-bad
@@ -137,4 +143,4 @@ clean:
 	rm -rf $(FLOW_DIR)/synth $(FLOW_DIR)/floorplan $(FLOW_DIR)/place $(FLOW_DIR)/timing \
 	  $(FLOW_DIR)/check $(FLOW_DIR)/equivalence
 
-.PHONY: all ci ci-function ci-function-n40 ci-coverage-n40 ci-function-released ci-n40-flow ci-released-flow ci-n40-equiv ci-n40-early early signoff signoff-config handoff clean
+.PHONY: all ci ci-function ci-function-n40 ci-coverage-n40 ci-function-released ci-saturation-n40 ci-n40-flow ci-released-flow ci-n40-equiv ci-n40-early early signoff signoff-config handoff clean

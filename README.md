@@ -94,9 +94,15 @@ Open:
 
 * The floorplan check fails on `odtu_slice`: the repairs fill 51.1% of the fixed outline,
   where the check holds 50% within one point (doc/plan.rst, RTL freeze). Listed miss.
-* One mutant survives on both configurations: the saturating event counter of channel 31
-  (`odtu_regs.sv`, `base != '1` of `g_chan[31].g_count[1]`), which needs 254 events of one
-  kind on one channel and which no run reaches. A test for it is still to write.
+* The sign-off command's mutant check counts one survivor on both configurations: bit 1 of
+  the count inverted in the saturation compare of the underflow counter of channel 31
+  (`odtu_regs.sv`, `base != '1` of `g_chan[31].g_count[1]`), which then stops at 253. It
+  needs 254 underflows of one channel, one a multiframe, so no sign-off bench run reaches
+  it. The bench's test `event_saturation` (5,235,449 cycles, about 2.8 times the twelve
+  runs together) kills it, but is too long for the sign-off bench and runs as an own check
+  instead, `make event-saturation` with its bad case `event-saturation-bad` (the mutant
+  written as RTL, failing at the 254th underflow). The check joined `make signoff` and CI
+  after release 2.1, so the release run release-2.1 did not run it.
 * Weaknesses of the bench: `msi_pairs` changes the first byte of one pair only (slot 23);
   a channel re-enabled between the latch of its sync and the multiframe boundary may use a
   stale latched value in the demultiplexer (not mended); the polarity of G.709's
@@ -142,7 +148,7 @@ its own folder.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: on the derivative `odtu_slice_n40`, the sign-off command's lock, design, bench, mutant and coverage checks, its flow through placement with both modes timed, the floorplan and scan check, the channel check and the spare check with their bad cases, the equivalence proof, the sign-off command's equivalence and structure checks on the placed netlist, and the early run; on `odtu_slice`, lock, design and bench, and its placed DEF against release 2.0's checksum, with its bad case |
+| `make ci` | the test command: on the derivative `odtu_slice_n40`, the sign-off command's lock, design, bench, mutant and coverage checks, its flow through placement with both modes timed, the floorplan and scan check, the channel check and the spare check with their bad cases, the equivalence proof, the sign-off command's equivalence and structure checks on the placed netlist, and the early run; the underflow saturation check with its bad case; on `odtu_slice`, lock, design and bench, and its placed DEF against release 2.0's checksum, with its bad case |
 | `make gds` | every stage from the RTL to the GDS of `odtu_slice`, each rebuilt only when its inputs' content changes |
 | `make views` | the timing models at three corners, the LEF abstract with the reserved tracks open, the netlist, SPEF, constraints and GDS |
 | `make handoff` | the hand-off folder of `odtu_slice`, `build/handoff/` (`CONFIG=odtu_slice_n40` gives the derivative's in `build/odtu_slice_n40/handoff/`, see doc/integration.rst), and `make check-handoff` the checks of each view against the database |
@@ -158,4 +164,5 @@ its own folder.
 | `make n40-equivalence`, `n40-equivalence-final`, `n40-equivalence-bad` | the equivalence of the derivative's placed and final netlists with its copy of the RTL, spare cells in, and the bad case with a spare joined to an output |
 | `make n40-sched-paths` | the read scheduler's worst setup paths at SS after the clock tree, in the derivative and in `odtu_slice` |
 | `make n40-check-channels`, `n40-check-channels-bad` | the channel check of the derivative's copy and netlist against its setting, and its bad cases on the RTL and netlist of `odtu_slice` and on the derivative's netlist against 32 |
+| `make event-saturation`, `event-saturation-bad` | the bench's test `event_saturation` in the four-state simulator (channels 31 and 0 underflow in 260 multiframes, their counts held at 255 and cleared by a write), and its bad case with the underflow count of channel 31 stopping at 253 |
 | `make signoff` | for `odtu_slice` and then the derivative: the GDS, views and hand-off folder, the project's own checks with their bad cases and the port report, beside the whole sign-off run; `SIGNOFF_ARGS=--release` applies the release bars |
