@@ -155,8 +155,9 @@ Open and unchecked
 
 * The floorplan check of ``odtu_slice`` fails at 51.1% fill (*Plan of the odtu_slice block*, RTL
   freeze).
-* One mutant survives on both configurations: the saturating event counter of channel 31,
-  which no run reaches; a test for it is still to write.
+* One mutant survives the sign-off mutant check on both configurations: the saturating
+  underflow counter of channel 31, which no sign-off bench run reaches. The own check
+  ``event-saturation``, added after release 2.1, kills it (saturation-01).
 * The bench weaknesses that the README lists.
 * DRC ran on the default draw of each layout only (52 of 260 and 59 of 294 windows).
 
