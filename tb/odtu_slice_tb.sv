@@ -136,6 +136,8 @@ module odtu_slice_tb;
   int          valid_mode;
   bit          gap_junk;
   int          forced_gap;
+  bit          pause_at [MAX_MF][MF_FRAMES];   // a pause of pause_cycles before the frame's first word
+  int          pause_cycles;
   int          pattern_index;
   int          pattern_left;
   bit          pattern_in_gap;
@@ -353,6 +355,10 @@ module odtu_slice_tb;
 
   // STREAM SOURCE
   function automatic bit next_valid();
+    if (gen_row == 0 && gen_word == 0 && pause_at[gen_mf % MAX_MF][gen_frame]) begin
+      pause_at[gen_mf % MAX_MF][gen_frame] = 1'b0;
+      forced_gap = pause_cycles;
+    end
     if (forced_gap > 0) begin
       forced_gap--;
       return 1'b0;
@@ -1618,6 +1624,7 @@ module odtu_slice_tb;
     valid_mode    = VALID_FULL;
     gap_junk      = 1'b0;
     forced_gap    = 0;
+    pause_cycles  = 0;
     pattern_index = 0;
     pattern_left  = BURSTS[0];
     pattern_in_gap = 1'b0;
@@ -1647,8 +1654,11 @@ module odtu_slice_tb;
       for (int m = 0; m < MAX_MF; m++)
         jc_forced[s][m] = 1'b0;
     end
-    for (int m = 0; m < MAX_MF; m++)
+    for (int m = 0; m < MAX_MF; m++) begin
       mf_gaps[m] = 0;
+      for (int f = 0; f < MF_FRAMES; f++)
+        pause_at[m][f] = 1'b0;
+    end
     for (int c = 0; c < MAX_CHAN; c++) begin
       chans[c]          = null;
       gen_words[c]      = 0;
@@ -2729,6 +2739,86 @@ module odtu_slice_tb;
         end
     end
     check_model_end("event_saturation", 1'b0);
+  endtask
+
+  // Channel 6 is disabled and enabled again in a pause after its JC, and channel 21 in a pause
+  // after the last payload word of a multiframe, that is after round 951, whose Cm and
+  // synchronized flag apply to the next multiframe. Each comes back with its GMP sink
+  // unsynchronized, so neither may start at the next multiframe start, and each starts at the
+  // one after, once its JC has come in. Every multiframe holds one pause, so that T stays the
+  // same, and the Cm are low enough that a running channel keeps words through a pause.
+  // The pauses are longer than the input's spread of gaps allows, because the second of two
+  // ring writes, sent after the first one's response, reaches the core over 90 cycles later.
+  localparam int REENABLE_PAUSE = 400;
+
+  // Waits until the pause before frame `frame` of multiframe `mf` has begun
+  task automatic wait_pause(int mf, int frame);
+    while (pause_at[mf % MAX_MF][frame])
+      @(negedge core_clk);
+    check(gen_mf == mf && gen_frame == frame && forced_gap > 0, "bench",
+          $sformatf("pause before frame %0d of mf %0d missed", frame, mf));
+  endtask
+
+  task automatic test_reenable_gap();
+    int     nums [$];
+    int     base;
+    longint disabled_at;
+    nums = '{21, 6};
+    add_channel(21, '{9, 12}, 80, 3);
+    add_channel(6, '{16}, 96, 1);
+    setup_staggered(nums);
+    base = gen_mf;
+    check(gen_frame < 10, "bench", "set-up ran into the first pause");
+
+    // One pause in each multiframe, the one that ends multiframe base + 2 after its last word
+    pause_cycles = REENABLE_PAUSE;
+    pause_at[base % MAX_MF][10]       = 1'b1;
+    pause_at[(base + 1) % MAX_MF][10] = 1'b1;
+    pause_at[(base + 3) % MAX_MF][0]  = 1'b1;
+    for (int m = base + 3; m <= base + 5; m++)
+      pause_at[m % MAX_MF][10] = 1'b1;
+
+    // Both start
+    wait_frame(base + 1, 0);
+    wait_cycles(300);
+    foreach (nums[i])
+      check_start_rate(nums[i], "reenable_gap");
+
+    // Channel 6 after its JC
+    wait_pause(base + 1, 10);
+    disable_channel(6);
+    check_chan_status(6, 0, "reenable_gap");
+    enable_channel(6);
+    check(forced_gap > 0, "bench", "pause ended before channel 6 was enabled again");
+    check_chan_model(6, "reenable_gap");
+
+    wait_frame(base + 2, 0);
+    wait_cycles(300);
+    check_chan_model(6, "reenable_gap");
+    check_running(21, base + 1, "reenable_gap");
+
+    // Channel 21 after round 951
+    wait_pause(base + 3, 0);
+    disable_channel(21);
+    disabled_at = cycle;
+    enable_channel(21);
+    check(forced_gap > 0, "bench", "pause ended before channel 21 was enabled again");
+    $display("NOTE reenable_gap: channel 21 enabled %0d cycles after its disable, in a pause of %0d cycles",
+             cycle - disabled_at, REENABLE_PAUSE);
+
+    wait_cycles(forced_gap + 300);
+    check_chan_model(21, "reenable_gap");
+    check_start_rate(6, "reenable_gap");
+
+    wait_frame(base + 4, 0);
+    wait_cycles(300);
+    check_start_rate(21, "reenable_gap");
+    check(gen_mf == base + 4 && gen_frame == 0, "bench", "rate read-out ran into frame 1");
+
+    wait_frame(base + 4, 3);
+    check_running(21, base + 4, "reenable_gap");
+    check_running(6, base + 3, "reenable_gap");
+    check_model_end("reenable_gap", 1'b0);
   endtask
 
   // Twelve channels, most of them on channel numbers from 16 and slots from 16 up, whose Cm
@@ -4496,6 +4586,7 @@ module odtu_slice_tb;
         "empty_slots":      test_empty_slots();
         "answer_reset":     test_answer_reset();
         "event_saturation": test_event_saturation();
+        "reenable_gap":     test_reenable_gap();
         default:            check(0, "bench", {"unknown test ", tests[i]});
       endcase
     end
