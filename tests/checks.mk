@@ -123,4 +123,20 @@ event-saturation-bad: $(SOURCE_DIR)/design.json
 	    $(SATURATION_DIR)/bad/saturation.log \
 	  && grep -q '^BENCH FAIL' $(SATURATION_DIR)/bad/saturation.log
 
+# RE-ENABLE BEFORE A MULTIFRAME START
+# The bench's test reenable_gap: a channel disabled and enabled again while the stream pauses
+# after round 951 must come back waiting with its GMP sink unsynchronized and skip the next
+# multiframe start. The run must end with the bench passing. It fails on the present RTL,
+# where the channel starts at that multiframe start on the sync flag latched before the
+# disable (CHAN_STATUS state 2 of channel 21 where waiting is expected).
+REENABLE_DIR := $(CHECKS_DIR)/reenable
+
+reenable-gap: $(SOURCE_DIR)/design.json
+	@mkdir -p $(REENABLE_DIR)
+	@$(call bench_file_list,$(SOURCE_DIR)/,reenable_gap) > $(REENABLE_DIR)/files.f
+	@$(call run_four_state,$(REENABLE_DIR)/files.f,odtu_slice_tb,1) > $(REENABLE_DIR)/reenable.log 2>&1; status=$$?; \
+	  grep -E '^MISMATCH' $(REENABLE_DIR)/reenable.log | head -4; grep -E '^(CHECK reenable_gap|RUN|BENCH)' $(REENABLE_DIR)/reenable.log; \
+	  [ $$status -eq 0 ] && [ "$$(tail -n 1 $(REENABLE_DIR)/reenable.log)" = "BENCH PASS" ]
+
 .PHONY: scan-flush scan-flush-bad xprop xprop-bad reset-probes reset-probes-bad event-saturation event-saturation-bad
+.PHONY: reenable-gap
