@@ -103,10 +103,16 @@ Open:
   instead, `make event-saturation` with its bad case `event-saturation-bad` (the mutant
   written as RTL, failing at the 254th underflow). The check joined `make signoff` and CI
   after release 2.1, so the release run release-2.1 did not run it.
+* A channel disabled and enabled again between the latch of its Cm and sync at the end of
+  round 951 and the next multiframe start starts at once with the old Cm, where the
+  interface has its GMP sink unsynchronized. `make reenable-gap` (test `reenable_gap`)
+  fails on it and is a listed miss, outside `make signoff` and CI. The two ring writes
+  need a pause of over 90 cycles there, which the interface's input-stream rules do not
+  allow, so no stream within the rules reaches it. A mend passes the test on a copy and
+  awaits a release that changes `rtl/` (runs/reenable-01.rst).
 * Weaknesses of the bench: `msi_pairs` changes the first byte of one pair only (slot 23);
-  a channel re-enabled between the latch of its sync and the multiframe boundary may use a
-  stale latched value in the demultiplexer (not mended); the polarity of G.709's
-  availability and occupation bits is not checked by the model.
+  the polarity of G.709's availability and occupation bits is not checked by the model;
+  the overflow, MSI and GMP loss counts reach 255 in no run.
 * The sign-off DRC ran on its default draw on each configuration (52 of 260 windows on
   `odtu_slice`, 59 of 294 on the derivative); no other draw of the release 2.0 layouts was run.
 * The bench runs take 109 s (`odtu_slice`) against the sign-off command's 40 s, which keeps
@@ -165,4 +171,5 @@ its own folder.
 | `make n40-sched-paths` | the read scheduler's worst setup paths at SS after the clock tree, in the derivative and in `odtu_slice` |
 | `make n40-check-channels`, `n40-check-channels-bad` | the channel check of the derivative's copy and netlist against its setting, and its bad cases on the RTL and netlist of `odtu_slice` and on the derivative's netlist against 32 |
 | `make event-saturation`, `event-saturation-bad` | the bench's test `event_saturation` in the four-state simulator (channels 31 and 0 underflow in 260 multiframes, their counts held at 255 and cleared by a write), and its bad case with the underflow count of channel 31 stopping at 253 |
+| `make reenable-gap` | the bench's test `reenable_gap` (a channel disabled and enabled again in a pause after its JC and in one after round 951); it fails on the present RTL, a listed miss |
 | `make signoff` | for `odtu_slice` and then the derivative: the GDS, views and hand-off folder, the project's own checks with their bad cases and the port report, beside the whole sign-off run; `SIGNOFF_ARGS=--release` applies the release bars |
