@@ -18,8 +18,7 @@ The bench's test ``event_saturation`` runs channels 31 and 0 and stops the strea
 cycles soon after each multiframe start, once both have started again, so both run dry and
 underflow once a multiframe, 260 times. Every multiframe has the gap, so T stays at 20,120
 cycles and neither channel overflows. The gap is longer than the interface's input-stream
-rules allow (valid cycles within 32 of their even share), since a stream within them keeps
-a running channel fed. After each underflow the test reads ``CHAN_EVENTS``,
+rules allow (valid cycles within 32 of their even share). After each underflow the test reads ``CHAN_EVENTS``,
 ``CHAN_STATUS`` and the start rate of both channels against the model, which now holds each
 count at 255, and never writes them until the 258th underflow. It then writes
 ``CHAN_EVENTS`` once and reads 0, 1 and 2 over the next underflows. The watchdog limit became
