@@ -5,7 +5,7 @@ Release 2.1
 -----------
 
 Release 2.1 is release 2.0's design with the derivative's locked limits complete and one
-sentence of the interface corrected. Its ``rtl/``, constraints, stage scripts, bench and test
+sentence of the interface corrected. It is cut from commit 9fd9d3e. Its ``rtl/``, constraints, stage scripts, bench and test
 inputs are those of release 2.0 (commit 7ed6778), so both configurations build to release
 2.0's databases. The chip team builds it from its release commit with ``make signoff`` and
 takes the same hand-off folders as for release 2.0.
@@ -27,9 +27,17 @@ What changed
 Verdict
 ~~~~~~~
 
-Release 2.1 is signed off only by its release run, release-2.1: one ``make signoff
-SIGNOFF_ARGS=--release`` in a fresh clone of its release commit with an empty build folder,
-whose record stands in runs/ when the run has ended.
+The release run release-2.1 is one ``make signoff SIGNOFF_ARGS=--release`` call in a fresh
+clone of commit 9fd9d3e with an empty build folder. It built both configurations to release
+2.0's databases (the same placed and final DEF checksums) and gave:
+
+* ``odtu_slice``: SIGNOFF PASS, 29 checks passed, none failed (frozen, antenna, rebuilt,
+  levels and faults not applicable);
+* ``odtu_slice_n40``: SIGNOFF PASS, 29 checks passed, none failed, its goals check judging
+  the die area, 27,323.62 um² against at most 27,323.7 (the same five not applicable).
+
+Release 2.1 is signed off on both configurations, with release 2.0's figures. The own
+checks passed but the floorplan check of ``odtu_slice`` at 51.1% fill, as listed.
 
 Release 2.0
 -----------

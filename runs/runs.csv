@@ -59,3 +59,4 @@ ci-07,2026-12-22,40,CI,,,,,,,,,fresh-clone make ci of 7ed6778 passed in 3231 s b
 limits-n40-01,2026-12-23,40,lock and goals checks on the derivative's release 2.0 layout,,,,,,,,13053.2,lock and goals pass with the locked die-area goal (27323.62 um2 against at most 27323.7); bench and placement measured the goals' figures; clean clone of afd59c7 on release-2.0's n40 build
 saturation-01,2026-12-23,40,own check on RTL,,,,,,,,,test event_saturation passes on both configurations (5235449 cycles) and fails on the mutant written as RTL at the 254th underflow of channel 31; outside the sign-off bench for its length
 reenable-01,2026-12-23,32,bench test on RTL,,,,,,,,,test reenable_gap fails on the RTL (a channel enabled again between the Cm latch and the multiframe start starts at once); passes on a scratch copy that also needs the live GMP sync to start; needs a pause longer than the input rules allow; listed miss
+release-2.1,2026-12-23,32,release run of both configurations,62063,+40.1,0.0,+674.7,+6.9,0,0,11423,SIGNOFF PASS under the release bars on odtu_slice and odtu_slice_n40 (29 checks each; n40 goals now with die area 27323.62 against 27323.7); release 2.0's databases (DEF checksums equal); own checks pass but the floorplan check of odtu_slice at 51.1% (listed miss); clean clone of 9fd9d3e in 252 min

@@ -15,11 +15,14 @@ The picture is the final database of release 2.0 with only the clock trunk and H
 (`make picture`); the fully routed picture is `doc/odtu_slice_layout.png`, and the
 derivative's is `doc/odtu_slice_n40_clock.png`.
 
-**Release 2.1** is release 2.0's design and databases with the derivative's locked die-area
-goal (at most 27,323.7 um²) and the interface's rule for the first word after a core reset
-corrected (*Interface of odtu_slice*, "Multiframe alignment"); its release run is
-release-2.1, and until its record stands in runs/ the figures below are release 2.0's
-(doc/release.rst).
+**Release 2.1** (commit 9fd9d3e, SIGNOFF PASS on both configurations in the release run
+release-2.1) is release 2.0's design and databases with the derivative's locked die-area
+goal (at most 27,323.7 um²), which its sign-off now judges, and the interface's rule for the
+first word after a core reset corrected (*Interface of odtu_slice*, "Multiframe
+alignment"). One `make signoff SIGNOFF_ARGS=--release` from a clean checkout of 9fd9d3e
+built both configurations to release 2.0's databases and gave SIGNOFF PASS under the
+release bars on each (runs/release-2.1.rst), with the floorplan check of `odtu_slice` the
+one own check failing, as listed.
 
 **Release 2.0** (commit 7ed6778, SIGNOFF PASS on both configurations in the release run
 release-2.0) repairs four faults that releases 1.0 to 1.4 and the derivative shared, and
@@ -52,11 +55,11 @@ runs at c52d3a6. *Releases of odtu_slice* (doc/release.rst) gives each earlier r
 
 ## Targets and results
 
-Figures come from the release run release-2.0 (clean checkout of 7ed6778), which gave the
-record runs' layouts and figures again. Figures that touch the register-file macros rest on
+Figures come from the release run release-2.1 (clean checkout of 9fd9d3e), which gave the
+layouts and figures of release 2.0's release run again. Figures that touch the register-file macros rest on
 their typical-only view and are estimates.
 
-| Target | Specification | Release 2.0: `odtu_slice` | Release 2.0: `odtu_slice_n40` |
+| Target | Specification | Release 2.1: `odtu_slice` | Release 2.1: `odtu_slice_n40` |
 |---|---|---|---|
 | Core clock at SS with 5% OCV, both modes | 941 ps | setup +40.1 ps, hold +6.9 ps | setup +43.6 ps, hold +9.7 ps |
 | Core clock insertion delay and skew (own check) | at most 350 ps and 80 ps | 308.2 and 50.9 ps at SS, 233.9 and 37.4 at TT, 191.9 and 30.1 at FF | 315.8 and 52.2 ps at SS, 242.2 and 39.0 at TT, 201.0 and 34.6 at FF |
@@ -82,13 +85,16 @@ Closed:
   `msi_pairs`, `empty_slots`, and for the register answer the reset probes' answer check on
   `answer_reset`; T by the `period` checks of the `align`, `core_reset` and `reset_race` runs.
 * SIGNOFF PASS under the release bars on the final layout of each configuration, in both
-  modes at every corner (release-2.0), and CI on the release commit (ci-07).
+  modes at every corner (release-2.1, as release-2.0 before it), the derivative's die area
+  judged against its locked goal (limits-n40-01, release-2.1), and CI on release 2.0's
+  commit (ci-07).
 * The project's own checks on each configuration's database: the three manufacturability
   rules, clock insertion and skew at every corner, scan flush through every chain, the
   four-state reset check, the reset probes, the hand-off checks, the integration trial
   (cross, ends and turns through a V6 via) and, on the derivative, the spare-cell check and
-  the equivalence proof with spares in. Each is seen to fail on a bad input. All pass but
-  the floorplan check of `odtu_slice` below.
+  the equivalence proof with spares in, and the underflow saturation check (saturation-01).
+  Each is seen to fail on a bad input. All pass but the floorplan check of `odtu_slice`
+  below.
 
 Open:
 
@@ -114,7 +120,7 @@ Open:
   the polarity of G.709's availability and occupation bits is not checked by the model;
   the overflow, MSI and GMP loss counts reach 255 in no run.
 * The sign-off DRC ran on its default draw on each configuration (52 of 260 windows on
-  `odtu_slice`, 59 of 294 on the derivative); no other draw of the release 2.0 layouts was run.
+  `odtu_slice`, 59 of 294 on the derivative); no other draw of these layouts was run.
 * The bench runs take 109 s (`odtu_slice`) against the sign-off command's 40 s, which keeps
   gate simulation and the mutant check long; CI takes 3,231 to 3,374 s, over the 20-minute
   aim.
