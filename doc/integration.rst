@@ -6,6 +6,15 @@ notes give what the chip needs to place, connect, time, power and test it. Figur
 run that made them. Figures that touch the register-file macros rest on their typical-only
 view and are estimates.
 
+Release 2.1
+-----------
+
+Release 2.1 (commit 9fd9d3e) builds both configurations to release 2.0's databases, so its
+hand-off sets hold the same files as release 2.0's and a chip built on release 2.0 takes
+nothing new. The derivative's sign-off now judges its die area against the locked goal, and
+*Interface of odtu_slice*, "Multiframe alignment", gives the frame that the first valid word
+after a core reset starts.
+
 Release 2.0
 -----------
 
