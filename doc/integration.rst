@@ -10,8 +10,8 @@ Release 2.1
 -----------
 
 Release 2.1 (commit 9fd9d3e) builds both configurations to release 2.0's databases. Its
-hand-off sets hold the same files as release 2.0's, byte for byte but the GDS, whose dates
-differ and whose geometry is the same (release-2.1), so a chip built on release 2.0 takes
+hand-off sets hold the same files as release 2.0's, byte for byte but the GDS, whose cells and
+geometry are the same (release-2.1), so a chip built on release 2.0 takes
 nothing new. The derivative's sign-off now judges its die area against the locked goal, and
 *Interface of odtu_slice*, "Multiframe alignment", gives the frame that the first valid word
 after a core reset starts.

@@ -24,9 +24,9 @@ Both configurations came out as release 2.0's databases:
      - af168373, 6cafac93
 
 The hand-off folders of both configurations hold the same 15 files as release-2.0's, with
-equal checksums but for the GDS and the checksum list. The two GDS files differ in their
-dates only: KLayout's layout comparison finds the same 261 cells and the same geometry in
-each pair.
+equal checksums but for the GDS and the checksum list. The two GDS files differ as bytes (a GDS
+library carries the date it was written), and KLayout's layout comparison finds the same 261
+cells and the same geometry in each pair.
 
 Verdicts
 --------
