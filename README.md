@@ -122,7 +122,7 @@ Open:
 * The sign-off DRC ran on its default draw on each configuration (52 of 260 windows on
   `odtu_slice`, 59 of 294 on the derivative); no other draw of these layouts was run.
 * The bench runs take 109 s (`odtu_slice`) against the sign-off command's 40 s, which keeps
-  gate simulation and the mutant check long; CI takes 3,231 to 3,374 s, over the 20-minute
+  gate simulation and the mutant check long; CI takes 3,231 to 3,568 s (ci-08 with the saturation check), over the 20-minute
   aim.
 
 Flat timing across a hierarchy does not apply: the slice is one level.
