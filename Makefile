@@ -115,24 +115,59 @@ OWN_CHECKS_odtu_slice := check-layout check-layout-bad $(OWN_CHECKS)
 OWN_CHECKS_odtu_slice_n40 := check-layout check-layout-bad $(OWN_CHECKS) n40-check-spares n40-check-spares-bad \
   n40-equivalence-final n40-equivalence-bad
 
-# The own checks run beside the sign-off command, which is given most of the cores, and their
-# log is printed when both have ended.
+# The own checks run beside the sign-off command, which is given most of the cores, one after
+# the other, each in a make of its own with its output in a log of its own. A bad case passes when
+# its check fails on the bad input, and its log marks the findings on that input as such. The
+# sign-off command's output goes to the terminal as it runs and into signoff.log. When both have
+# ended, the configuration's summary gives the sign-off verdict with the sign-off checks that
+# failed, and one line for each own check, under each that failed its MISS and FAIL lines. make
+# signoff ends by printing the summaries of both configurations again.
 SIGNOFF_JOBS := 12
 SIGNOFF_DIR := $(OUT_DIR)/signoff
+OWN_CHECK_DIR := $(SIGNOFF_DIR)/own_checks
+SIGNOFF_SUMMARIES := build/signoff/summary.txt $(N40_DIR)/signoff/summary.txt
+
+# $(call run_own_checks,CHECKS,LOG_DIR,MAKE_ARGS) runs each check in a make of its own, its output
+# in LOG_DIR/CHECK.log, and prints PASS or FAIL for each, under each that failed the lines of its
+# log that start with MISS or FAIL (the last lines of the log if it has none). It fails when a
+# check failed.
+run_own_checks = status=0; passed=0; failed=0; for check in $(1); do \
+  if $(MAKE) --no-print-directory $$check $(3) > $(2)/$$check.log 2>&1; then \
+    passed=$$((passed + 1)); \
+    case $$check in *-bad) echo "PASS $$check: the check failed on its bad input, as it must";; \
+      *) echo "PASS $$check";; esac; \
+  else \
+    failed=$$((failed + 1)); status=1; echo "FAIL $$check, log $(2)/$$check.log:"; \
+    { grep -E '^ *(MISS|FAIL)' $(2)/$$check.log || tail -n 5 $(2)/$$check.log; } | head -n 20 | sed 's/^ */  /'; \
+  fi; \
+done; echo "own checks: $$passed passed, $$failed failed"; exit $$status
 
 signoff:
 	+@status=0; for config in $(SIGNOFF_CONFIGS); do \
 	  echo "signoff: configuration $$config"; \
 	  $(MAKE) --no-print-directory signoff-config CONFIG=$$config || status=1; \
-	done; exit $$status
+	done; \
+	echo; echo "signoff: summary of both configurations"; \
+	for summary in $(SIGNOFF_SUMMARIES); do \
+	  cat $$summary 2>/dev/null || echo "no $$summary: its configuration did not reach its checks"; \
+	done; \
+	[ $$status -eq 0 ] || echo "signoff: failed, on the FAIL lines above"; exit $$status
 
 signoff-config: gds views handoff-files $(SIGNOFF_INPUTS)
-	+@status=0; mkdir -p $(SIGNOFF_DIR); \
-	$(MAKE) --no-print-directory -k $(OWN_CHECKS_$(CONFIG)) port-report > $(SIGNOFF_DIR)/own_checks.log 2>&1 & checks=$$!; \
+	+@status=0; rm -rf $(OWN_CHECK_DIR) $(addprefix $(SIGNOFF_DIR)/,summary.txt signoff.log signoff.status); \
+	mkdir -p $(OWN_CHECK_DIR); \
+	{ $(call run_own_checks,$(OWN_CHECKS_$(CONFIG)) port-report,$(OWN_CHECK_DIR),); } \
+	  > $(SIGNOFF_DIR)/own_checks.txt 2>&1 & checks=$$!; \
 	trap 'kill $$checks 2>/dev/null; exit 1' INT TERM HUP; \
-	signoff run signoff/$(CONFIG).toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)/full $(SIGNOFF_ARGS) || status=1; \
-	wait $$checks || { status=1; echo "signoff: an own check of $(CONFIG) failed"; }; \
-	cat $(SIGNOFF_DIR)/own_checks.log; exit $$status
+	{ signoff run signoff/$(CONFIG).toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)/full $(SIGNOFF_ARGS); \
+	  echo $$? > $(SIGNOFF_DIR)/signoff.status; } 2>&1 | tee $(SIGNOFF_DIR)/signoff.log; \
+	[ "$$(cat $(SIGNOFF_DIR)/signoff.status)" = 0 ] || status=1; \
+	wait $$checks || status=1; \
+	{ verdict=$$(grep -E '^SIGNOFF ' $(SIGNOFF_DIR)/signoff.log | tail -n 1); \
+	  echo "$(CONFIG): $${verdict:-FAIL: the sign-off command gave no verdict (exit $$(cat $(SIGNOFF_DIR)/signoff.status))}"; \
+	  grep -E '^FAIL ' $(SIGNOFF_DIR)/signoff.log | sed 's/^/$(CONFIG):   /'; \
+	  sed 's/^/$(CONFIG): /' $(SIGNOFF_DIR)/own_checks.txt; } > $(SIGNOFF_DIR)/summary.txt; \
+	echo; cat $(SIGNOFF_DIR)/summary.txt; exit $$status
 
 # The hand-off set of the current release, or of the configuration given on the command line.
 handoff:

@@ -58,13 +58,14 @@ check-handoff-lef-bad: $(HANDOFF_OUT)
 	@if python3 tests/handoff/check_abstract.py --lef $(HANDOFF_CHECK_DIR)/bad.lef --def $(DB_DEF) \
 	    --tech-lef $(TECH_LEF) > $(HANDOFF_CHECK_DIR)/lef_bad.log 2>&1; then \
 	  echo "abstract check passed a bad abstract"; exit 1; fi
-	@grep -E '^(MISS|FAIL)' $(HANDOFF_CHECK_DIR)/lef_bad.log | grep -vE 'asked$$|like the last$$|port scan_'
+	@grep -E '^(MISS|FAIL)' $(HANDOFF_CHECK_DIR)/lef_bad.log | grep -vE 'asked$$|like the last$$|port scan_' | $(bad_findings)
 	@grep -q '^MISS outline: SIZE' $(HANDOFF_CHECK_DIR)/lef_bad.log \
 	  && grep -q '^MISS port scan_en: on no edge in the abstract, on the north edge' $(HANDOFF_CHECK_DIR)/lef_bad.log \
 	  && grep -q '^MISS port tx_valid\[1\]: M4 .* only in the abstract' $(HANDOFF_CHECK_DIR)/lef_bad.log \
 	  && grep -q '^MISS port ring_clk: M4 .* only in the abstract' $(HANDOFF_CHECK_DIR)/lef_bad.log \
 	  && grep -q '^MISS port rx_somf: in the database, not in the abstract' $(HANDOFF_CHECK_DIR)/lef_bad.log \
 	  && grep -q '^MISS reserved track M7 at 98.576 um: obstruction .* over it' $(HANDOFF_CHECK_DIR)/lef_bad.log
+	@$(bad_case_passed)
 
 # LIBERTY
 # Port paths at SS and FF through the Liberty view in a top of its own, against the block's own
@@ -116,7 +117,7 @@ check-handoff-liberty-bad: $(HANDOFF_CHECK_DIR)/block_slow.tsv $(HANDOFF_OUT)
 	@if $(port_comparison) --corner slow $(HANDOFF_CHECK_DIR)/block_slow.tsv $(HANDOFF_CHECK_DIR)/bad/model_slow.tsv \
 	    > $(HANDOFF_CHECK_DIR)/bad/compare.log 2>&1; then \
 	  cat $(HANDOFF_CHECK_DIR)/bad/compare.log; echo "Liberty check passed a view written without parasitics"; exit 1; fi
-	@grep -E '^(MISS|FAIL)' $(HANDOFF_CHECK_DIR)/bad/compare.log
+	@grep -E '^(MISS|FAIL)' $(HANDOFF_CHECK_DIR)/bad/compare.log | $(bad_findings)
 	@grep -q '^MISS slow rx setup: 2[0-9][0-9] of 259' $(HANDOFF_CHECK_DIR)/bad/compare.log \
 	  && grep -q '^MISS slow tx setup: 270 of 270' $(HANDOFF_CHECK_DIR)/bad/compare.log \
 	  && grep -q '^MISS slow clock core_clk latency_rise_max: 1 of 1' $(HANDOFF_CHECK_DIR)/bad/compare.log
@@ -126,10 +127,11 @@ check-handoff-liberty-bad: $(HANDOFF_CHECK_DIR)/block_slow.tsv $(HANDOFF_OUT)
 	@if $(port_comparison) --corner slow $(HANDOFF_CHECK_DIR)/block_slow.tsv $(HANDOFF_CHECK_DIR)/bad/shifted_slow.tsv \
 	    > $(HANDOFF_CHECK_DIR)/bad/shifted.log 2>&1; then \
 	  cat $(HANDOFF_CHECK_DIR)/bad/shifted.log; echo "Liberty check passed an output 2 ps late"; exit 1; fi
-	@grep -E '^(MISS|FAIL)' $(HANDOFF_CHECK_DIR)/bad/shifted.log
+	@grep -E '^(MISS|FAIL)' $(HANDOFF_CHECK_DIR)/bad/shifted.log | $(bad_findings)
 	@grep -q '^MISS slow tx setup: 1 of 270 .* worst tx_valid\[1\]' $(HANDOFF_CHECK_DIR)/bad/shifted.log \
 	  && grep -q '^MISS slow tx hold: 1 of 270 .* worst tx_valid\[1\]' $(HANDOFF_CHECK_DIR)/bad/shifted.log \
 	  && [ $$(grep -c '^MISS' $(HANDOFF_CHECK_DIR)/bad/shifted.log) -eq 2 ]
+	@$(bad_case_passed)
 
 # NETLIST
 # The handed-off netlist against the database that sign-off's layout and equivalence checks read
@@ -149,17 +151,18 @@ check-handoff-netlist: $(HANDOFF_OUT)
 check-handoff-netlist-bad: $(HANDOFF_OUT)
 	@mkdir -p $(HANDOFF_CHECK_DIR)
 	python3 tests/cases/break_netlist.py $(HANDOFF_DIR)/$(DESIGN).v $(HANDOFF_CHECK_DIR)/bad.v > $(HANDOFF_CHECK_DIR)/bad_names.txt
-	@cat $(HANDOFF_CHECK_DIR)/bad_names.txt
+	@$(bad_findings) $(HANDOFF_CHECK_DIR)/bad_names.txt
 	@if $(netlist_comparison) --netlist $(HANDOFF_CHECK_DIR)/bad.v --spef $(HANDOFF_DIR)/$(DESIGN)_slow.spef \
 	    > $(HANDOFF_CHECK_DIR)/netlist_bad.log 2>&1; then \
 	  echo "netlist check passed a bad netlist"; exit 1; fi
-	@grep -E '^(MISS|FAIL)' $(HANDOFF_CHECK_DIR)/netlist_bad.log
+	@grep -E '^(MISS|FAIL)' $(HANDOFF_CHECK_DIR)/netlist_bad.log | $(bad_findings)
 	@buffer=$$(sed -n 's/^resized //p' $(HANDOFF_CHECK_DIR)/bad_names.txt); \
 	set -- $$(sed -n 's/^swapped the inputs of \(\S*\) (\(\S*\)) and \(\S*\) (\(\S*\))$$/\1 \2 \3 \4/p' $(HANDOFF_CHECK_DIR)/bad_names.txt); \
 	grep -qE "^MISS instance $$buffer: BUFx3_ASAP7_75t_[A-Z]+ in the netlist, BUFx2_ASAP7_75t_[A-Z]+" $(HANDOFF_CHECK_DIR)/netlist_bad.log \
 	  && grep -qF "MISS net $$2 " $(HANDOFF_CHECK_DIR)/netlist_bad.log \
 	  && grep -qF "MISS net $$4 " $(HANDOFF_CHECK_DIR)/netlist_bad.log \
 	  && grep -qE "^MISS parasitics of ($$2|$$4): " $(HANDOFF_CHECK_DIR)/netlist_bad.log
+	@$(bad_case_passed)
 
 check-handoff: check-handoff-lef check-handoff-liberty check-handoff-netlist
 check-handoff-bad: check-handoff-lef-bad check-handoff-liberty-bad check-handoff-netlist-bad

@@ -91,7 +91,7 @@ integration-trial-bad:
 	    --moved-ends $(TRIAL_DIR)/cross/moved_ends.txt --markers $(TRIAL_DIR)/cross/markers.lyrdb \
 	    --baseline $(TRIAL_DIR)/block/markers.lyrdb --block-gds $(TRIAL_BLOCK_GDS) > $(TRIAL_DIR)/cross/off_track.log 2>&1; then \
 	  echo "trial judge passed a wire off its track"; exit 1; fi
-	@grep -E '^(on track|  MISS|FAIL)' $(TRIAL_DIR)/cross/off_track.log
+	@grep -E '^(on track|  MISS|FAIL)' $(TRIAL_DIR)/cross/off_track.log | $(bad_findings)
 	@grep -q 'MISS m6_cross_0: off its track' $(TRIAL_DIR)/cross/off_track.log
 	python3 tests/cases/trial_turn_without_via.py $(TRIAL_DIR)/turns/routed.def $(TRIAL_DIR)/turns/without_via.def
 	@if python3 flow/trial/judge.py --wires $(TRIAL_DIR)/turns/wires.txt --routed-def $(TRIAL_DIR)/turns/without_via.def \
@@ -99,8 +99,9 @@ integration-trial-bad:
 	    --moved-ends $(TRIAL_DIR)/turns/moved_ends.txt --markers $(TRIAL_DIR)/turns/markers.lyrdb \
 	    --baseline $(TRIAL_DIR)/block/markers.lyrdb --block-gds $(TRIAL_BLOCK_GDS) > $(TRIAL_DIR)/turns/without_via.log 2>&1; then \
 	  echo "trial judge passed a turn without its via"; exit 1; fi
-	@grep -E '^(on track|turns|  MISS|FAIL)' $(TRIAL_DIR)/turns/without_via.log
+	@grep -E '^(on track|turns|  MISS|FAIL)' $(TRIAL_DIR)/turns/without_via.log | $(bad_findings)
 	@grep -q 'MISS m67_turns_.*: no via at 1 of its 1 crossings' $(TRIAL_DIR)/turns/without_via.log
+	@$(bad_case_passed)
 
 # Every top runs to the end, so the record holds the counts and the time of each.
 integration-trial:

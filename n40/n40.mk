@@ -67,14 +67,15 @@ n40-check-channels-bad: $(SYNTH_OUT) $(N40_SYNTH_OUT)
 	@mkdir -p $(N40_CHECK_DIR)
 	@if $(N40_CHANNEL_CHECK) --rtl rtl/$(DESIGN).sv --netlist $(SYNTH_OUT) > $(N40_CHECK_DIR)/channels_bad.log 2>&1; then \
 	  echo "the channel check passed the RTL and netlist of odtu_slice"; exit 1; fi
-	@grep -E '^(MISS|channels:)' $(N40_CHECK_DIR)/channels_bad.log
+	@grep -E '^(MISS|channels:)' $(N40_CHECK_DIR)/channels_bad.log | $(bad_findings)
 	@grep -q '^MISS rtl: N_CHAN default 32, setting $(N40_CHANNELS)$$' $(N40_CHECK_DIR)/channels_bad.log \
 	  && grep -q '^MISS netlist: u_regs.cfg_chan_enable: channels 32 to $(shell expr $(N40_CHANNELS) - 1) absent' \
 	    $(N40_CHECK_DIR)/channels_bad.log
 	@if python3 n40/check_channels.py --channels 32 --netlist $(N40_SYNTH_OUT) > $(N40_CHECK_DIR)/channels_above.log 2>&1; then \
 	  echo "the channel check passed the derivative's netlist against 32 channels"; exit 1; fi
-	@grep -E '^(MISS netlist: u_regs|channels:)' $(N40_CHECK_DIR)/channels_above.log
+	@grep -E '^(MISS netlist: u_regs|channels:)' $(N40_CHECK_DIR)/channels_above.log | $(bad_findings)
 	@grep -q '^MISS netlist: u_regs.cfg_chan_enable: channels 32 to [0-9]* above the setting 32$$' $(N40_CHECK_DIR)/channels_above.log
+	@$(bad_case_passed)
 
 .PHONY: n40-source n40-synth n40-check-channels n40-check-channels-bad
 
@@ -195,11 +196,12 @@ n40-check-spares-bad: $(N40_ECO_OUT)
 	  > $(N40_SPARE_DIR)/write_bad.log 2>&1 || { tail -5 $(N40_SPARE_DIR)/write_bad.log; exit 1; }
 	@if $(call spare_check,$(N40_SPARE_DIR)/bad.odb) > $(N40_SPARE_DIR)/bad.log 2>&1; then \
 	  echo "spare check passed a database with spare cells freed"; exit 1; fi
-	@grep -E '^(MISS|spare cells:)' $(N40_SPARE_DIR)/bad.log
+	@grep -E '^(MISS|spare cells:)' $(N40_SPARE_DIR)/bad.log | $(bad_findings)
 	@grep -q '^MISS: spare cell spare_0_0_nand_0 is not dont_touch' $(N40_SPARE_DIR)/bad.log \
 	  && grep -q '^MISS: spare cell spare_0_0_xor_0 is PLACED, not FIRM' $(N40_SPARE_DIR)/bad.log \
 	  && grep -q '^MISS: spare cell spare_0_0_xor_0 moved from' $(N40_SPARE_DIR)/bad.log \
 	  && grep -q '^MISS: spare flop spare_0_1_flop is dont_touch' $(N40_SPARE_DIR)/bad.log
+	@$(bad_case_passed)
 
 # READ SCHEDULER AFTER THE CLOCK TREE
 # Setup at SS into the read scheduler's registers on the clock stage's database, with the tree
@@ -240,8 +242,9 @@ n40-equivalence-bad: $(N40_ECO_DIR)/$(DESIGN).def
 	@if $(call n40_equivalence,$(N40_FLOW_DIR)/equivalence_bad,$(N40_EQ_BAD_NETLIST)) \
 	    > $(N40_FLOW_DIR)/equivalence_bad.log 2>&1; then \
 	  echo "equivalence passed a netlist with a spare inverter on tx_valid[1]"; exit 1; fi
-	@$(call equivalence_verdict,$(N40_FLOW_DIR)/equivalence_bad)
+	@$(call equivalence_verdict,$(N40_FLOW_DIR)/equivalence_bad) | $(bad_findings)
 	@$(call equivalence_differs,$(N40_FLOW_DIR)/equivalence_bad)
+	@$(bad_case_passed)
 
 .PHONY: n40-equivalence n40-equivalence-final n40-equivalence-bad
 
@@ -251,9 +254,6 @@ n40-gds n40-views n40-handoff n40-picture: $(N40_ECO_OUT)
 	+$(MAKE) --no-print-directory $(patsubst n40-%,%,$@) CONFIG=$(N40)
 
 n40-checks: $(N40_ECO_OUT)
-	+@mkdir -p $(N40_DIR)/checks; status=0; for check in $(OWN_CHECKS_$(N40)); do \
-	  $(MAKE) --no-print-directory $$check CONFIG=$(N40) > $(N40_DIR)/checks/$$check.log 2>&1 \
-	    && echo "PASS $$check" || { echo "FAIL $$check, see $(N40_DIR)/checks/$$check.log"; status=1; }; \
-	done; exit $$status
+	+@mkdir -p $(N40_DIR)/checks; $(call run_own_checks,$(OWN_CHECKS_$(N40)),$(N40_DIR)/checks,CONFIG=$(N40))
 
 .PHONY: n40-floorplan n40-place n40-timing n40-cts n40-route n40-eco n40-gds n40-views n40-handoff n40-picture n40-checks

@@ -1,4 +1,9 @@
 # PROJECT CHECKS
+# A bad case prints its check's findings on the bad input through bad_findings, which marks each
+# line as one, and, when they are the ones it must give, ends on the line of bad_case_passed.
+bad_findings = sed 's/^/  bad input: /'
+bad_case_passed = echo "PASS $@: the check failed on its bad input, as it must"
+
 CHECKS_DIR := $(OUT_DIR)/checks
 
 # SCAN FLUSH
@@ -20,15 +25,16 @@ scan-flush-bad:
 	sed -f tests/cases/scan_broken_link.sed $(SCAN_NETLIST) > $(SCAN_BAD_DIR)/broken_link.v
 	@if $(SCAN_FLUSH) --netlist $(SCAN_BAD_DIR)/broken_link.v --work $(SCAN_BAD_DIR)/link > $(SCAN_BAD_DIR)/link.log 2>&1; then \
 	  cat $(SCAN_BAD_DIR)/link.log; echo "scan flush passed a netlist with a broken link"; exit 1; fi
-	@grep -E '^(chain clock|FAIL)|tx_valid\[1\]' $(SCAN_BAD_DIR)/link.log
+	@grep -E '^(chain clock|FAIL)|tx_valid\[1\]' $(SCAN_BAD_DIR)/link.log | $(bad_findings)
 	@grep -q '^FAIL: 1 of' $(SCAN_BAD_DIR)/link.log && \
-	  awk '$$1 ~ /^[0-9]+$$/ && NF >= 6 && $$6 > 0 { print; failing++ } END { exit failing != 1 }' $(SCAN_BAD_DIR)/link.log
+	  awk '$$1 ~ /^[0-9]+$$/ && NF >= 6 && $$6 > 0 { print "  bad input: " $$0; failing++ } END { exit failing != 1 }' $(SCAN_BAD_DIR)/link.log
 	sed -f tests/cases/scan_swapped_order.sed $(SCAN_CHAINS) > $(SCAN_BAD_DIR)/swapped_chains.txt
 	@if $(SCAN_FLUSH) --netlist $(SCAN_NETLIST) --chains $(SCAN_BAD_DIR)/swapped_chains.txt --work $(SCAN_BAD_DIR)/order \
 	    > $(SCAN_BAD_DIR)/order.log 2>&1; then \
 	  cat $(SCAN_BAD_DIR)/order.log; echo "scan flush passed a chain list with two flops swapped"; exit 1; fi
-	@grep -E '^FAIL|^chain 3:' $(SCAN_BAD_DIR)/order.log
+	@grep -E '^FAIL|^chain 3:' $(SCAN_BAD_DIR)/order.log | $(bad_findings)
 	@grep -q '^FAIL: 1 of' $(SCAN_BAD_DIR)/order.log && grep -q '^chain 3: no buffered path from scan_in\[3\]' $(SCAN_BAD_DIR)/order.log
+	@$(bad_case_passed)
 
 # RESET FROM AN UNKNOWN STATE
 # The RTL from power-up with every register unknown: no output may be unknown once reset has
@@ -55,8 +61,9 @@ xprop-bad: $(SOURCE_DIR)/design.json
 	@$(call xprop_file_list,$(XPROP_DIR)/bad/) > $(XPROP_DIR)/bad/files.f
 	@if $(call run_four_state,$(XPROP_DIR)/bad/files.f,xprop_tb,1) > $(XPROP_DIR)/bad/xprop.log 2>&1; then \
 	  echo "four-state run passed RTL with a reset missing"; exit 1; fi
-	@grep -E 'unknown|XPROP' $(XPROP_DIR)/bad/xprop.log | head -8
+	@grep -E 'unknown|XPROP' $(XPROP_DIR)/bad/xprop.log | head -8 | $(bad_findings)
 	@grep -q 'unknown ring output.*reading register 2' $(XPROP_DIR)/bad/xprop.log && grep -q 'XPROP FAIL' $(XPROP_DIR)/bad/xprop.log
+	@$(bad_case_passed)
 
 # RESET AND HANDSHAKE PROBES
 # The bench with probes bound into the four reset synchronizers and the handshake, on the reset
@@ -89,8 +96,9 @@ reset-probes-bad: $(SOURCE_DIR)/design.json
 	@$(call probe_file_list,$(PROBE_DIR)/bad/,reset_race$(comma)reset_phase,+define+RESET_FLOP_INPUT=!stage2_n) > $(PROBE_DIR)/bad/files.f
 	@if $(call run_four_state,$(PROBE_DIR)/bad/files.f,odtu_slice_tb,1) > $(PROBE_DIR)/bad/probes.log 2>&1; then \
 	  echo "probe run passed a reset synchronizer whose pin reaches the reset flop's input"; exit 1; fi
-	@grep -E '^MISMATCH reset_sync' $(PROBE_DIR)/bad/probes.log | head -3
+	@grep -E '^MISMATCH reset_sync' $(PROBE_DIR)/bad/probes.log | head -3 | $(bad_findings)
 	@grep -q '^MISMATCH reset_sync' $(PROBE_DIR)/bad/probes.log && grep -q '^BENCH FAIL' $(PROBE_DIR)/bad/probes.log
+	@$(bad_case_passed)
 
 comma := ,
 
@@ -118,10 +126,11 @@ event-saturation-bad: $(SOURCE_DIR)/design.json
 	@$(call bench_file_list,$(SATURATION_DIR)/bad/,event_saturation) > $(SATURATION_DIR)/bad/files.f
 	@if $(call run_four_state,$(SATURATION_DIR)/bad/files.f,odtu_slice_tb,1) > $(SATURATION_DIR)/bad/saturation.log 2>&1; then \
 	  echo "event saturation run passed an underflow count that stops at 253"; exit 1; fi
-	@grep -E '^(MISMATCH|BENCH)' $(SATURATION_DIR)/bad/saturation.log | head -4
+	@grep -E '^(MISMATCH|BENCH)' $(SATURATION_DIR)/bad/saturation.log | head -4 | $(bad_findings)
 	@grep -q '^MISMATCH event_saturation cycle [0-9]* ([0-9]*): channel 31 events 0000fd00, expected gmp 0 msi 0 under 254 over 0$$' \
 	    $(SATURATION_DIR)/bad/saturation.log \
 	  && grep -q '^BENCH FAIL' $(SATURATION_DIR)/bad/saturation.log
+	@$(bad_case_passed)
 
 # RE-ENABLE BEFORE A MULTIFRAME START
 # The bench's test reenable_gap: a channel disabled and enabled again while the stream pauses
