@@ -6,6 +6,17 @@ notes give what the chip needs to place, connect, time, power and test it. Figur
 run that made them. Figures that touch the register-file macros rest on their typical-only
 view and are estimates.
 
+Release 2.2
+-----------
+
+Release 2.2 builds both configurations to release 2.0's databases and hand-off sets, as
+release 2.1 does; only the report of ``make signoff`` changed. Each configuration's run
+ends on a summary in ``signoff/summary.txt`` of its build folder, with one line for each of
+the project's own checks and the log of each in ``signoff/own_checks/``. ``make signoff``
+ends with exit 2 because the floorplan check of ``odtu_slice`` fails at 51.1% fill, a listed
+miss (README, "Closed and open"); a chip build that takes the hand-off folders reads that
+line and the sign-off verdicts above it.
+
 Release 2.1
 -----------
 

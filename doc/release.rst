@@ -1,6 +1,33 @@
 Releases of odtu_slice
 ======================
 
+Release 2.2
+-----------
+
+Release 2.2 is release 2.1's design with the report of ``make signoff`` made plain. Its
+``rtl/``, constraints, stage scripts, bench and test inputs are those of release 2.1, so both
+configurations build to release 2.0's databases, and the hand-off folders are the same. What
+changed are the make rules that run the project's own checks and report them.
+
+What changed
+~~~~~~~~~~~~
+
+* ``make signoff`` runs each own check of a configuration in a make of its own, one after
+  the other beside the sign-off command, with its output in
+  ``signoff/own_checks/CHECK.log`` of the configuration's build folder, and prints one PASS
+  or FAIL line for each. The sign-off command's output goes to the terminal as before and to
+  ``signoff/signoff.log``.
+* A bad case prints the findings of its check on the bad input with each line marked
+  ``bad input:``, and ends on ``PASS`` when its check failed there with the findings it must
+  give.
+* Each configuration ends on a summary, ``signoff/summary.txt``: the sign-off verdict and
+  any sign-off check that failed, then each own check's line, with the MISS and FAIL lines of
+  each that failed. ``make signoff`` prints both summaries again at the end and fails when
+  either holds a FAIL. ``make n40-checks`` reports its checks the same way.
+* ``make signoff`` ends with exit 2, since the floorplan check of ``odtu_slice`` fails at
+  51.1% fill against 50% within one point, a listed miss; the summary gives it with that
+  figure. No limit and no check changed.
+
 Release 2.1
 -----------
 

@@ -15,6 +15,17 @@ The picture is the final database of release 2.0 with only the clock trunk and H
 (`make picture`); the fully routed picture is `doc/odtu_slice_layout.png`, and the
 derivative's is `doc/odtu_slice_n40_clock.png`.
 
+**Release 2.2** is release 2.1's design, databases and hand-off with the report of `make
+signoff` made plain. Each own check runs in a make of its own with its log in
+`build/signoff/own_checks/` (`build/odtu_slice_n40/signoff/own_checks/` for the
+derivative) and is given one PASS or FAIL line; the findings that a bad case prints from its
+check on the bad input are marked `bad input:`, and the bad case passes when its check fails
+there. Each configuration ends on a summary: the sign-off verdict with any sign-off check
+that failed, and the line of each own check, under each that failed its MISS and FAIL lines
+with their figures; `make signoff` repeats both summaries last. It still ends with exit 2,
+since the floorplan check of `odtu_slice` fails: synthesized cells and macros fill 51.1% of
+the core fixed at RTL freeze, where the check holds 50% within one point (listed below).
+
 **Release 2.1** (commit 9fd9d3e, SIGNOFF PASS on both configurations in the release run
 release-2.1) is release 2.0's design and databases with the derivative's locked die-area
 goal (at most 27,323.7 um²), which its sign-off now judges, and the interface's rule for the
@@ -99,7 +110,10 @@ Closed:
 Open:
 
 * The floorplan check fails on `odtu_slice`: the repairs fill 51.1% of the fixed outline,
-  where the check holds 50% within one point (doc/plan.rst, RTL freeze). Listed miss.
+  where the check holds 50% within one point (doc/plan.rst, RTL freeze). Listed miss. It
+  is the reason that `make signoff` ends with exit 2; its summary gives it as
+  `FAIL check-layout` with the line `MISS: synthesized cells and macros fill 51.1% of the
+  core, not 50%`.
 * The sign-off command's mutant check counts one survivor on both configurations: bit 1 of
   the count inverted in the saturation compare of the underflow counter of channel 31
   (`odtu_regs.sv`, `base != '1` of `g_chan[31].g_count[1]`), which then stops at 253. It
@@ -171,11 +185,11 @@ its own folder.
 | `make n40-source`, `n40-synth`, `n40-synth-units` | the derivative's copy with the channel count of `n40/settings.mk`, its synthesis, which stops when the channel check fails, and its cells by unit (n40/n40.mk) |
 | `make n40-floorplan`, `n40-place`, `n40-timing`, `n40-cts`, `n40-route`, `n40-eco` | the derivative's layout by the stage scripts of `odtu_slice` under `build/odtu_slice_n40/flow`, with its own outline and spare pitch, each stage rebuilt only when its inputs' content changes |
 | `make n40-gds`, `n40-views`, `n40-handoff`, `n40-picture` | the GDS, views, hand-off folder and picture of the derivative, the same as those targets with `CONFIG=odtu_slice_n40` |
-| `make n40-checks` | the project's own checks and bad cases on the derivative's database, one after the other, each listed as passed or failed |
+| `make n40-checks` | the project's own checks and bad cases on the derivative's database, one after the other, each listed as passed or failed, with the MISS and FAIL lines of each that failed and its log in `build/odtu_slice_n40/checks/` |
 | `make n40-check-spares`, `n40-check-spares-bad` | the spare cells on each stage's database from placement on, and the bad case with spares freed and marked |
 | `make n40-equivalence`, `n40-equivalence-final`, `n40-equivalence-bad` | the equivalence of the derivative's placed and final netlists with its copy of the RTL, spare cells in, and the bad case with a spare joined to an output |
 | `make n40-sched-paths` | the read scheduler's worst setup paths at SS after the clock tree, in the derivative and in `odtu_slice` |
 | `make n40-check-channels`, `n40-check-channels-bad` | the channel check of the derivative's copy and netlist against its setting, and its bad cases on the RTL and netlist of `odtu_slice` and on the derivative's netlist against 32 |
 | `make event-saturation`, `event-saturation-bad` | the bench's test `event_saturation` in the four-state simulator (channels 31 and 0 underflow in 260 multiframes, their counts held at 255 and cleared by a write), and its bad case with the underflow count of channel 31 stopping at 253 |
 | `make reenable-gap` | the bench's test `reenable_gap` (a channel disabled and enabled again in a pause after its JC and in one after round 951); it fails on the present RTL, a listed miss |
-| `make signoff` | for `odtu_slice` and then the derivative: the GDS, views and hand-off folder, the project's own checks with their bad cases and the port report, beside the whole sign-off run; `SIGNOFF_ARGS=--release` applies the release bars |
+| `make signoff` | for `odtu_slice` and then the derivative: the GDS, views and hand-off folder, the project's own checks with their bad cases and the port report one after the other, each with its log in `signoff/own_checks/` of the configuration's build folder, beside the whole sign-off run; then a summary of each configuration (`signoff/summary.txt`): the sign-off verdict and the sign-off checks that failed, PASS or FAIL for each own check and the MISS and FAIL lines of each that failed; both summaries are printed again at the end, and make fails when either has a FAIL; `SIGNOFF_ARGS=--release` applies the release bars |
