@@ -9,7 +9,8 @@ view and are estimates.
 Release 2.2
 -----------
 
-Release 2.2 builds both configurations to release 2.0's databases and hand-off sets, as
+Release 2.2 (commit d523e2f, SIGNOFF PASS on both configurations in the release run
+release-2.2) builds both configurations to release 2.0's databases and hand-off sets, as
 release 2.1 does; only the report of ``make signoff`` changed. Each configuration's run
 ends on a summary in ``signoff/summary.txt`` of its build folder, with one line for each of
 the project's own checks and the log of each in ``signoff/own_checks/``. ``make signoff``

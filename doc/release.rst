@@ -4,7 +4,8 @@ Releases of odtu_slice
 Release 2.2
 -----------
 
-Release 2.2 is release 2.1's design with the report of ``make signoff`` made plain. Its
+Release 2.2 is release 2.1's design with the report of ``make signoff`` made plain. It is
+cut from commit d523e2f. Its
 ``rtl/``, constraints, stage scripts, bench and test inputs are those of release 2.1, so both
 configurations build to release 2.0's databases, and the hand-off folders are the same. What
 changed are the make rules that run the project's own checks and report them.
@@ -27,6 +28,23 @@ What changed
 * ``make signoff`` ends with exit 2, since the floorplan check of ``odtu_slice`` fails at
   51.1% fill against 50% within one point, a listed miss; the summary gives it with that
   figure. No limit and no check changed.
+
+Verdict
+~~~~~~~
+
+The release run release-2.2 is one ``make signoff SIGNOFF_ARGS=--release`` call in a fresh
+clone of commit d523e2f with an empty build folder. It built both configurations to release
+2.0's databases (the same placed and final DEF checksums) and gave:
+
+* ``odtu_slice``: SIGNOFF PASS, 29 checks passed, none failed (frozen, antenna, rebuilt,
+  levels and faults not applicable); own checks 18 passed, 1 failed: ``check-layout``,
+  ``MISS: synthesized cells and macros fill 51.1% of the core, not 50%``;
+* ``odtu_slice_n40``: SIGNOFF PASS, 29 checks passed, none failed (the same five not
+  applicable), goals 2 of 2 with the die area 27,323.62 um² against at most 27,323.7; own
+  checks 23 passed, none failed.
+
+Release 2.2 is signed off on both configurations, with release 2.0's figures. ``make signoff``
+ended with exit 2 on the floorplan check of ``odtu_slice``, as listed.
 
 Release 2.1
 -----------

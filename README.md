@@ -15,16 +15,21 @@ The picture is the final database of release 2.0 with only the clock trunk and H
 (`make picture`); the fully routed picture is `doc/odtu_slice_layout.png`, and the
 derivative's is `doc/odtu_slice_n40_clock.png`.
 
-**Release 2.2** is release 2.1's design, databases and hand-off with the report of `make
+**Release 2.2** (commit d523e2f, SIGNOFF PASS on both configurations in the release run
+release-2.2) is release 2.1's design, databases and hand-off with the report of `make
 signoff` made plain. Each own check runs in a make of its own with its log in
 `build/signoff/own_checks/` (`build/odtu_slice_n40/signoff/own_checks/` for the
 derivative) and is given one PASS or FAIL line; the findings that a bad case prints from its
 check on the bad input are marked `bad input:`, and the bad case passes when its check fails
 there. Each configuration ends on a summary: the sign-off verdict with any sign-off check
 that failed, and the line of each own check, under each that failed its MISS and FAIL lines
-with their figures; `make signoff` repeats both summaries last. It still ends with exit 2,
+with their figures; `make signoff` repeats both summaries last. It ends with exit 2,
 since the floorplan check of `odtu_slice` fails: synthesized cells and macros fill 51.1% of
 the core fixed at RTL freeze, where the check holds 50% within one point (listed below).
+One `make signoff SIGNOFF_ARGS=--release` from a clean checkout of d523e2f built both
+configurations to release 2.0's databases, gave SIGNOFF PASS under the release bars on each,
+passed 18 of the 19 own checks of `odtu_slice` and all 23 of the derivative, and ended with
+exit 2 on that one (runs/release-2.2.rst).
 
 **Release 2.1** (commit 9fd9d3e, SIGNOFF PASS on both configurations in the release run
 release-2.1) is release 2.0's design and databases with the derivative's locked die-area
@@ -66,11 +71,11 @@ runs at c52d3a6. *Releases of odtu_slice* (doc/release.rst) gives each earlier r
 
 ## Targets and results
 
-Figures come from the release run release-2.1 (clean checkout of 9fd9d3e), which gave the
+Figures come from the release run release-2.2 (clean checkout of d523e2f), which gave the
 layouts and figures of release 2.0's release run again. Figures that touch the register-file macros rest on
 their typical-only view and are estimates.
 
-| Target | Specification | Release 2.1: `odtu_slice` | Release 2.1: `odtu_slice_n40` |
+| Target | Specification | Release 2.2: `odtu_slice` | Release 2.2: `odtu_slice_n40` |
 |---|---|---|---|
 | Core clock at SS with 5% OCV, both modes | 941 ps | setup +40.1 ps, hold +6.9 ps | setup +43.6 ps, hold +9.7 ps |
 | Core clock insertion delay and skew (own check) | at most 350 ps and 80 ps | 308.2 and 50.9 ps at SS, 233.9 and 37.4 at TT, 191.9 and 30.1 at FF | 315.8 and 52.2 ps at SS, 242.2 and 39.0 at TT, 201.0 and 34.6 at FF |
@@ -96,8 +101,8 @@ Closed:
   `msi_pairs`, `empty_slots`, and for the register answer the reset probes' answer check on
   `answer_reset`; T by the `period` checks of the `align`, `core_reset` and `reset_race` runs.
 * SIGNOFF PASS under the release bars on the final layout of each configuration, in both
-  modes at every corner (release-2.1, as release-2.0 before it), the derivative's die area
-  judged against its locked goal (limits-n40-01, release-2.1), and CI on release 2.0's
+  modes at every corner (release-2.2, as release-2.1 and release-2.0 before it), the derivative's die area
+  judged against its locked goal (limits-n40-01, release-2.1, release-2.2), and CI on release 2.0's
   commit (ci-07).
 * The project's own checks on each configuration's database: the three manufacturability
   rules, clock insertion and skew at every corner, scan flush through every chain, the
@@ -122,7 +127,8 @@ Open:
   runs together) kills it, but is too long for the sign-off bench and runs as an own check
   instead, `make event-saturation` with its bad case `event-saturation-bad` (the mutant
   written as RTL, failing at the 254th underflow). The check joined `make signoff` and CI
-  after release 2.1, so the release run release-2.1 did not run it.
+  after release 2.1; the release run release-2.2 ran it on both configurations, where it
+  passed with its bad case.
 * A channel disabled and enabled again between the latch of its Cm and sync at the end of
   round 951 and the next multiframe start starts at once with the old Cm, where the
   interface has its GMP sink unsynchronized. `make reenable-gap` (test `reenable_gap`)
