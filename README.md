@@ -103,7 +103,7 @@ Closed:
 * SIGNOFF PASS under the release bars on the final layout of each configuration, in both
   modes at every corner (release-2.2, as release-2.1 and release-2.0 before it), the derivative's die area
   judged against its locked goal (limits-n40-01, release-2.1, release-2.2), and CI on release 2.0's
-  commit (ci-07).
+  commit (ci-07) and on release 2.2's make rules (ci-09).
 * The project's own checks on each configuration's database: the three manufacturability
   rules, clock insertion and skew at every corner, scan flush through every chain, the
   four-state reset check, the reset probes, the hand-off checks, the integration trial
@@ -142,8 +142,8 @@ Open:
 * The sign-off DRC ran on its default draw on each configuration (52 of 260 windows on
   `odtu_slice`, 59 of 294 on the derivative); no other draw of these layouts was run.
 * The bench runs take 109 s (`odtu_slice`) against the sign-off command's 40 s, which keeps
-  gate simulation and the mutant check long; CI takes 3,231 to 3,568 s (ci-08 with the saturation check), over the 20-minute
-  aim.
+  gate simulation and the mutant check long; CI takes 1,784 s on the present machine (ci-09) and took 3,231 to 3,568 s on an earlier
+  one (ci-07, ci-08), over the 20-minute aim.
 
 Flat timing across a hierarchy does not apply: the slice is one level.
 
