@@ -33,7 +33,10 @@ read_sdc -read_dir /opt/signoff $env(SYNTH_SDC)
 set_dont_touch [get_cells -hierarchical -filter "ref_name =~ ICG*"]
 
 # SYNTHESIS
-synthesize -stages $env(SYNTH_DIR)/stages
+# Area is the goal beside the clock: the floorplan check holds the synthesized cells and macros
+# to 50% of the core fixed at RTL freeze, within one point. gatesyn also builds for balance and
+# keeps that netlist where it is smaller or faster.
+synthesize -goal area -stages $env(SYNTH_DIR)/stages
 
 # REPORTS
 report_results > $env(SYNTH_DIR)/synth_results.txt
