@@ -6,11 +6,19 @@ notes give what the chip needs to place, connect, time, power and test it. Figur
 run that made them. Figures that touch the register-file macros rest on their typical-only
 view and are estimates.
 
+Release 2.3
+-----------
+
+Release 2.3 lays out both configurations anew from netlists synthesized for area beside
+the clock; its databases, placed DEF and hand-off sets are new, and its ports, pins, outline,
+macro places and register map are release 2.2's. The release run release-2.3 gives its
+verdict (runs/release-2.3.rst).
+
 Release 2.2
 -----------
 
 Release 2.2 (commit d523e2f, SIGNOFF PASS on both configurations in the release run
-release-2.2) builds both configurations to release 2.0's databases and hand-off sets, as
+release-2.2, and the floorplan check of ``odtu_slice`` failed) builds both configurations to release 2.0's databases and hand-off sets, as
 release 2.1 does; only the report of ``make signoff`` changed. Each configuration's run
 ends on a summary in ``signoff/summary.txt`` of its build folder, with one line for each of
 the project's own checks and the log of each in ``signoff/own_checks/``. ``make signoff``
@@ -52,8 +60,9 @@ Software sees these changes:
 * A not-ready response carries zero data bytes, and a read answered across a core reset comes
   back as not ready or with the register's value.
 
-Release 2.0 is cut from commit 7ed6778 and signed off on both configurations by the release
-run release-2.0 (SIGNOFF PASS under the release bars); its figures are those of the README's
+Release 2.0 is cut from commit 7ed6778. The release run release-2.0 gave SIGNOFF PASS under
+the release bars on both configurations, and the floorplan check of ``odtu_slice`` failed at
+51.1% fill, so ``odtu_slice`` of release 2.0 is not signed off in the requirements' sense; its figures are those of the README's
 table of targets. The hand-off folders that ``make signoff`` writes there are the ones to
 take.
 

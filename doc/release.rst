@@ -1,6 +1,35 @@
 Releases of odtu_slice
 ======================
 
+Release 2.3
+-----------
+
+Release 2.3 synthesizes for area beside the clock, so that the synthesized cells and macros
+of ``odtu_slice`` fill the core fixed at RTL freeze within the floorplan check's bound, and
+lays out both configurations anew. It is cut from the commit that gives this section. Its
+``rtl/``, constraints, stage scripts, bench and test inputs are those of release 2.2; the one
+change is in the synthesis script.
+
+What changed
+~~~~~~~~~~~~
+
+* ``tools/synth.tcl`` builds with ``synthesize -goal area``: gatesyn weighs area more
+  against a clock that is missed, also builds for balance, and keeps the smaller or faster
+  netlist. The register policy, the barred cells and the constraints are unchanged.
+* ``odtu_slice`` synthesizes to 61,107 cells in 9,124.1 um² (62,063 in 9,182.7 um² before),
+  with 2,715.3 um² of macros 50.8% of the 193.86 x 120.15 um core; the floorplan check holds
+  50% within one point and failed at 51.1% before. The derivative synthesizes to 70,504
+  cells in 10,487.6 um², 50.0% of its core (50.2% before). Die, core, macro places, pins
+  and every limit are as before.
+* Both configurations are laid out anew from these netlists, so their databases, placed
+  DEF checksum (``check-placed``) and hand-off sets are new.
+* ``signoff/pending`` is empty: the floorplan check's row goes with the miss.
+
+Verdict
+~~~~~~~
+
+The release run release-2.3 gives the verdict (runs/release-2.3.rst).
+
 Release 2.2
 -----------
 
@@ -43,8 +72,9 @@ clone of commit d523e2f with an empty build folder. It built both configurations
   applicable), goals 2 of 2 with the die area 27,323.62 um² against at most 27,323.7; own
   checks 23 passed, none failed.
 
-Release 2.2 is signed off on both configurations, with release 2.0's figures. ``make signoff``
-ended with exit 2 on the floorplan check of ``odtu_slice``, as listed.
+The sign-off command gave SIGNOFF PASS on both configurations, but one of the project's own
+checks failed on ``odtu_slice``, so release 2.2 of ``odtu_slice`` is not signed off in the
+requirements' sense; the derivative is. ``make signoff`` ended with exit 2 on that check.
 
 Release 2.1
 -----------
@@ -81,8 +111,9 @@ clone of commit 9fd9d3e with an empty build folder. It built both configurations
 * ``odtu_slice_n40``: SIGNOFF PASS, 29 checks passed, none failed, its goals check judging
   the die area, 27,323.62 um² against at most 27,323.7 (the same five not applicable).
 
-Release 2.1 is signed off on both configurations, with release 2.0's figures. The own
-checks passed but the floorplan check of ``odtu_slice`` at 51.1% fill, as listed.
+The sign-off command gave SIGNOFF PASS on both configurations, with release 2.0's figures.
+The own checks passed but the floorplan check of ``odtu_slice`` at 51.1% fill, so release
+2.1 of ``odtu_slice`` is not signed off in the requirements' sense.
 
 Release 2.0
 -----------
@@ -143,10 +174,11 @@ to their final databases at 4 layout threads, and both came out as the record ru
 * ``odtu_slice_n40``: SIGNOFF PASS, 29 checks passed, none failed (the same five not
   applicable).
 
-Release 2.0 is signed off on both configurations. The project's own checks beside the
-sign-off command passed, each bad case failing as it should, except the floorplan check of
-``odtu_slice``, which fails at 51.1% fill as listed; make therefore ends with an own check of
-``odtu_slice`` failed. CI on the release commit passed (ci-07).
+The sign-off command gave SIGNOFF PASS on both configurations. The project's own checks
+beside it passed, each bad case failing as it should, except the floorplan check of
+``odtu_slice``, which fails at 51.1% fill; make therefore ends with an own check of
+``odtu_slice`` failed, and release 2.0 of ``odtu_slice`` is not signed off in the
+requirements' sense. CI on the release commit passed (ci-07).
 
 Targets against the release figures
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -15,6 +15,12 @@ The picture is the final database of release 2.0 with only the clock trunk and H
 (`make picture`); the fully routed picture is `doc/odtu_slice_layout.png`, and the
 derivative's is `doc/odtu_slice_n40_clock.png`.
 
+**Release 2.3** synthesizes with gatesyn's area goal (`synthesize -goal area` in
+`tools/synth.tcl`), so that the synthesized cells and macros of `odtu_slice` fill 50.8% of
+the core fixed at RTL freeze (51.1% before), inside the floorplan check's 50% within one
+point, and lays out both configurations anew; `rtl/`, constraints and stage scripts are
+release 2.2's. Its verdict is that of the release run release-2.3 (runs/release-2.3.rst).
+
 **Release 2.2** (commit d523e2f, SIGNOFF PASS on both configurations in the release run
 release-2.2) is release 2.1's design, databases and hand-off with the report of `make
 signoff` made plain. Each own check runs in a make of its own with its log in
@@ -59,10 +65,11 @@ anew (doc/release.rst, runs/repair-01.rst):
 * T reads 0 from a core reset until a whole aligned multiframe is measured and keeps its
   value across an alignment loss, as *Interface of odtu_slice*, "Rate word", gives.
 
-Release 2.0 is signed off: one `make signoff SIGNOFF_ARGS=--release` from a clean checkout of
-7ed6778 gave SIGNOFF PASS under the release bars on `odtu_slice` and on `odtu_slice_n40`
-(runs/release-2.0.rst), with the figures below. One of the project's own checks fails, as
-listed: the floorplan check of `odtu_slice` at 51.1% fill.
+One `make signoff SIGNOFF_ARGS=--release` from a clean checkout of 7ed6778 gave SIGNOFF PASS
+under the release bars on `odtu_slice` and on `odtu_slice_n40` (runs/release-2.0.rst). One
+of the project's own checks failed, the floorplan check of `odtu_slice` at 51.1% fill, so
+releases 2.0 to 2.2 of `odtu_slice` are not signed off in the requirements' sense; their
+derivative is.
 
 Releases 1.1 to 1.4 were the ECO of `eco/` on release 1.0's routed layout. Release 2.0 has no
 use for it: `eco/`, `signoff/odtu_slice_eco1.toml` and the test inputs named `eco1_*` stay in
