@@ -176,11 +176,11 @@ the 50% of the synthesized cells, to 58.4% in the first routed layout.
 
 The repairs of release 2.0 are RTL changes after the freeze, each named by a failing test
 (*Releases of odtu_slice*, release 2.0). They keep the outline, which the locked die-area
-goal holds at 24,147.4 um², and add cells: the mended source synthesizes to 62,073 cells,
-which with the macros fill 51.1% of the core by the floorplan stage's count (repair-01). The
-floorplan check, which holds the synthesized fill to 50% within one point, therefore fails
-on ``odtu_slice`` from release 2.0 on, and stays a listed miss. The derivative's mended
-source synthesizes to 71,524 cells and fills 50.2% of its core, inside the check's bound.
+goal holds at 24,147.4 um², and add cells. Synthesized for area beside the clock (from
+release 2.3), the source gives 61,117 cells (61,107 standard cells in 9,124.1 um²), which
+with the macros fill 50.8% of the core by the floorplan stage's count (fill-01), inside the
+floorplan check's 50% within one point. The derivative gives 70,514 cells and fills 50.0%
+of its core.
 
 Manufacturability rules
 ~~~~~~~~~~~~~~~~~~~~~~~
