@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 """Writes a routed DEF that breaks each manufacturability rule once.
 
-The first M6 or M7 wire of the trunk net moves to M4, a scan flop is moved onto
+The longest M6 or M7 wire of the trunk net moves to M4, a scan flop is moved onto
 its western neighbour, a wide M6 supply wire covers a group of four tracks, an M6
 supply wire one wide runs on the track next to a reserved one (at the spacing
 table's distance, inside the end-of-line window) and an M7 supply wire lies 20 nm
@@ -18,8 +18,15 @@ dbu = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
 start = re.search(r"\n\s*- clock_htree_0_clock ", text).start()
 end = text.index(";\n", start)
 net = text[start:end]
-moved = re.sub(r"(ROUTED|NEW) M[67] ", r"\1 M4 ", net, count=1)
-assert moved != net, "trunk net has no M6 or M7 wire"
+# The longest M6 or M7 wire moves, so that it lies far from every pin, where the check exempts
+# the via stacks.
+def length(wire):
+    x1, y1, x2, y2 = wire.group(3, 4, 5, 6)
+    return abs(int(x1 if x2 == "*" else x2) - int(x1)) + abs(int(y1 if y2 == "*" else y2) - int(y1))
+wires = list(re.finditer(r"(ROUTED|NEW) (M[67]) (?:\S+ )?\( (\d+) (\d+) [^)]*\) \( (\S+) (\S+)", net))
+assert wires, "trunk net has no M6 or M7 wire"
+longest = max(wires, key=length)
+moved = net[:longest.start(2)] + "M4" + net[longest.end(2):]
 text = text[:start] + moved + text[end:]
 
 # PADDING
