@@ -10,9 +10,12 @@ Release 2.3
 -----------
 
 Release 2.3 lays out both configurations anew from netlists synthesized for area beside
-the clock; its databases, placed DEF and hand-off sets are new, and its ports, pins, outline,
-macro places and register map are release 2.2's. The release run release-2.3 gives its
-verdict (runs/release-2.3.rst).
+the clock; its databases, placed DEF and hand-off sets are new. Its ports, the edge and layer
+of each pin, the outline, macro places and register map are release 2.2's; the pins lie at
+new places along their edges (see Ports), so the chip takes release 2.3's abstract. Release
+2.3 is cut from commit f91a302 and signed off on both configurations: the release run
+release-2.3 gave SIGNOFF PASS under the release bars on each, and every own check passed.
+The hand-off folders that ``make signoff`` writes there are the ones to take.
 
 Release 2.2
 -----------
@@ -221,8 +224,10 @@ Ports
 
 Every ``rx_*``, ``tx_*``, ``ring_in*`` and ``ring_out*`` pin has a buffer and then its
 register, with no logic between. The budgets below are the time left outside the block, as
-the constraints state them. The slacks are the worst of each group in mission mode, from
-``make port-report`` on the final layout of signoff-04, on the ECO stage's extraction.
+the constraints state them. The positions and slacks are those of release 2.3, the slacks the
+worst of each group in mission mode, from ``make port-report`` on the final layout of the
+release run release-2.3, on the ECO stage's extraction. Pin positions along each edge follow
+the netlist and moved from release 2.2 to 2.3; edges and layers did not.
 
 .. list-table::
    :header-rows: 1
@@ -250,44 +255,44 @@ the constraints state them. The slacks are the worst of each group in mission mo
      - 3.37
      - none
      - wire to the synchronizers within 941 ps
-     - 123.7
+     - 89.0
      - not timed
    * - ``rx_data[255:0]``
      - in
      - west, M4
-     - 8.65 to 120.49
+     - 10.76 to 115.98
      - ``core_clk``
      - 420 ps input delay
-     - 145.3
-     - 11.3
+     - 167.7
+     - 18.2
    * - ``rx_valid``, ``rx_sof``, ``rx_somf``
      - in
      - west, M4
-     - 59.72 to 59.92
+     - 60.40 to 60.59
      - ``core_clk``
      - 420 ps input delay
-     - 300.0
-     - 15.0
+     - 285.2
+     - 25.4
    * - ``tx_data[255:0]``
      - out
      - east, M4
-     - 10.38 to 59.82
+     - 10.00 to 43.69
      - ``core_clk``
      - 470 ps output delay
-     - 280.4
-     - 46.3
+     - 222.4
+     - 53.0
    * - ``tx_valid[1:0]``, ``tx_chan[11:0]``
      - out
      - east, M4
-     - 51.85 to 62.51
+     - 45.13 to 86.89
      - ``core_clk``
      - 470 ps output delay
-     - 281.3
-     - 50.1
+     - 228.0
+     - 50.9
    * - ``ring_clk``
      - in
      - south, M5
-     - 52.14
+     - 47.15
      - clock
      - 4 ns period
      -
@@ -295,54 +300,54 @@ the constraints state them. The slacks are the worst of each group in mission mo
    * - ``ring_rst_n``
      - in
      - south, M5
-     - 49.74
+     - 43.60
      - none
      - wire to the synchronizers within 941 ps
-     - 391.2
+     - 289.9
      - not timed
    * - ``ring_in[7:0]``, ``ring_in_valid``
      - in
      - south, M5
-     - 48.97 to 54.54
+     - 44.36 to 48.20
      - ``ring_clk``
      - 2.2 ns input delay
-     - 1,635.7
-     - 12.1
+     - 1,636.7
+     - 12.2
    * - ``ring_out[7:0]``, ``ring_out_valid``
      - out
      - south, M5
-     - 51.66 to 53.10
+     - 45.71 to 51.18
      - ``ring_clk``
      - 2.2 ns output delay
-     - 1,481.0
-     - 90.3
+     - 1,496.2
+     - 91.1
    * - ``scan_in[14:0]``, ``scan_out[14:0]``
      - in, out
      - north, M5
-     - 2.03 to 194.51, 99.18 to 101.58
+     - 2.03 to 194.51, 90.73 to 92.94
      - ``core_clk``
      - 40% of the period
-     - 274.8, 163.1
-     - 20.8, 45.4
+     - 271.1, 250.7
+     - 17.7, 57.8
    * - ``scan_in[15]``, ``scan_out[15]``
      - in, out
      - north, M5
-     - 2.89, 99.66
+     - 2.89, 92.56
      - ``ring_clk``
      - 40% of the period
-     - 2,239.3, 2,036.4
-     - 21.0, 125.3
+     - 2,251.9, 2,153.5
+     - 13.4, 81.9
    * - ``scan_en``, ``scan_mode``
      - in
      - north, M5
-     - 66.16, 49.93
+     - 68.84, 43.88
      - none
      - held low in mission mode, high in shift
      -
      -
 
 In scan shift every pin has 40% of the 10 ns period outside the block, and the resets are
-held inactive. The smallest hold slack at a port in shift at FF is 8.4 ps (``rx_data``).
+held inactive. The smallest hold slack at a port in shift at FF is 10.2 ps (``rx_data``).
 
 Two slices on the ring share one 4 ns period. The specification gives the ring 1.8 ns each
 way, so our constraints hold the ring pins to 2.2 ns outside the block, which leaves
@@ -356,9 +361,9 @@ Clocks
   Both run at 100 MHz in scan shift.
 * The core clock enters at the southwest corner on M7 and runs on a placed trunk and
   H-tree on M6 and M7 to the leaf clusters. Its insertion delay from the pin to the register
-  and macro clock pins is 293.4 ps at SS, 221.2 ps at TT and 180.3 ps at FF, with a skew of
-  46.4, 35.0 and 28.7 ps (the project's clock check in signoff-04, on the ECO stage's
-  extraction).
+  and macro clock pins is 318.3 ps at SS, 243.8 ps at TT and 201.1 ps at FF, with a skew of
+  59.0, 45.2 and 39.9 ps (the project's clock check in the release run release-2.3, on the
+  ECO stage's extraction).
   The chip balances its own ``core_clk`` tree against the insertion that the Liberty views
   give as ``max_clock_tree_path`` and ``min_clock_tree_path`` at each corner.
 * The port budgets count from the mean arrival at the port registers, so the chip's
@@ -411,12 +416,12 @@ Power
 * The supply is on M8 and M9. The block's pins are its M9 straps, 1 um wide every
   7.168 um and alternating VDD and VSS (27 of each), which the chip feeds from its grid
   above.
-* On the workload the block draws 100.8 mW at TT, 0.7 V, about 144 mA on each rail
-  (signoff-04, estimate).
-* The block's own static drop, fed ideally at every M9 strap, is 1.54% (10.8 mV) on VDD and
-  1.40% (9.8 mV) on VSS (signoff-04, estimate). The specification's 2.5% per rail is shared
+* On the workload the block draws 101.0 mW at TT, 0.7 V, about 144 mA on each rail
+  (release-2.3, estimate).
+* The block's own static drop, fed ideally at every M9 strap, is 1.39% (9.7 mV) on VDD and
+  1.69% (11.8 mV) on VSS (release-2.3, estimate). The specification's 2.5% per rail is shared
   between the levels, since their drops add, so the chip's grid may take at most the rest:
-  0.96% of the supply to the block's VDD straps and 1.10% to its VSS straps.
+  1.11% of the supply to the block's VDD straps and 0.81% to its VSS straps.
 * The macros are taken at 2.0 mW each (eight 128 x 64) and 1.2 mW each (two 64 x 64).
 
 Routing over the block
@@ -471,7 +476,7 @@ Timing margins at the ports
 ---------------------------
 
 The worst hold slacks at the ports at FF in mission mode are in the port table above. The
-smallest is 11.3 ps (``rx_data``), and 8.4 ps in shift. The chip's flat timing of a block may read hold a few picoseconds
+smallest is 12.2 ps (``ring_in``), and 10.2 ps (``rx_data``) in shift (release-2.3). The chip's flat timing of a block may read hold a few picoseconds
 worse than the block alone, so the ECO stage repairs hold in the block up to an 8 ps margin.
 
 What rests on the typical-only macro views

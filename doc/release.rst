@@ -6,9 +6,9 @@ Release 2.3
 
 Release 2.3 synthesizes for area beside the clock, so that the synthesized cells and macros
 of ``odtu_slice`` fill the core fixed at RTL freeze within the floorplan check's bound, and
-lays out both configurations anew. It is cut from the commit that gives this section. Its
-``rtl/``, constraints, stage scripts, bench and test inputs are those of release 2.2; the one
-change is in the synthesis script.
+lays out both configurations anew. It is cut from commit f91a302. Its ``rtl/``,
+constraints, stage scripts and bench are those of release 2.2; the synthesis script changed,
+and the rule check's bad input moves another wire.
 
 What changed
 ~~~~~~~~~~~~
@@ -23,12 +23,28 @@ What changed
   and every limit are as before.
 * Both configurations are laid out anew from these netlists, so their databases, placed
   DEF checksum (``check-placed``) and hand-off sets are new.
+* Pins keep their edges and layers and move along them, since the pin placement follows the
+  netlist; the chip takes release 2.3's abstract (integration notes, "Ports").
+* The rule check's bad input moves the longest M6 or M7 wire of the trunk net to M4. The
+  first, which it moved before, is on the new layout a 0.19 um stub within a pin's reach,
+  which the check exempts, so the bad case found no clock-layer fault there.
 * ``signoff/pending`` is empty: the floorplan check's row goes with the miss.
 
 Verdict
 ~~~~~~~
 
-The release run release-2.3 gives the verdict (runs/release-2.3.rst).
+The release run release-2.3 is one ``make signoff SIGNOFF_ARGS=--release`` call in a fresh
+clone of commit f91a302 with an empty build folder (runs/release-2.3.rst). It gave:
+
+* ``odtu_slice``: SIGNOFF PASS, 29 checks passed, none failed (frozen, antenna, rebuilt,
+  levels and faults not applicable); own checks 19 passed, none failed; setup +36.5 ps at
+  SS, hold +9.9 ps, 61,107 cells, 101.0 mW on the workload at TT (estimate);
+* ``odtu_slice_n40``: SIGNOFF PASS, 29 checks passed, none failed (the same five not
+  applicable), goals 2 of 2 with the die area 27,323.62 um² against at most 27,323.7; own
+  checks 23 passed, none failed; setup +51.3 ps, hold +5.5 ps, 70,504 cells, 104.2 mW
+  (estimate).
+
+``make signoff`` ended with exit 0. Release 2.3 is signed off on both configurations.
 
 Release 2.2
 -----------

@@ -5,21 +5,26 @@ takes one ODUC2 group from the deframer as two 128-bit lanes, splits its 40 trib
 slots of 5G into up to 32 lower-order ODUs, removes their GMP stuff, and sends each of
 them to the ODU switch at a smooth rate set by a desynchronizer loop. Configuration and
 status travel over an 8-bit register ring. It is one hardened block in ASAP7 at
-1.0625 GHz, with about 62,000 standard cells and ten two-port register-file macros. The
+1.0625 GHz, with about 61,000 standard cells and ten two-port register-file macros. The
 derivative `odtu_slice_n40` is the same RTL with 40 channel contexts, laid out on its own
 outline.
 
-![Final layout of odtu_slice, release 2.0: register-file macros outlined in black, standard cells in grey, clock trunk and H-tree on M6 (blue) and M7 (pink)](doc/odtu_slice_clock.png)
+![Final layout of odtu_slice, release 2.3: register-file macros outlined in black, standard cells in grey, clock trunk and H-tree on M6 (blue) and M7 (pink)](doc/odtu_slice_clock.png)
 
-The picture is the final database of release 2.0 with only the clock trunk and H-tree wired
+The picture is the final database of release 2.3 with only the clock trunk and H-tree wired
 (`make picture`); the fully routed picture is `doc/odtu_slice_layout.png`, and the
 derivative's is `doc/odtu_slice_n40_clock.png`.
 
-**Release 2.3** synthesizes with gatesyn's area goal (`synthesize -goal area` in
-`tools/synth.tcl`), so that the synthesized cells and macros of `odtu_slice` fill 50.8% of
-the core fixed at RTL freeze (51.1% before), inside the floorplan check's 50% within one
-point, and lays out both configurations anew; `rtl/`, constraints and stage scripts are
-release 2.2's. Its verdict is that of the release run release-2.3 (runs/release-2.3.rst).
+**Release 2.3** (commit f91a302, signed off: SIGNOFF PASS on both configurations and every
+own check passing in the release run release-2.3) synthesizes with gatesyn's area goal
+(`synthesize -goal area` in `tools/synth.tcl`), so that the synthesized cells and macros of
+`odtu_slice` fill 50.8% of the core fixed at RTL freeze (51.1% before), inside the
+floorplan check's 50% within one point, and lays out both configurations anew; `rtl/`,
+constraints and stage scripts are release 2.2's. Pins keep their edges and layers but move
+along them (doc/integration.rst, Ports). One `make signoff SIGNOFF_ARGS=--release` from a
+clean checkout of f91a302 gave SIGNOFF PASS under the release bars on each configuration,
+passed all 19 own checks of `odtu_slice` and all 23 of the derivative, and ended with exit
+0 in 8,984 s (runs/release-2.3.rst).
 
 **Release 2.2** (commit d523e2f, SIGNOFF PASS on both configurations in the release run
 release-2.2) is release 2.1's design, databases and hand-off with the report of `make
@@ -29,9 +34,10 @@ derivative) and is given one PASS or FAIL line; the findings that a bad case pri
 check on the bad input are marked `bad input:`, and the bad case passes when its check fails
 there. Each configuration ends on a summary: the sign-off verdict with any sign-off check
 that failed, and the line of each own check, under each that failed its MISS and FAIL lines
-with their figures; `make signoff` repeats both summaries last. It ends with exit 2,
-since the floorplan check of `odtu_slice` fails: synthesized cells and macros fill 51.1% of
-the core fixed at RTL freeze, where the check holds 50% within one point (listed below).
+with their figures; `make signoff` repeats both summaries last. At release 2.2 it
+ended with exit 2, since the floorplan check of `odtu_slice` failed: synthesized cells and
+macros filled 51.1% of the core fixed at RTL freeze, where the check holds 50% within one
+point; release 2.3 brings the fill to 50.8%.
 One `make signoff SIGNOFF_ARGS=--release` from a clean checkout of d523e2f built both
 configurations to release 2.0's databases, gave SIGNOFF PASS under the release bars on each,
 passed 18 of the 19 own checks of `odtu_slice` and all 23 of the derivative, and ended with
@@ -78,21 +84,20 @@ runs at c52d3a6. *Releases of odtu_slice* (doc/release.rst) gives each earlier r
 
 ## Targets and results
 
-Figures come from the release run release-2.2 (clean checkout of d523e2f), which gave the
-layouts and figures of release 2.0's release run again. Figures that touch the register-file macros rest on
+Figures come from the release run release-2.3 (clean checkout of f91a302). Figures that touch the register-file macros rest on
 their typical-only view and are estimates.
 
-| Target | Specification | Release 2.2: `odtu_slice` | Release 2.2: `odtu_slice_n40` |
+| Target | Specification | Release 2.3: `odtu_slice` | Release 2.3: `odtu_slice_n40` |
 |---|---|---|---|
-| Core clock at SS with 5% OCV, both modes | 941 ps | setup +40.1 ps, hold +6.9 ps | setup +43.6 ps, hold +9.7 ps |
-| Core clock insertion delay and skew (own check) | at most 350 ps and 80 ps | 308.2 and 50.9 ps at SS, 233.9 and 37.4 at TT, 191.9 and 30.1 at FF | 315.8 and 52.2 ps at SS, 242.2 and 39.0 at TT, 201.0 and 34.6 at FF |
+| Core clock at SS with 5% OCV, both modes | 941 ps | setup +36.5 ps, hold +9.9 ps | setup +51.3 ps, hold +5.5 ps |
+| Core clock insertion delay and skew (own check) | at most 350 ps and 80 ps | 318.3 and 59.0 ps at SS, 243.8 and 45.2 at TT, 201.1 and 39.9 at FF | 317.2 and 65.3 ps at SS, 240.9 and 45.5 at TT, 197.7 and 34.5 at FF |
 | Die area | at most 24,147.4 um² (`odtu_slice`), 27,323.7 um² (derivative) | 24,147.4 um² | 27,323.6 um² |
-| Cells | at most 100,000 | 62,063 | 71,514 |
+| Cells | at most 100,000 | 61,107 | 70,504 |
 | Manufacturability rules (own check) | 0 violations each | 0, 0 and 0 | 0, 0 and 0 |
 | DRC, default draw (52 of 260 windows; 59 of 294 on the derivative) | 0 violations | 0 | 0 |
-| IR drop, static | at most 2.5% | 1.74% (estimate) | 1.25% (estimate) |
+| IR drop, static | at most 2.5% | 1.69% (estimate) | 1.73% (estimate) |
 | Throughput of the workload | 2.0 slot words a cycle | 2.0 | 2.0 |
-| Power on the workload at TT | | 101.2 mW (estimate) | 104.2 mW (estimate) |
+| Power on the workload at TT | | 101.0 mW (estimate) | 104.2 mW (estimate) |
 | Coverage, lines and branches | at least 90% each | 99.5% and 98.6% | 99.7% and 98.8% |
 | Mutants caught, all and control | at least 85% and 70% | 96.7% (29 of 30) and 100% | 96.7% (29 of 30) and 100% |
 
@@ -108,24 +113,21 @@ Closed:
   `msi_pairs`, `empty_slots`, and for the register answer the reset probes' answer check on
   `answer_reset`; T by the `period` checks of the `align`, `core_reset` and `reset_race` runs.
 * SIGNOFF PASS under the release bars on the final layout of each configuration, in both
-  modes at every corner (release-2.2, as release-2.1 and release-2.0 before it), the derivative's die area
-  judged against its locked goal (limits-n40-01, release-2.1, release-2.2), and CI on release 2.0's
-  commit (ci-07) and on release 2.2's make rules (ci-09).
+  modes at every corner, with every own check passing (release-2.3), the derivative's die
+  area judged against its locked goal (limits-n40-01, release-2.1 to release-2.3), and CI on
+  release 2.0's commit (ci-07) and on release 2.2's make rules (ci-09).
+* The floorplan check of `odtu_slice`: synthesized for area beside the clock, the cells and
+  macros fill 50.8% of the core fixed at RTL freeze, inside 50% within one point (fill-01,
+  release-2.3); releases 2.0 to 2.2 failed it at 51.1%.
 * The project's own checks on each configuration's database: the three manufacturability
   rules, clock insertion and skew at every corner, scan flush through every chain, the
   four-state reset check, the reset probes, the hand-off checks, the integration trial
   (cross, ends and turns through a V6 via) and, on the derivative, the spare-cell check and
   the equivalence proof with spares in, and the underflow saturation check (saturation-01).
-  Each is seen to fail on a bad input. All pass but the floorplan check of `odtu_slice`
-  below.
+  Each is seen to fail on a bad input. All pass on both configurations (release-2.3).
 
 Open:
 
-* The floorplan check fails on `odtu_slice`: the repairs fill 51.1% of the fixed outline,
-  where the check holds 50% within one point (doc/plan.rst, RTL freeze). Listed miss. It
-  is the reason that `make signoff` ends with exit 2; its summary gives it as
-  `FAIL check-layout` with the line `MISS: synthesized cells and macros fill 51.1% of the
-  core, not 50%`.
 * The sign-off command's mutant check counts one survivor on both configurations: bit 1 of
   the count inverted in the saturation compare of the underflow counter of channel 31
   (`odtu_regs.sv`, `base != '1` of `g_chan[31].g_count[1]`), which then stops at 253. It
@@ -134,8 +136,8 @@ Open:
   runs together) kills it, but is too long for the sign-off bench and runs as an own check
   instead, `make event-saturation` with its bad case `event-saturation-bad` (the mutant
   written as RTL, failing at the 254th underflow). The check joined `make signoff` and CI
-  after release 2.1; the release run release-2.2 ran it on both configurations, where it
-  passed with its bad case.
+  after release 2.1; the release runs release-2.2 and release-2.3 ran it on both
+  configurations, where it passed with its bad case.
 * A channel disabled and enabled again between the latch of its Cm and sync at the end of
   round 951 and the next multiframe start starts at once with the old Cm, where the
   interface has its GMP sink unsynchronized. `make reenable-gap` (test `reenable_gap`)
@@ -187,7 +189,7 @@ its own folder.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: on the derivative `odtu_slice_n40`, the sign-off command's lock, design, bench, mutant and coverage checks, its flow through placement with both modes timed, the floorplan and scan check, the channel check and the spare check with their bad cases, the equivalence proof, the sign-off command's equivalence and structure checks on the placed netlist, and the early run; the underflow saturation check with its bad case; on `odtu_slice`, lock, design and bench, and its placed DEF against release 2.0's checksum, with its bad case |
+| `make ci` | the test command: on the derivative `odtu_slice_n40`, the sign-off command's lock, design, bench, mutant and coverage checks, its flow through placement with both modes timed, the floorplan and scan check, the channel check and the spare check with their bad cases, the equivalence proof, the sign-off command's equivalence and structure checks on the placed netlist, and the early run; the underflow saturation check with its bad case; on `odtu_slice`, lock, design and bench, and its placed DEF against the current release's checksum, with its bad case |
 | `make gds` | every stage from the RTL to the GDS of `odtu_slice`, each rebuilt only when its inputs' content changes |
 | `make views` | the timing models at three corners, the LEF abstract with the reserved tracks open, the netlist, SPEF, constraints and GDS |
 | `make handoff` | the hand-off folder of `odtu_slice`, `build/handoff/` (`CONFIG=odtu_slice_n40` gives the derivative's in `build/odtu_slice_n40/handoff/`, see doc/integration.rst), and `make check-handoff` the checks of each view against the database |
