@@ -66,3 +66,4 @@ release-2.2,2026-12-24,32,release run of both configurations,62063,+40.1,0.0,+67
 ci-09,2026-12-24,40,CI,,,,,,,,,fresh-clone .ci/run of 7ec9ce6 passed in 1784 s with an empty home; bad cases end on PASS lines with marked findings
 fill-01,2026-12-24,32,ECO stage of both configurations,61107,+29.3,0.0,,+9.9,0,0,9124.1,synthesis with -goal area: synthesized fill 50.8% (was 51.1%) so check-layout passes; n40 50.0% and +40.3/+6.9 ps; flow timer figures; 0 route markers and antennas; rules pass on both
 release-2.3,2026-12-24,32,release run of both configurations,61107,+36.5,0.0,+674.7,+9.9,0,0,11447.1,SIGNOFF PASS under the release bars on odtu_slice and odtu_slice_n40 (29 checks each) and every own check passing (19 and 23) so make signoff exits 0; synthesis for area: fill 50.8% (check-layout passes); n40 +51.3/+5.5 ps 70504 cells; clean clone of f91a302 in 8984 s
+ci-10,2026-12-24,40,CI,,,,,,,,,fresh-clone .ci/run of c4b4d14 (release 2.3) passed in 2311 s with env -i and an empty home; placed DEF of odtu_slice has release 2.3 checksum 1c75ba4d

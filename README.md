@@ -151,7 +151,7 @@ Open:
 * The sign-off DRC ran on its default draw on each configuration (52 of 260 windows on
   `odtu_slice`, 59 of 294 on the derivative); no other draw of these layouts was run.
 * The bench runs take 109 s (`odtu_slice`) against the sign-off command's 40 s, which keeps
-  gate simulation and the mutant check long; CI takes 1,784 s on the present machine (ci-09) and took 3,231 to 3,568 s on an earlier
+  gate simulation and the mutant check long; CI takes 1,784 to 2,311 s on the present machine (ci-09, ci-10) and took 3,231 to 3,568 s on an earlier
   one (ci-07, ci-08), over the 20-minute aim.
 
 Flat timing across a hierarchy does not apply: the slice is one level.
